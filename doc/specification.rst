@@ -1,0 +1,310 @@
+Garonne-GCD specification
+=========================
+
+Garonne-GCD decodes one 2 KB codeword of a generalized concatenated code (GCC)
+every 1,024 cycles of an 850 MHz clock. Three NAND sensing reads of one page
+arrive on the north edge. The top merges them into 3-bit LLRs and fills four
+row partitions (``gcd_row``), which decode the rows with a Chase decoder. One
+outer partition (``gcd_outer``) corrects the row labels with Reed-Solomon (RS)
+codes. Row and outer partitions trade labels once for each of the three levels
+of the code, and the corrected codeword leaves on the south edge.
+
+This document is the reference for the RTL, the reference model in ``model/``
+and the testbench. Where it gives a rule, the model implements exactly that
+rule and the RTL must produce the same port values. Port tables, the register
+map and reset behaviour are in the interface description (``interface.rst``).
+
+.. contents::
+   :local:
+
+The code
+--------
+
+Rows
+~~~~
+
+A codeword is 128 rows of 128 bits, row ``r`` bit ``j`` written ``c[r][j]``.
+Positions 0 to 126 are the positions of an extended BCH code over GF(2^7)
+with primitive polynomial x^7 + x^3 + 1, and position 127 is the overall
+parity. A field element is a 7-bit integer whose bit ``i`` is the coefficient
+of alpha^i, with alpha = 0x02.
+
+For a row ``c`` we define 7-bit syndromes and single-bit checks:
+
+========  =====================================================
+check     definition
+========  =====================================================
+S_k       sum over j = 0..126 of c[j] * alpha^(k*j), k = 1, 3, 5, 7
+P         XOR of c[0..127]
+x_m       XOR of c[j] over j in M_m, m = 1, 2, 3
+========  =====================================================
+
+The mask M_m holds the positions j <= 126 for which bit (m - 1) of
+alpha^(9*j) is 1. S_9 belongs to a cyclotomic coset of its own, so x1, x2 and
+x3 are independent of the 29 other checks, and all 32 checks are independent.
+
+Every row is a codeword of the extended Hamming code: S_1 = 0 and P = 0. Each
+row carries three 8-bit labels, with x_m in bit 7 and S in bits 6:0:
+
+=======  ===============
+label    value
+=======  ===============
+L1       {x1, S_3}
+L2       {x2, S_5}
+L3       {x3, S_7}
+=======  ===============
+
+The nested row codes are C0 (labels free), C1 (L1 = 0), C2 (L1 = L2 = 0) and
+C3 (all labels 0), with minimum distances 4, 6, 8 and 10. Each is a subcode
+of an extended BCH code of the same designed distance.
+
+Columns of labels
+~~~~~~~~~~~~~~~~~
+
+For each level ``i`` the 128 labels Li of rows 0 to 127 form a codeword of a
+shortened RS code over GF(2^8) with primitive polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D), beta = 0x02. Row ``r`` is the symbol at
+position ``r`` with locator beta^r. A vector ``v`` is a codeword when
+
+    T_s = sum over r = 0..127 of v[r] * beta^(r*s) = 0,   s = 1 .. n - k.
+
+======  ==========  =====  ===========================
+level   code        n - k  corrects (2e + f <= n - k)
+======  ==========  =====  ===========================
+1       RS(128,96)  32     16 errors
+2       RS(128,112) 16     8 errors
+3       RS(128,120) 8      4 errors
+======  ==========  =====  ===========================
+
+A codeword holds 16,384 - 1,024 - 256 - 128 - 64 = 14,912 information bits.
+The mapping of information bits to positions is the encoder's business and is
+not seen by the decoder, which delivers all 16,384 bits.
+
+Reads and LLRs
+--------------
+
+The host sends the three reads of a codeword one after another, 256 words of
+64 bits each. Word ``w`` of a read holds row ``w >> 1``, and bit ``b`` of the
+word is position ``64 * (w & 1) + b``. The first word of read 1 is marked by
+``nd_sof``.
+
+The read merge maps each position's triple of read bits through an 8-entry
+LLR table. The index is ``4 * read1 + 2 * read2 + read3``. An entry is 3 bits:
+bit 2 is the hard decision ``hd`` and bits 1:0 are the magnitude ``mag``
+(0 is least reliable). The table is the ring registers ``LLR_LO`` and
+``LLR_HI`` as sampled when the codeword's first word is accepted.
+
+Row decoding
+------------
+
+Level ``i`` (1 to 3) decodes every row in the coset of C(i-1) that the
+corrected labels of the earlier levels define. We write K1 and K2 for the
+corrected L1 and L2 of the row (known from level 2 and level 3 on), and
+``w[0..3]`` for the four 8-bit weights.
+
+Least reliable positions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four least reliable positions LRB[0..3] are the first four positions
+(0 to 127) in ascending order of ``(mag, position)``. LRB[0] is the least
+reliable. They are found again at every level.
+
+Test patterns
+~~~~~~~~~~~~~
+
+Test pattern ``t`` (0 to 15) flips LRB[k] for every bit ``k`` set in ``t``.
+Pattern 0 flips nothing. The flipped word is ``y_t = hd XOR flips(t)``.
+
+Algebraic decoding
+~~~~~~~~~~~~~~~~~~
+
+The decoder corrects up to ``i`` errors in ``y_t`` using the error syndromes
+
+=======  ===============================================
+level    error syndromes
+=======  ===============================================
+1        E1 = S_1(y_t)
+2        E1 = S_1(y_t), E3 = S_3(y_t) XOR K1[6:0]
+3        E1, E3 as above, E5 = S_5(y_t) XOR K2[6:0]
+=======  ===============================================
+
+The error set ``A`` is the unique set of at most ``i`` positions in 0..126
+whose syndromes equal the error syndromes (``A`` is empty when all are zero).
+If no such set exists, pattern ``t`` gives no candidate. If
+``P(y_t) XOR |A|`` is odd, position 127 is added to ``A``. If ``A`` then has
+more than ``i`` positions, pattern ``t`` gives no candidate.
+
+The candidate is ``c_t = y_t XOR A``. It is valid only when its earlier
+labels match the corrected ones: ``x1(c_t) = K1[7]`` at levels 2 and 3, and
+``x2(c_t) = K2[7]`` at level 3. (The S parts match by construction.)
+
+Candidate metric and label
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The candidate differs from ``hd`` at the positions ``D_t = flips(t) XOR A``
+(symmetric difference, so an algebraic position that undoes a pattern flip
+drops out). ``|D_t| <= 7``. Its metric is
+
+    m_t = sum over j in D_t of w[mag[j]],  taken modulo 256.
+
+Its label is Li(c_t), the level's own label of the candidate.
+
+List rule
+~~~~~~~~~
+
+The valid candidates are considered in order of ``t`` from 0 to 15. The list
+keeps a best and a second entry, each with a metric, a label and a valid bit,
+both invalid at the start of a row. For each valid candidate ``k``:
+
+1. If best is invalid, ``k`` becomes best.
+2. Else if ``label_k`` equals the best's label, ``k`` replaces best when
+   ``m_k <= m_best``, and otherwise is dropped.
+3. Else if ``m_k <= m_best``, best moves to second and ``k`` becomes best.
+4. Else ``k`` replaces second when second is invalid or ``m_k <= m_second``.
+
+So a candidate that equals the held metric replaces it, and the sum wraps at
+256. After the late ECO the sum saturates at 255 and every ``<=`` above
+becomes ``<``, which breaks ties toward the earlier pattern, and so toward
+test pattern 0.
+
+Row report
+~~~~~~~~~~
+
+Each row sends the outer partition its best label and valid bit, its second
+label and valid bit, and a reliability:
+
+=============================  ==============  ================  ============
+case                           best label      second label      reliability
+=============================  ==============  ================  ============
+best and second valid          best's          second's          m_second - m_best
+best valid, no second          best's          0                 255
+no valid candidate             Li(hd)          0                 0
+=============================  ==============  ================  ============
+
+Outer decoding
+--------------
+
+Erasures
+~~~~~~~~
+
+A row is an erasure candidate when its best valid bit is clear, or when its
+reliability is at most the level's threshold ``thr[i]``. Rows with no valid
+candidate are erased first, in row order, then the other candidates in row
+order, until ``n - k`` rows are erased. We use row order, not a sort by
+reliability, because a sort of 128 rows costs more than the rest of the
+erasure selector. With more candidates than ``n - k`` the level usually
+fails, and the status says so.
+
+RS decoding
+~~~~~~~~~~~
+
+The received symbols are the best labels (for an invalid row, the hard
+decision's label). With ``f`` erasures, level decoding succeeds when some RS
+codeword differs from the received symbols in ``e`` positions outside the
+erasures with ``2e + f <= n - k``. That codeword is unique, and its symbols
+are the corrected labels. Otherwise the level fails, the corrected labels are
+the received symbols, and the codeword's failure bit for that level is set.
+
+The RTL finds the codeword with an inversionless Berlekamp-Massey key
+equation, a Chien search and Forney's formula. It declares failure when the
+errata locator's degree exceeds ``(n - k + f) / 2`` or its count of distinct
+roots among positions 0 to 127 differs from its degree.
+
+Choices
+~~~~~~~
+
+For each row the outer sends the corrected label and a choice:
+
+=======  ====================================================================
+choice   condition
+=======  ====================================================================
+best     best valid and corrected label equals the best label
+second   otherwise, second valid and corrected label equals the second label
+neither  otherwise
+=======  ====================================================================
+
+Levels 1 and 2 only pass the corrected labels on as K1 and K2. After level 3
+each row takes the candidate that its choice names.
+
+Correction and status
+---------------------
+
+The delivered row is ``hd XOR D`` of the chosen level-3 candidate, or ``hd``
+when the choice is neither. The host receives 256 words, row 0 first, in the
+word order of the reads. ``hs_last`` marks word 255, and only that word
+carries the status. Every other word has ``hs_status = 0``.
+
+===========  ===============================================================
+bits         status on the last word
+===========  ===============================================================
+7:0          rows with choice neither (0 to 128)
+8            level-1 RS decoding failed
+9            level-2 RS decoding failed
+10           level-3 RS decoding failed
+11           uncorrectable: any of bits 10:8, or bits 7:0 not zero
+15:12        codeword sequence number, from 0 after reset, modulo 16
+===========  ===============================================================
+
+Configuration
+-------------
+
+Ring writes land in shadow registers in the core. The LLR table, the weights
+and the thresholds are sampled together when a codeword's first word
+(``nd_sof``) is accepted, and that codeword uses the sample for all its
+reads and levels. A write whose ring response has left the node before the
+host offers the first word of a codeword therefore affects that codeword and
+all later ones. A write acknowledged after the first word is accepted
+affects the next codeword on.
+
+Operation
+---------
+
+Slots and memories
+~~~~~~~~~~~~~~~~~~
+
+The top stores reads 1 and 2 in two 256x64 stash SRAMs. While read 3 arrives,
+each word is merged with the two stashed words of the same address into 64
+LLRs, which go as one fill beat to the row partition that owns the row (row
+``r`` belongs to partition ``r mod 4``, as its local row ``r >> 2``).
+
+Each row partition holds two LLR banks (256x64) in lockstep, bank 0 for
+positions 0 to 63 and bank 1 for 64 to 127. A row is three addresses
+(``hd``, ``mag`` bit 0, ``mag`` bit 1): slot ``s`` local row ``q`` plane
+``p`` is at address ``96 * s + 3 * q + p``. Addresses 192 to 255 hold
+descriptors, one per slot and local row at ``192 + 32 * s + q``, with the
+flip list of the best level-3 candidate in bank 0 and of the second in bank
+1. A flip list is seven 7-bit positions (bits 48:0) and a count (bits 51:49).
+
+Bank cycles go to fill first, then egress, then the decode fetch.
+
+The read merge holds ``nd_ready`` low at the first word of read 3 until the
+codeword has a free slot. A slot is freed when egress has taken its last row.
+
+Schedule of a codeword
+~~~~~~~~~~~~~~~~~~~~~~
+
+1. Reads 1 and 2 fill the stash (512 words). Read 3 fills a slot (256 words).
+2. When the slot is full and the decoder is idle, the level sequencer starts
+   level 1. Each row partition fetches its 32 rows, three bank cycles each,
+   runs the 16 test patterns through ``N_LANES`` lanes, and sends one report
+   per row on ``rel_``. At level 3 it also writes each row's descriptor.
+3. The outer partition collects the 128 reports, selects erasures, solves the
+   key equation, runs a Chien search to count roots, and then streams the 16
+   beats of corrected labels and choices (eight rows a beat) on ``lbl_``.
+4. Levels 2 and 3 follow. After the last level-3 beat, each row partition
+   sends its rows of the slot in order on ``cw_``, and the top's egress
+   applies the flip lists and sends the 256 words with the status.
+
+Codewords overlap: the reads of codeword n+1 and the egress of codeword n-1
+go on while codeword n decodes. With four lanes (``N_LANES = 4``) a row takes
+four cycles in the lanes, and the sustained interval between codewords is at
+most 1,024 cycles, which the testbench measures as
+``FIGURE codeword_cycles``.
+
+Label loop
+~~~~~~~~~~
+
+Labels from the outer partition reach all four row partitions in at most
+five cycles, counted from the outer's output register to the row's input
+register, and reports return in at most five. The top's broadcast stations
+are plain pipeline registers with no arbitration.
