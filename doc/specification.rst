@@ -192,8 +192,12 @@ reliability is at most the level's threshold ``thr[i]``. Rows with no valid
 candidate are erased first, in row order, then the other candidates in row
 order, until ``n - k`` rows are erased. We use row order, not a sort by
 reliability, because a sort of 128 rows costs more than the rest of the
-erasure selector. With more candidates than ``n - k`` the level usually
-fails, and the status says so.
+erasure selector.
+
+With more candidates than ``n - k``, the level is decoded with the first
+``n - k`` of them, but its failure bit is set. Every redundant symbol is then
+erased, so the decoder always finds a codeword and nothing is left to check
+it.
 
 RS decoding
 ~~~~~~~~~~~
@@ -204,6 +208,7 @@ codeword differs from the received symbols in ``e`` positions outside the
 erasures with ``2e + f <= n - k``. That codeword is unique, and its symbols
 are the corrected labels. Otherwise the level fails, the corrected labels are
 the received symbols, and the codeword's failure bit for that level is set.
+The failure bit is also set on erasure overflow, as described above.
 
 The RTL finds the codeword with an inversionless Berlekamp-Massey key
 equation, a Chien search and Forney's formula. It declares failure when the

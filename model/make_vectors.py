@@ -475,6 +475,7 @@ def make_overflow(rng, nrng):
     for page, result, level in zip(pages, results, [1, 2, 3, 1]):
         info = result.levels[level - 1].result
         require(info.candidates > outer.REDUNDANCY[level] == len(info.erasures), f"level {level}: no overflow")
+        require(info.failed and result.status >> (7 + level) & 1, f"level {level}: overflow not reported")
         outcome = "right" if result.rows == page.truth else "wrong"
         notes.append(f"level {level}: {info.candidates} candidates, {outcome}, status {result.status:04x}")
     require(results[0].rows == pages[0].truth and results[1].rows == pages[1].truth,

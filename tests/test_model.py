@@ -341,7 +341,7 @@ def test_rows_without_valid_candidate_are_erased_first():
     result = outer.decode_level(2, best, valid, second, second_valid, reliability, 2)
     assert result.candidates == 20
     assert result.erasures == invalid_rows + weak_rows[:10]
-    assert not result.failed and result.labels == word
+    assert result.failed and result.labels == word
     assert [result.choices[r] for r in invalid_rows] == [outer.CHOICE_NEITHER] * 6
 
 

@@ -39,8 +39,10 @@ def decode_level(level, best_labels, best_valid, second_labels, second_valid, re
     redundancy = REDUNDANCY[level]
     erasures, candidates = select_erasures(best_valid, reliabilities, threshold, redundancy)
     corrected = rs.decode(best_labels, erasures, redundancy)
-    failed = corrected is None
-    labels = list(best_labels) if failed else corrected
+    labels = list(best_labels) if corrected is None else corrected
+
+    # with every redundant symbol erased nothing checks the result
+    failed = corrected is None or candidates > redundancy
     choices = [choose(labels[r], best_labels[r], best_valid[r], second_labels[r], second_valid[r])
                for r in range(rs.LENGTH)]
     return LevelResult(labels, choices, failed, erasures, candidates)
