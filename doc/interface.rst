@@ -46,8 +46,11 @@ engine waits for a codeword's first word, a word with ``nd_sof`` low is
 accepted and dropped, and the ``FRAME_ERRORS`` register counts it. Within a
 codeword ``nd_sof`` is ignored.
 
-``nd_ready`` is low during reset and for up to 4 cycles after ``rst_n``
-rises, and at the first word of read 3 until a slot is free. It may also drop
+``nd_ready`` is low while ``rst_n`` is low and at the first four rising
+edges of ``clk`` after ``rst_n`` rises, and at the first word of read 3
+until a slot is free. All ports are quiet (``nd_ready``, ``hs_valid`` and
+``rr_dout_valid`` low) from the fourth rising edge of their clock after
+their reset falls. It may also drop
 for other internal reasons, and the host must not rely on it staying high.
 
 Egress
@@ -138,8 +141,8 @@ rr_rst_n    8 ``rr_clk`` cycles      the ring node drops any frame in progress a
 ``clk`` domain, the pipelines, and the three ``rr_clk`` edges that the node
 needs to see the core's reset. While ``rst_n`` is low, both clocks run.
 
-After ``rst_n`` rises, the first ingress word is accepted no earlier than 4
-cycles later, and that word must carry ``nd_sof``. After ``rr_rst_n`` rises,
+After ``rst_n`` rises, the first ingress word can be accepted at the fifth
+rising edge of ``clk``, and that word must carry ``nd_sof``. After ``rr_rst_n`` rises,
 the first ring byte may arrive in the next ``rr_clk`` cycle and is byte 0 of
 a frame. A ring access that is under way in the core when ``rr_rst_n`` falls
 completes in the core, and its response is lost.
