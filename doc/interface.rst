@@ -196,8 +196,16 @@ cw_kept            out    1      choice neither: the row keeps its hard decision
 Fill beats come at most two in any eight cycles to one partition and are
 always accepted. The top sends ``seq_start`` of level 2 or 3 only after the
 last ``lbl_`` beat of the previous level has reached every row partition.
-After the last level-3 beat a row partition offers its 32 rows of that slot
-in order on ``cw_``.
+After the last level-3 beat (all 16 beats, in any order) a row partition
+offers its 32 rows of that slot in order on ``cw_``. Because ``cw_ready``
+passes through the partition's input register, ``cw_valid`` is a one-cycle
+offer: a row is taken when ``cw_ready`` is high in the cycle after its
+offer, and a row not taken is offered again two cycles later. The order of
+the entries in ``cw_flip`` is free, and entries past ``cw_count`` are zero.
+
+Inside a row partition the level-3 descriptor writes rank after fill and
+before egress on the LLR banks. A ``seq_start`` that arrives while a level
+is still running is held and acted on when the level ends.
 
 gcd_outer
 ~~~~~~~~~
@@ -224,7 +232,7 @@ Where requests meet
 =======================================  =====================================================
 meeting                                  outcome
 =======================================  =====================================================
-fill, egress and fetch on the LLR banks  fill first, then egress, then fetch; fetch stalls
+fill, egress and fetch on the LLR banks  fill, then descriptor writes, egress, fetch
 new third read and a busy slot           ``nd_ready`` stays low until egress frees a slot
 ring write and codeword start            sampled at the first word; see above
 ring access and core reset               the access fails with response 0xC0
