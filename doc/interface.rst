@@ -212,7 +212,12 @@ gcd_outer
 
 The four report inputs ``rel0_`` to ``rel3_`` carry the reports of row
 partitions 0 to 3 with the same fields as ``rel_``. Global row is
-``4 * rel_row + p``.
+``4 * rel_row + p``. The outer collects reports in four beat registers of
+eight rows, so no report of beat ``b + 4`` may arrive before beat ``b`` is
+complete: no row partition may run more than six local rows ahead of the
+slowest. The row partitions start a level together and run in lockstep
+apart from fill and egress stalls, which stay well inside this. The
+threshold of a level is read from ``cfg_threshold`` at ``seq_start``.
 
 =================  =====  =====  ===============================================
 port               dir    width  meaning
