@@ -1380,8 +1380,8 @@ module garonne_gcd_tb;
 
   // rr_rst_n alone for its minimum length at each cycle of a frame in turn,
   // with the next access in the first cycle after the reset. Interrupted
-  // writes go to the thresholds, which leave the error-free clean codewords
-  // unchanged, so every codeword is still checked. A write whose four bytes
+  // writes go to the thresholds, kept below any clean row's reliability, so
+  // every codeword is still checked. A write whose four bytes
   // were all sent may or may not have reached the core.
   task automatic run_reset_ring();
     logic [7:0] status;
@@ -1418,7 +1418,9 @@ module garonne_gcd_tb;
       address = (k % 4 == 1) ? ADDRESS_THRESH12 : ADDRESS_THRESH3;
       ring_lock();
       old_value = register_model[address[3:0]];
-      new_value = (old_value ^ 16'(1 + draw(random_ring, 255))) & register_mask(address);
+      // thresholds stay below 32: a clean row's second candidate differs in
+      // at least four strong positions, so no clean row becomes an erasure
+      new_value = (old_value ^ 16'(1 + draw(random_ring, 30))) & register_mask(address) & 16'h1F1F;
       if (write) begin
         ring_transfer({8'h00, 1'b1, address, new_value}, k, response, dropped);
       end else begin
