@@ -101,7 +101,10 @@ module gcd_list_sel
     sum_row <= lane_row;
     sum_first <= lane_first;
     sum_last <= lane_last;
-    for (int i = 0; i < N_LANES; i++) begin
+  end
+
+  for (genvar i = 0; i < N_LANES; i++) begin : g_sum
+    always_ff @(posedge sum_clock) begin
       sum_candidate[i].valid <= lane_ok[i];
       sum_candidate[i].metric <= metric_sum(lane_flip_weight[i]);
       sum_candidate[i].label <= lane_label[i];
@@ -118,8 +121,8 @@ module gcd_list_sel
   logic compare_first;
   logic compare_last;
   candidate_t [N_LANES-1:0] compare_candidate;
-  logic [N_LANES-1:0][N_LANES-1:0] beats;
-  logic [N_LANES-1:0][N_LANES-1:0] same_label;
+  logic [N_LANES * N_LANES - 1:0] beats;
+  logic [N_LANES * N_LANES - 1:0] same_label;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,7 +142,8 @@ module gcd_list_sel
     .clk_gated(compare_clock)
   );
 
-  // beats[a][b], a < b: the later candidate b wins over a
+  // Pair (a, b) is bit N_LANES * a + b. For a < b, beats says that the
+  // later candidate b wins over a.
   always_ff @(posedge compare_clock) begin
     compare_row <= sum_row;
     compare_first <= sum_first;
@@ -148,11 +152,11 @@ module gcd_list_sel
     for (int a = 0; a < N_LANES; a++) begin
       for (int b = 0; b < N_LANES; b++) begin
         if (a < b) begin
-          beats[a][b] <= later_wins(sum_candidate[b].metric, sum_candidate[a].metric);
-          same_label[a][b] <= (sum_candidate[a].label == sum_candidate[b].label);
+          beats[N_LANES * a + b] <= later_wins(sum_candidate[b].metric, sum_candidate[a].metric);
+          same_label[N_LANES * a + b] <= (sum_candidate[a].label == sum_candidate[b].label);
         end else begin
-          beats[a][b] <= 1'b0;
-          same_label[a][b] <= 1'b0;
+          beats[N_LANES * a + b] <= 1'b0;
+          same_label[N_LANES * a + b] <= 1'b0;
         end
       end
     end
@@ -168,7 +172,7 @@ module gcd_list_sel
   logic [N_LANES-1:0] over_best;
   logic [N_LANES-1:0] over_second;
   logic [N_LANES-1:0] best_label_same;
-  logic [N_LANES-1:0][N_LANES-1:0] same;
+  logic [N_LANES * N_LANES - 1:0] same;
 
   // The first cycle of a row starts from an empty pair.
   assign best_on = held_best.valid & ~compare_first;
@@ -182,11 +186,11 @@ module gcd_list_sel
       best_label_same[i] = (compare_candidate[i].label == held_best.label);
       for (int j = 0; j < N_LANES; j++) begin
         if (i < j) begin
-          same[i][j] = same_label[i][j];
+          same[N_LANES * i + j] = same_label[N_LANES * i + j];
         end else if (i > j) begin
-          same[i][j] = same_label[j][i];
+          same[N_LANES * i + j] = same_label[N_LANES * j + i];
         end else begin
-          same[i][j] = 1'b1;
+          same[N_LANES * i + j] = 1'b1;
         end
       end
     end
@@ -203,9 +207,9 @@ module gcd_list_sel
       best_new[i] = compare_candidate[i].valid & (~best_on | over_best[i]);
       for (int j = 0; j < N_LANES; j++) begin
         if (j < i) begin
-          best_new[i] = best_new[i] & (~compare_candidate[j].valid | beats[j][i]);
+          best_new[i] = best_new[i] & (~compare_candidate[j].valid | beats[N_LANES * j + i]);
         end else if (j > i) begin
-          best_new[i] = best_new[i] & (~compare_candidate[j].valid | ~beats[i][j]);
+          best_new[i] = best_new[i] & (~compare_candidate[j].valid | ~beats[N_LANES * i + j]);
         end
       end
     end
@@ -218,7 +222,7 @@ module gcd_list_sel
   // Second for each possible best, worked out in parallel and then picked
   // by the best's one-hot, so that no comparison waits for the best.
   logic [SOURCES-1:0] second_if_held;
-  logic [N_LANES-1:0][SOURCES-1:0] second_if_new;
+  logic [N_LANES * SOURCES - 1:0] second_if_new;
 
   always_comb begin
     logic [N_LANES-1:0] eligible;
@@ -234,9 +238,9 @@ module gcd_list_sel
       second_if_held[HELD_SECOND] = second_if_held[HELD_SECOND] & (~eligible[j] | ~over_second[j]);
       for (int k = 0; k < N_LANES; k++) begin
         if (k < j) begin
-          second_if_held[j] = second_if_held[j] & (~eligible[k] | beats[k][j]);
+          second_if_held[j] = second_if_held[j] & (~eligible[k] | beats[N_LANES * k + j]);
         end else if (k > j) begin
-          second_if_held[j] = second_if_held[j] & (~eligible[k] | ~beats[j][k]);
+          second_if_held[j] = second_if_held[j] & (~eligible[k] | ~beats[N_LANES * j + k]);
         end
       end
     end
@@ -251,21 +255,21 @@ module gcd_list_sel
       earlier_is_best = best_on & ~best_label_same[i];
       earlier_on = earlier_is_best | (best_on & second_on);
       for (int j = 0; j < N_LANES; j++) begin
-        eligible[j] = compare_candidate[j].valid & ~same[i][j];
+        eligible[j] = compare_candidate[j].valid & ~same[N_LANES * i + j];
         over_earlier[j] = earlier_is_best ? over_best[j] : over_second[j];
       end
-      second_if_new[i] = '0;
-      second_if_new[i][HELD_BEST] = earlier_is_best;
-      second_if_new[i][HELD_SECOND] = ~earlier_is_best & best_on & second_on;
+      second_if_new[SOURCES * i +: SOURCES] = '0;
+      second_if_new[SOURCES * i + HELD_BEST] = earlier_is_best;
+      second_if_new[SOURCES * i + HELD_SECOND] = ~earlier_is_best & best_on & second_on;
       for (int j = 0; j < N_LANES; j++) begin
-        second_if_new[i][j] = eligible[j] & (~earlier_on | over_earlier[j]);
-        second_if_new[i][HELD_BEST] = second_if_new[i][HELD_BEST] & (~eligible[j] | ~over_earlier[j]);
-        second_if_new[i][HELD_SECOND] = second_if_new[i][HELD_SECOND] & (~eligible[j] | ~over_earlier[j]);
+        second_if_new[SOURCES * i + j] = eligible[j] & (~earlier_on | over_earlier[j]);
+        second_if_new[SOURCES * i + HELD_BEST] = second_if_new[SOURCES * i + HELD_BEST] & (~eligible[j] | ~over_earlier[j]);
+        second_if_new[SOURCES * i + HELD_SECOND] = second_if_new[SOURCES * i + HELD_SECOND] & (~eligible[j] | ~over_earlier[j]);
         for (int k = 0; k < N_LANES; k++) begin
           if (k < j) begin
-            second_if_new[i][j] = second_if_new[i][j] & (~eligible[k] | beats[k][j]);
+            second_if_new[SOURCES * i + j] = second_if_new[SOURCES * i + j] & (~eligible[k] | beats[N_LANES * k + j]);
           end else if (k > j) begin
-            second_if_new[i][j] = second_if_new[i][j] & (~eligible[k] | ~beats[j][k]);
+            second_if_new[SOURCES * i + j] = second_if_new[SOURCES * i + j] & (~eligible[k] | ~beats[N_LANES * j + k]);
           end
         end
       end
@@ -283,7 +287,7 @@ module gcd_list_sel
     best_pick[HELD_BEST] = best_held;
     second_pick = best_held ? second_if_held : '0;
     for (int i = 0; i < N_LANES; i++) begin
-      second_pick = second_pick | (best_new[i] ? second_if_new[i] : '0);
+      second_pick = second_pick | (best_new[i] ? second_if_new[SOURCES * i +: SOURCES] : '0);
     end
     merged_best = '0;
     merged_second = '0;

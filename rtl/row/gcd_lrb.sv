@@ -34,9 +34,10 @@ module gcd_lrb (
   output logic [31:0] lrb_weight
 );
 
-  typedef logic [127:0][6:0] position_table_t;
-  typedef logic [31:0][6:0] quarter_table_t;
-  typedef logic [6:0][6:0] matrix_t;
+  // flat tables, entry e at [7e+6:7e]
+  typedef logic [895:0] position_table_t;
+  typedef logic [223:0] quarter_table_t;
+  typedef logic [48:0] matrix_t;
 
   // GF(2^7) with x^7 + x^3 + 1, for the constant tables
   function automatic logic [6:0] alpha_power(input int exponent);
@@ -52,7 +53,7 @@ module gcd_lrb (
     logic [6:0] result;
     result = '0;
     for (int i = 0; i < 7; i++) begin
-      result = result ^ (value[i] ? columns[i] : 7'd0);
+      result = result ^ (value[i] ? columns[7 * i +: 7] : 7'd0);
     end
     return result;
   endfunction
@@ -61,9 +62,9 @@ module gcd_lrb (
   function automatic position_table_t position_table(input int power);
     position_table_t entries;
     for (int j = 0; j < 127; j++) begin
-      entries[j] = alpha_power(power * j);
+      entries[7 * j +: 7] = alpha_power(power * j);
     end
-    entries[127] = '0;
+    entries[895:889] = '0;
     return entries;
   endfunction
 
@@ -71,7 +72,7 @@ module gcd_lrb (
   function automatic quarter_table_t quarter_table(input int power);
     quarter_table_t entries;
     for (int i = 0; i < 32; i++) begin
-      entries[i] = alpha_power(power * i);
+      entries[7 * i +: 7] = alpha_power(power * i);
     end
     return entries;
   endfunction
@@ -80,7 +81,7 @@ module gcd_lrb (
   function automatic matrix_t shift_matrix(input int shift);
     matrix_t columns;
     for (int i = 0; i < 7; i++) begin
-      columns[i] = alpha_power(i + shift);
+      columns[7 * i +: 7] = alpha_power(i + shift);
     end
     return columns;
   endfunction
@@ -90,7 +91,7 @@ module gcd_lrb (
     logic [31:0] terms;
     for (int b = 0; b < 7; b++) begin
       for (int i = 0; i < 32; i++) begin
-        terms[i] = bits[i] & entries[i][b];
+        terms[i] = bits[i] & entries[7 * i + b];
       end
       result[b] = ^terms;
     end
@@ -153,8 +154,8 @@ module gcd_lrb (
   logic [7:0] bit_selected;
   logic [1:0] class_now;
 
-  always_comb begin
-    for (int v = 0; v < 4; v++) begin
+  for (genvar v = 0; v < 4; v++) begin : g_class
+    always_comb begin
       for (int j = 0; j < 128; j++) begin
         candidate[v][j] = remaining[j] & ({magnitude_high[j], magnitude_low[j]} == 2'(v));
       end
@@ -264,11 +265,11 @@ module gcd_lrb (
   lrb_entry_t [2:0] entry_held;
 
   assign entry_now.position = found_position;
-  assign entry_now.c1 = TERM1[found_position];
-  assign entry_now.c3 = TERM3[found_position];
-  assign entry_now.c5 = TERM5[found_position];
-  assign entry_now.c7 = TERM7[found_position];
-  assign entry_now.cx = TERM9[found_position][2:0];
+  assign entry_now.c1 = TERM1[7 * found_position +: 7];
+  assign entry_now.c3 = TERM3[7 * found_position +: 7];
+  assign entry_now.c5 = TERM5[7 * found_position +: 7];
+  assign entry_now.c7 = TERM7[7 * found_position +: 7];
+  assign entry_now.cx = TERM9[7 * found_position +: 3];
   assign entry_now.weight = weight[8 * found_class +: 8];
 
   // LRB[0] to LRB[2] wait for LRB[3]

@@ -39,9 +39,9 @@ module gcd_row_record
   assign choice_even = label_choice[2 * partition +: 2];
   assign choice_odd = label_choice[2 * ({1'b0, partition} + 3'd4) +: 2];
 
-  // corrected labels, one row pair per group
-  logic [15:0][1:0][7:0] key1_pair;
-  logic [15:0][1:0][7:0] key2_pair;
+  // corrected labels, local row r at [8r+7:8r]
+  logic [255:0] key1_pair;
+  logic [255:0] key2_pair;
 
   for (genvar g = 0; g < 16; g++) begin : g_key
     logic write_group;
@@ -77,25 +77,25 @@ module gcd_row_record
       key2_q <= {label_odd, label_even};
     end
 
-    assign key1_pair[g] = key1_q;
-    assign key2_pair[g] = key2_q;
+    assign key1_pair[16 * g +: 16] = key1_q;
+    assign key2_pair[16 * g +: 16] = key2_q;
   end
 
-  assign key1 = key1_pair[key_row[4:1]][key_row[0]];
-  assign key2 = key2_pair[key_row[4:1]][key_row[0]];
+  assign key1 = key1_pair[8 * key_row +: 8];
+  assign key2 = key2_pair[8 * key_row +: 8];
 
-  // level-3 choices by slot
-  logic [1:0][15:0][1:0][1:0] choice_pair;
+  // level-3 choices, local row r of slot s at [64s+2r+1:64s+2r]
+  logic [127:0] choice_pair;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 16; g++) begin
       if (label_valid && label_level == 2'd3 && label_group == 4'(g)) begin
-        choice_pair[decode_slot][g] <= {choice_odd, choice_even};
+        choice_pair[4 * {decode_slot, 4'(g)} +: 4] <= {choice_odd, choice_even};
       end
     end
   end
 
-  assign choice = choice_pair[choice_slot][choice_row[4:1]][choice_row[0]];
+  assign choice = choice_pair[2 * {choice_slot, choice_row} +: 2];
 
   // a level has 16 beats
   logic [3:0] beat_count;
