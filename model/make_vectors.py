@@ -34,6 +34,12 @@ TIE_WEIGHTS = (0x30, 0x40, 0x50, 0xE0)
 # LLR table of the ring set: opposite read polarity, all four magnitudes
 RING_TABLE = ((1, 3), (1, 2), (1, 1), (0, 0), (1, 0), (0, 1), (0, 2), (0, 3))
 
+# workload row that the back-pressure run holds before it leaves (word 168)
+HELD_SECOND_ROW = 84
+
+# only weak position of the ring set's magnitude-2 rows
+WEAK_POSITION = 40
+
 
 class VectorError(Exception):
     pass
@@ -283,16 +289,26 @@ def make_workload(rng, nrng):
         if result.rows == page.truth and result.levels[0].corrected and result.levels[1].corrected and row_fixes:
             pages.append(page)
 
+    # Codeword 2 chooses the second candidate at level 3 in one row that
+    # leaves late. The back-pressure run holds egress before that row until
+    # codeword 3 has decoded, so the choice must survive codeword 3's labels.
+    pages[2].craft([HELD_SECOND_ROW], "held second", paired(3, [0, 0, 3, 3], [0, 0, 1, 1]),
+                   lambda reports, labels: wrong(reports[2], labels[2], 2) and reports[2].second_label == labels[2])
+
     codewords = [page.reads for page in pages]
     results, eco_results = both(codewords, [])
     for n, result in enumerate(results):
         require(result.rows == pages[n].truth and result.status == n << 12, "workload codeword not corrected")
+    choices = [result.levels[2].result.choices for result in results]
+    require([r for r in range(128) if choices[2][r] != outer.CHOICE_BEST] == [HELD_SECOND_ROW]
+            and choices[2][HELD_SECOND_ROW] == outer.CHOICE_SECOND, "codeword 2: second not chosen in the held row")
+    require(choices[3] == [outer.CHOICE_BEST] * 128, "codeword 3: a choice other than best")
     bit_errors = sum(bin(a ^ b).count("1") for result in results for a, b in zip(result.hd, result.rows))
     corrected = [sum(result.levels[i].corrected for result in results) for i in range(3)]
     erased = [sum(len(result.levels[i].result.erasures) for result in results) for i in range(3)]
     return codewords, [], results, eco_results, (
         f"sigma {WORKLOAD_SIGMA}, {bit_errors} hard-decision errors, labels corrected by level {corrected}, "
-        f"erasures {erased}, {drawn} codewords drawn")
+        f"erasures {erased}, {drawn} codewords drawn; codeword 2 chooses second in row {HELD_SECOND_ROW}")
 
 
 def make_levels(rng, nrng):
@@ -543,6 +559,22 @@ def make_ring(rng, nrng):
                 page.craft([r], f"level {level}", make, accept(r))
         pages.append(page)
 
+    # One row per partition in codeword 5 whose only weak position is at
+    # magnitude 2, with three strong errors away from positions 0 to 3, which
+    # fill the other least reliable places. Level 3 finds the truth only by
+    # flipping the weak position, so the finder must rank magnitude 2 first.
+    def weak_magnitude_2(rng):
+        strong = rng.sample([j for j in range(4, rowcode.PARITY_POSITION) if j != WEAK_POSITION], 3)
+        return {WEAK_POSITION: 2, **{j: 3 for j in strong}}, {}
+
+    def flips_weak_position(reports, labels):
+        return (right(reports[2], labels[2]) and reports[2].lrb[0] == WEAK_POSITION
+                and WEAK_POSITION in reports[2].best_flips)
+
+    for partition in range(4):
+        pages[5].craft(pages[5].free_rows(1, range(partition, 128, 4)), "weak magnitude 2", weak_magnitude_2,
+                       flips_weak_position)
+
     codewords = [page.reads for page in pages]
     results, eco_results = both(codewords, writes)
     for index, (page, result) in enumerate(zip(pages, results)):
@@ -551,9 +583,18 @@ def make_ring(rng, nrng):
             before = engine.decode_codeword(page.reads, configs[index - 1], sequence=index)
             require((before.words, before.status) != (result.words, result.status),
                     f"the writes before codeword {index} change nothing")
+    weak_rows = pages[5].rows_of("weak magnitude 2")
+    require(sorted(r % 4 for r in weak_rows) == [0, 1, 2, 3], "codeword 5: not one weak row per partition")
+    for r in weak_rows:
+        require(results[5].mag[r].count(2) == 1 and results[5].mag[r][WEAK_POSITION] == 2
+                and min(results[5].mag[r]) == 2, f"codeword 5 row {r}: magnitudes other than planned")
+        require(WEAK_POSITION in results[5].levels[2].reports[r].best_flips
+                and results[5].levels[2].result.choices[r] == outer.CHOICE_BEST,
+                f"codeword 5 row {r}: the weak position is not flipped in the delivered row")
     return codewords, writes, results, eco_results, (
         "LLR_LO and LLR_HI before codeword 1, WEIGHT01 before 2, WEIGHT23 before 3, THRESH12 before 4, "
         "THRESH3 before 5, two with unused bits set; each codeword decodes only with its own sample; "
+        f"codeword 5 rows {weak_rows} decoded by flipping magnitude-2 position {WEAK_POSITION}; "
         f"status {status_text(results)}")
 
 

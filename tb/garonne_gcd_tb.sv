@@ -29,6 +29,12 @@ module garonne_gcd_tb;
   localparam int CODEWORD_CYCLES_LIMIT = 1024;
   localparam real FOREVER_NS = 1.0e15;
 
+  // The back-pressure run gives a codeword this long after its last word to
+  // decode, against about 940 cycles to the first egress word of an unloaded
+  // workload codeword.
+  localparam int DECODE_CYCLES = 1500;
+  localparam int HOLD_LIMIT = 6000;
+
   // ring registers
   localparam logic [6:0] ADDRESS_ID = 7'h00;
   localparam logic [6:0] ADDRESS_LLR_LO = 7'h02;
@@ -167,6 +173,7 @@ module garonne_gcd_tb;
   int junk_total = 0;
   int read3_wait [MAX_CODEWORDS];
   longint sof_cycle [MAX_CODEWORDS];
+  longint arrival_cycle [MAX_CODEWORDS];
   logic [4:0] phase_seen [MAX_CODEWORDS];
   int config_done = 0;
 
@@ -432,6 +439,7 @@ module garonne_gcd_tb;
       junk_before[n] = 0;
       read3_wait[n] = 0;
       sof_cycle[n] = 0;
+      arrival_cycle[n] = 0;
       egress_cycle[n] = 0;
       phase_seen[n] = '0;
     end
@@ -660,6 +668,7 @@ module garonne_gcd_tb;
         in_word++;
         if (in_word == WORDS_IN) begin
           phase_seen[in_codeword][PHASE_DECODE] = 1'b1;
+          arrival_cycle[in_codeword] = cycle;
           expected_queue.push_back(in_codeword);
           eg_codeword = expected_queue[0];
           in_active = 1'b0;
@@ -1269,8 +1278,12 @@ module garonne_gcd_tb;
   endtask
 
   // Host back-pressure across a fill: after 28 rows of codeword n have left,
-  // hs_ready stays low for 1,000 cycles and until read 3 of codeword n+2 has
-  // waited for a slot, with long ingress gaps elsewhere.
+  // hs_ready stays low for 1,000 cycles, until read 3 of codeword n+2 has
+  // waited for a slot and until codeword n+1 has had time to decode. This is
+  // done for codewords 1, 2 and 3, so that each slot in turn waits decoded
+  // behind the other, with long ingress gaps elsewhere. Row 84 of codeword 2
+  // takes its second candidate, and that choice must survive the label beats
+  // of codeword 3.
   task automatic run_backpressure();
     codeword_limit = codewords < 6 ? codewords : 6;
     valid_permille = 950;
@@ -1283,6 +1296,7 @@ module garonne_gcd_tb;
     fork
       config_writer();
       egress_hold(1);
+      egress_hold(2);
       egress_hold(3);
     join_none
     wait_traffic_done();
@@ -1290,7 +1304,10 @@ module garonne_gcd_tb;
 
   task automatic egress_hold(input int n);
     longint start;
+    int next;
     int later;
+    bit decoded;
+    next = n + 1;
     later = n + 2;
     while (!(eg_codeword == n && eg_word >= 56) && !run_finished) begin
       @(posedge clk);
@@ -1300,13 +1317,20 @@ module garonne_gcd_tb;
     end
     ready_low = 1'b1;
     start = cycle;
-    while (!(cycle - start >= 1000 && (later >= codeword_limit || read3_wait[later] >= 200)) &&
-           cycle - start < 5000) begin
+    decoded = next >= codeword_limit;
+    while (!(cycle - start >= 1000 && (later >= codeword_limit || read3_wait[later] >= 200) && decoded) &&
+           cycle - start < HOLD_LIMIT) begin
       @(posedge clk);
+      decoded = next >= codeword_limit ||
+                (phase_seen[next][PHASE_DECODE] && cycle - arrival_cycle[next] >= DECODE_CYCLES);
     end
     ready_low = 1'b0;
     $display("hs_ready held low for %0d cycles after word 56 of codeword %0d; read 3 of codeword %0d waited %0d cycles",
              cycle - start, n, later, later < MAX_CODEWORDS ? read3_wait[later] : 0);
+    if (!decoded) begin
+      fail($sformatf("codeword %0d had not had %0d cycles to decode when the hold on codeword %0d ended", next,
+                     DECODE_CYCLES, n));
+    end
   endtask
 
   // A long core reset first, in which ring accesses must fail. Then rst_n

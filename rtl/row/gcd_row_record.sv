@@ -88,9 +88,11 @@ module gcd_row_record
   logic [127:0] choice_pair;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 16; g++) begin
-      if (label_valid && label_level == 2'd3 && label_group == 4'(g)) begin
-        choice_pair[4 * {decode_slot, 4'(g)} +: 4] <= {choice_odd, choice_even};
+    for (int s = 0; s < 2; s++) begin
+      for (int g = 0; g < 16; g++) begin
+        if (label_valid && label_level == 2'd3 && decode_slot == 1'(s) && label_group == 4'(g)) begin
+          choice_pair[64 * s + 4 * g +: 4] <= {choice_odd, choice_even};
+        end
       end
     end
   end
