@@ -313,3 +313,58 @@ Labels from the outer partition reach all four row partitions in at most
 five cycles, counted from the outer's output register to the row's input
 register, and reports return in at most five. The top's broadcast stations
 are plain pipeline registers with no arbitration.
+
+Floorplan
+---------
+
+The partitions form one column on the west side of the die, from north to
+south R0, R1, the outer partition, R2 and R3, all 84 um wide and 5 um apart.
+The channels between them hold no cells. The top's own area is an L-shaped
+spine of two abutted, aligned rectangles: a north band over the whole width,
+which holds the read merge and its two stash SRAMs next to the ``nd_``
+pins, and an east strip down the full height, which carries the fill bus,
+the label and report stations, the ring node next to its pins and, at its
+south end, the egress next to the ``hs_`` pins. The outer partition sits in
+the middle of the column, so that labels reach the farthest row partition
+through one station.
+
+Each outline is sized from the flow's synthesized netlist at 56%
+utilization, counted after the swap to scan flops and with taps (cell area
+with taps plus macro area, over core area). ``flow/size_outline.py`` writes
+the figures into each level's ``outline.mk``:
+
+==============  ========  =========  ==========  ===========  ==============
+level           cells     cell area  macro area  outline      at the plan
+==============  ========  =========  ==========  ===========  ==============
+gcd_row         42,206    5,951 um2  1,492 um2   84 x 163 um  84 x 93 um
+gcd_outer       23,573    3,491 um2  722 um2     84 x 93 um   84 x 68 um
+garonne_gcd     (column)                         113 x 817 um 113 x 520 um
+==============  ========  =========  ==========  ===========  ==============
+
+The row partition is 75% taller than planned because a Chase lane
+synthesizes to about 5,600 cells against 3,500, and the top grows with it.
+These outlines are not frozen yet.
+
+In a row partition the two LLR banks are stacked flush with the west edge
+and mirrored, so that their pins face east, with a 4 um keep-out in front
+of the pins. The candidate-list SRAM sits on the south edge next to the list
+selector, with room for the late ECO beside it. The outer partition stacks
+its two label SRAMs the same way. Partition pins are on the east edge.
+
+Partitions route on M2 to M6 and have M1/M2 rails and M5/M6 straps, with
+supply pins on M6. The top routes signals up to M7 and adds an M8/M9 mesh
+that drops to the partitions' M6 pins.
+
+Clocking
+--------
+
+``clk`` enters on the east edge and clocks the top's registers, the two
+stash SRAMs and every partition. ``rr_clk`` clocks only the ring node and
+the ring side of its synchronizers. Every partition port is registered next
+to its pin, and port budgets count from the mean clock arrival at the port
+registers, so one set of budgets serves all four row instances. Clock gates
+are ICG cells behind ``gcd_clock_gate`` on register groups of eight bits or
+more that share an enable, with the test enable on ``scan_en``.
+
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every
+flop is a scan flop, and each chain holds one clock domain.
