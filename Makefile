@@ -1,0 +1,162 @@
+# Garonne-GCD: partitions, their abstracts, then the top, on OpenROAD-flow-scripts
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK := build/flow
+STAMPS := $(WORK)/stamps
+NUM_CORES ?= 8
+
+# The platform's own list is replaced on the command line. DFFHQx4 is barred
+# so that every flop maps to DFFHQN, which has a scan twin. SDFH stays free so
+# that repair can size the scan flops. RVT is loaded only for the clock gate
+# that the RTL instantiates; left free, ABC maps most logic to it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_R
+
+# Synthesis maps to LVT alone. Repair then swaps critical cells to SLVT,
+# which keeps SLVT under the specification's 28% (ABC left free took 30%).
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(or $(2),$(DONT_USE))'
+results = $(WORK)/results/asap7/$(1)/base
+
+.PHONY: all
+all: garonne_gcd-place
+
+# Stage stamps
+# A stage reruns when the content of its inputs changes, whatever their dates:
+# each stamp's name carries a hash of its inputs and of the stage before it.
+digest = $(shell (echo '$(2)'; cat $(sort $(1))) | sha1sum | cut -c1-16)
+
+PACKAGES := $(sort $(wildcard rtl/*/*_pkg.sv))
+rtl_of = $(PACKAGES) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv $(foreach dir,$(1),rtl/$(dir)/*.sv)))
+SYNTH_INPUTS := flow/common.mk $(wildcard flow/hooks/synth_*.tcl)
+FLOORPLAN_INPUTS := $(wildcard flow/hooks/scan_swap.tcl flow/hooks/macros.tcl flow/hooks/pins.tcl flow/hooks/pdn_*.tcl flow/hooks/set_rc.tcl)
+PLACE_INPUTS := $(wildcard flow/hooks/post_global_place.tcl flow/hooks/scan_stitch.tcl flow/hooks/check_placed.tcl)
+
+ROW_RTL := $(call rtl_of,row)
+OUTER_RTL := $(call rtl_of,outer)
+TOP_RTL := $(call rtl_of,row outer top)
+
+define stages
+$(1)_SYNTH := $(STAMPS)/$(1)-synth-$(call digest,$(2) $(SYNTH_INPUTS) flow/$(1)/config.mk constraints/$(1).sdc,$(SYNTH_DONT_USE))
+$(1)_FLOORPLAN := $(STAMPS)/$(1)-floorplan-$$(call digest,$(FLOORPLAN_INPUTS) $(wildcard flow/$(1)/*.mk flow/$(1)/*.tcl),$$($(1)_SYNTH))
+$(1)_GLOBAL_PLACE := $(STAMPS)/$(1)-global_place-$$(call digest,$(PLACE_INPUTS),$$($(1)_FLOORPLAN))
+$(1)_PLACE := $(STAMPS)/$(1)-place-$$(call digest,,$$($(1)_GLOBAL_PLACE))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place
+$(1)-synth: $$($(1)_SYNTH)
+$(1)-floorplan: $$($(1)_FLOORPLAN)
+$(1)-global_place: $$($(1)_GLOBAL_PLACE)
+$(1)-place: $$($(1)_PLACE)
+
+$$($(1)_SYNTH):
+	$$(call flow,$(1),$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
+	@mkdir -p $$(@D) && touch $$@
+
+$$($(1)_FLOORPLAN): $$($(1)_SYNTH)
+	$$(call flow,$(1)) do-1_synth do-floorplan
+	@touch $$@
+
+$$($(1)_GLOBAL_PLACE): $$($(1)_FLOORPLAN)
+	$$(call flow,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@touch $$@
+
+$$($(1)_PLACE): $$($(1)_GLOBAL_PLACE)
+	$$(call flow,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@touch $$@
+endef
+
+$(eval $(call stages,gcd_row,$(ROW_RTL)))
+$(eval $(call stages,gcd_outer,$(OUTER_RTL)))
+
+# Partition abstracts for the top
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the views come from a copy of the placed database whose SDC drops it. Each
+# corner's view is written in a session of its own: with several corners
+# loaded, every view gets the slow clock-to-output.
+define abstract
+$(1)_ABSTRACT := $(STAMPS)/$(1)-abstract-$$(call digest,,$$($(1)_PLACE))
+
+.PHONY: $(1)-abstract
+$(1)-abstract: $$($(1)_ABSTRACT)
+
+$$($(1)_ABSTRACT): $$($(1)_PLACE)
+	cp $(call results,$(1))/3_place.odb $(call results,$(1))/3_place_abstract.odb
+	grep -v 'set_driving_cell .*get_ports {clk}' $(call results,$(1))/3_place.sdc > $(call results,$(1))/3_place_abstract.sdc
+	$$(call flow,$(1)) ABSTRACT_SOURCE=3_place_abstract CORNERS=slow do-generate_abstract
+	$$(call flow,$(1)) ABSTRACT_SOURCE=3_place_abstract CORNERS=typ do-generate_abstract
+	$$(call flow,$(1)) ABSTRACT_SOURCE=3_place_abstract CORNERS=fast do-generate_abstract
+	@touch $$@
+endef
+
+$(eval $(call abstract,gcd_row))
+$(eval $(call abstract,gcd_outer))
+
+# Top
+# Its synthesis treats the partitions as black boxes; floorplan and placement
+# use their abstracts.
+$(eval $(call stages,garonne_gcd,$(TOP_RTL)))
+$(garonne_gcd_FLOORPLAN): $(gcd_row_ABSTRACT) $(gcd_outer_ABSTRACT)
+
+# Outlines
+# Fixed at RTL freeze. Until then, rerun after synthesis and commit the files.
+.PHONY: outlines
+outlines: $(gcd_row_SYNTH) $(gcd_outer_SYNTH)
+	python3 flow/size_outline.py --top gcd_row --netlist $(call results,gcd_row)/1_2_yosys.v \
+	  --lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
+	  --out flow/gcd_row/outline.mk
+	python3 flow/size_outline.py --top gcd_outer --netlist $(call results,gcd_outer)/1_2_yosys.v \
+	  --lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+	  --out flow/gcd_outer/outline.mk
+	python3 flow/size_outline.py --top garonne_gcd \
+	  --row-outline flow/gcd_row/outline.mk --outer-outline flow/gcd_outer/outline.mk \
+	  --out flow/garonne_gcd/outline.mk
+
+# Placement pictures, in build/flow/LEVEL.png
+.PHONY: pictures
+pictures:
+	for level in gcd_row gcd_outer garonne_gcd; do \
+	  odb=$(WORK)/results/asap7/$$level/base/3_place.odb; \
+	  [ -f $$odb ] || continue; \
+	  PICTURE_ODB=$$odb PICTURE_BOXES=$(WORK)/$$level.boxes openroad -no_init -exit -threads 1 flow/picture.tcl; \
+	  klayout -zz -r flow/picture.py -rd boxes=$(WORK)/$$level.boxes -rd png=$(WORK)/$$level.png; \
+	done
+
+# Design file lists
+.PHONY: design-files
+design-files:
+	python3 flow/design_files.py
+
+# Continuous integration
+SIGNOFF_CI := build/signoff-ci
+LEVELS := garonne_gcd gcd_row gcd_outer
+
+.PHONY: ci ci-tests ci-floorplan $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%)
+ci: ci-tests $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%) ci-floorplan
+
+ci-tests:
+	python3 -m pytest -q tests
+
+# mutants run on the top, whose bench reaches every partition
+CI_CHECKS := lock,design,bench
+CI_CHECKS_garonne_gcd := lock,design,bench,mutants
+
+$(LEVELS:%=ci-signoff-%): ci-signoff-%:
+	signoff run signoff/$*.toml --only $(or $(CI_CHECKS_$*),$(CI_CHECKS)) --out $(SIGNOFF_CI)/$*
+
+# gcd_row goes on from global placement through legalization, so that the
+# floorplan check and sign-off's tap rule see a legal placement
+ci-early-gcd_row: $(gcd_row_PLACE)
+	signoff run signoff/gcd_row.toml --early $(call results,gcd_row)/3_place.odb --out $(SIGNOFF_CI)/gcd_row-early
+
+ci-early-gcd_outer: $(gcd_outer_SYNTH)
+	signoff run signoff/gcd_outer.toml --early $(call results,gcd_outer)/1_2_yosys.v --out $(SIGNOFF_CI)/gcd_outer-early
+
+ci-early-garonne_gcd: $(garonne_gcd_SYNTH)
+	signoff run signoff/garonne_gcd.toml --early $(call results,garonne_gcd)/1_2_yosys.v --out $(SIGNOFF_CI)/garonne_gcd-early
+
+ci-floorplan: $(gcd_row_PLACE)
+	python3 scripts/check_floorplan.py gcd_row

@@ -1,0 +1,44 @@
+# Top level: spine logic and stash SRAMs around the column of partitions
+
+export DESIGN_NAME = garonne_gcd
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*/*_pkg.sv)) \
+                       $(filter-out %_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(PROJECT_ROOT)/rtl/row/*.sv \
+                         $(PROJECT_ROOT)/rtl/outer/*.sv $(PROJECT_ROOT)/rtl/top/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/garonne_gcd.sdc
+
+# Partitions
+# Synthesis leaves them as black boxes. From the floorplan on they are the
+# abstracts of their placed databases, one timing view for each corner.
+export SYNTH_BLACKBOXES = gcd_row gcd_outer
+
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/hooks/synth_blackboxes.tcl
+
+# Flat: the hierarchical script needs a cost for every black box
+export SYNTH_HIERARCHICAL = 0
+PARTITION_RESULTS = $(WORK_HOME)/results/asap7/$(1)/base
+export ADDITIONAL_LEFS = $(call SRAM_LEF,fakeram_256x64) \
+                         $(call PARTITION_RESULTS,gcd_row)/gcd_row.lef $(call PARTITION_RESULTS,gcd_outer)/gcd_outer.lef
+# The partitions' SRAM views are loaded too, so that synthesis can take their
+# wrappers in rtl/common as black boxes.
+export ADDITIONAL_LIBS = $(call SRAM_LIB,fakeram_256x64) $(call SRAM_LIB,fakeram7_64x28) $(call SRAM_LIB,fakeram7_128x64)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                        $(call PARTITION_RESULTS,gcd_row)/gcd_row_slow.lib $(call PARTITION_RESULTS,gcd_outer)/gcd_outer_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                        $(call PARTITION_RESULTS,gcd_row)/gcd_row_fast.lib $(call PARTITION_RESULTS,gcd_outer)/gcd_outer_fast.lib
+
+# Floorplan
+# Rows stop 3 um above and below each partition, so that the 5 um channels
+# between them hold no row and their blockages no endcap.
+include $(FLOW_DIR)/garonne_gcd/outline.mk
+export MACRO_ROWS_HALO_Y = 3
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/garonne_gcd/macros.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/garonne_gcd/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/hooks/pdn_top.tcl
+
+# M8 and M9 carry power only, and the platform gives them no resistance
+export SET_RC_TCL = $(FLOW_DIR)/hooks/set_rc.tcl
+
+# Routing: signals M2 to M7, M8 and M9 for power
+export MAX_ROUTING_LAYER = M7

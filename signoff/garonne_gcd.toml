@@ -1,0 +1,93 @@
+# Top level, with the partitions as hardened blocks
+include = "signoff/garonne_gcd.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/garonne_gcd/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/garonne_gcd/base/6_final.odb"
+gds = "build/flow/results/asap7/garonne_gcd/base/6_final.gds"
+
+# Partitions
+[[macro]]
+name = "gcd_row"
+lef = "build/flow/results/asap7/gcd_row/base/gcd_row.lef"
+gds = "build/flow/results/asap7/gcd_row/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/gcd_row/base/gcd_row_slow.lib", typical = "build/flow/results/asap7/gcd_row/base/gcd_row_typ.lib", fast = "build/flow/results/asap7/gcd_row/base/gcd_row_fast.lib" }
+
+[[macro]]
+name = "gcd_outer"
+lef = "build/flow/results/asap7/gcd_outer/base/gcd_outer.lef"
+gds = "build/flow/results/asap7/gcd_outer/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/gcd_outer/base/gcd_outer_slow.lib", typical = "build/flow/results/asap7/gcd_outer/base/gcd_outer_typ.lib", fast = "build/flow/results/asap7/gcd_outer/base/gcd_outer_fast.lib" }
+
+# SRAMs: the stash at the top and those inside the partitions
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+# One SDC for both modes; it reads the mode's name
+[[mode]]
+name = "func"
+sdc = ["constraints/garonne_gcd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/garonne_gcd.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's own chains 5 to 7 are stitched after global placement; the RTL ties their outputs low"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and enters the two-flop u_core_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizer's flops are links of a scan chain, so scan_en muxes stand in front of them"
+
+# Ring handshake and the core's reset into the ring domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_q"]
+to = ["u_regs.u_request_sync.stage1"]
+reason = "the ring's request flag, rr_clk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge_q"]
+to = ["u_ring.u_acknowledge_sync.stage1"]
+reason = "the core's acknowledge flag, clk to rr_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_ring.u_core_reset_sync.stage1"]
+reason = "the core's synchronized reset, seen by the ring node to fail accesses while the core is in reset"
+
+# Request fields and response, held across the four-phase handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.field_q"]
+reason = "request fields stay stable from before the request rises until the acknowledge is seen; the core reads them only once the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.fail_q", "u_regs.value_q"]
+reason = "the response stays in its registers until the next access; the ring node reads it only once the synchronized acknowledge is up"

@@ -1,0 +1,56 @@
+# Row partition, hardened once for its four places at the top
+include = "signoff/gcd_row.limits.toml"
+design = "designs/gcd_row.json"
+
+[files]
+synth = "build/flow/results/asap7/gcd_row/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/gcd_row/base/6_final.odb"
+gds = "build/flow/results/asap7/gcd_row/base/6_final.gds"
+
+# SRAMs of this partition, and those of the rest of the design that the bench runs
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+# Port budgets
+# The top takes 70% of the cycle outside every port in func; in shift every
+# port has 4 ns, as at the top.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.823]
+output_ns = [0.0, 0.823]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+# One SDC for both modes; it reads the mode's name
+[[mode]]
+name = "func"
+sdc = ["constraints/gcd_row.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gcd_row.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement; the RTL ties scan_out low"
