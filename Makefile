@@ -15,7 +15,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_R
 # which keeps SLVT under the specification's 28% (ABC left free took 30%).
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
-flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stage targets have no order among them, so each call is serial
+# whatever -j this make runs with. MAKEFLAGS is cleared because the jobserver
+# it carries let two stages of one call run side by side.
+flow = MAKEFLAGS= $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(or $(2),$(DONT_USE))'
 results = $(WORK)/results/asap7/$(1)/base
