@@ -31,4 +31,5 @@ while not iterator.at_end():
 
 view.zoom_fit()
 box = canvas.bbox()
-view.save_image(png, 900, int(900 * box.height() / max(box.width(), 1)))
+scale = 1600 / max(box.width(), box.height())
+view.save_image(png, max(int(box.width() * scale), 200), max(int(box.height() * scale), 200))

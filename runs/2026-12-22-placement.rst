@@ -52,8 +52,25 @@ The outer partition met timing at its first placement: +258 ps register to
 register, +24 ps on the worst ``scan_en`` path, utilization 54.8%. Its
 worst register path runs in the key equation's window registers.
 
+garonne_gcd
+-----------
+
+The top was placed with the partitions' abstracts from their placed
+databases, the column R0, R1, outer, R2, R3 on the west side with 5 um
+channels under blockages, and the stash SRAMs in the north band.
+Register-to-register timing met in both runs (+204 ps, then +195 ps). The
+first run missed by 451 ps at ``scan_out[6]``, whose chain ended far from
+its east-edge pin, and ``scan_out`` is timed at 590 ps in ``func`` by the
+specification. The second run stitched the top's chains to end next to
+their pins, and every output then met (worst ``hs_valid``, +49 ps). The
+remaining misses are ``scan_en`` paths (886 endpoints, worst -173 ps),
+timed by the flow only; the fanout tree from the east-edge pin to the
+north band is the longest.
+
+The floorplan check passes on the top: four channels of 5.0 um with no
+cells, partitions and SRAMs where the plan puts them.
+
 Not run
 -------
 
-Clock trees, routing and every check after them; hold at FF; the top's
-placement is recorded separately when it completes.
+Clock trees, routing and every check after them; hold at FF; SLVT share.

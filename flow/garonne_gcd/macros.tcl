@@ -27,18 +27,20 @@ foreach inst [macros_of gcd_row] {
 set outer [macros_of gcd_outer]
 
 # Column, north to south, flush with the west edge under the north band
-# Channels between partitions hold no cells.
 set column [list [dict get $rows 0] [dict get $rows 1] $outer [dict get $rows 2] [dict get $rows 3]]
-set y [expr {$top - $::env(NORTH_BAND)}]
+set y [expr {$top - $::env(NORTH_BAND) + $::env(CHANNEL_WIDTH)}]
 set column_right $left
 foreach inst $column {
   lassign [macro_size $inst] width height
-  if {$inst ne [lindex $column 0]} {
-    hard_blockage $left [expr {$y - $::env(CHANNEL_WIDTH)}] [expr {$left + $width}] $y
-    set y [expr {$y - $::env(CHANNEL_WIDTH)}]
-  }
-  set y [place_below $inst $left [expr {$y - $height}] R0]
+  set y [place_below $inst $left [expr {$y - $::env(CHANNEL_WIDTH) - $height}] R0]
   set column_right [expr {max($column_right, $left + $width)}]
+}
+
+# Channels between the partitions, as placed, hold no cells
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach upper [lrange $column 0 end-1] lower [lrange $column 1 end] {
+  hard_blockage $left [expr {[[$lower getBBox] yMax] / double($dbu)}] \
+    $column_right [expr {[[$upper getBBox] yMin] / double($dbu)}]
 }
 if {$y < $bottom} {
   utl::error FLW 942 "the partition column runs [expr {$bottom - $y}] um below the core"

@@ -1,22 +1,43 @@
 # Scan chains, stitched by place
 
 # A partition has one chain from scan_in to scan_out. At the top, chains 5
-# and 6 take the core domain's own flops and chain 7 the ring domain's; chains
-# 0 to 4 run through the partitions. Flops join a chain in serpentine order
-# over 5 um bands, so each SI is fed from a near neighbour. A synchronizer's
-# second stage follows its first, so that the first stage feeds nothing else.
-# The RTL ties the chains' outputs low; those ties are dropped here.
+# and 6 take the core domain's own flops, south and north of their pins, and
+# chain 7 the ring domain's; chains 0 to 4 run through the partitions.
+# Scan ports are timed at speed in func, so a chain starts and ends next to
+# its pins: it runs out along one half of its flops, in 5 um bands away from
+# the pins, and back along the other half. A synchronizer's second stage
+# follows its first, so that the first stage feeds nothing else. The RTL ties
+# the chains' outputs low; those ties are dropped here.
 
-proc serpentine {insts} {
-  set band [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+proc pin_centre {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc u_order {insts pin} {
+  set block [ord::get_db_block]
+  set band [expr {5 * [$block getDbUnitsPerMicron]}]
+  set die [$block getDieArea]
+  lassign $pin pin_x pin_y
+  set to_side [expr {min($pin_x - [$die xMin], [$die xMax] - $pin_x)}]
+  set to_end [expr {min($pin_y - [$die yMin], [$die yMax] - $pin_y)}]
+  set side_pins [expr {$to_side < $to_end}]
+
+  # Distance from the pins' edge position, and the coordinate across it
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    if {$side_pins} {
+      lappend keyed [list [expr {abs($y - $pin_y) / $band}] $x $inst]
+    } else {
+      lappend keyed [list [expr {abs($x - $pin_x) / $band}] $y $inst]
+    }
   }
-  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-  return [lmap entry $keyed {lindex $entry 2}]
+  set across [lsort -integer -index 1 $keyed]
+  set half [expr {[llength $across] / 2}]
+  set out [lsort -integer -index 0 [lsort -integer -index 1 [lrange $across 0 [expr {$half - 1}]]]]
+  set back [lsort -integer -decreasing -index 0 [lsort -integer -decreasing -index 1 [lrange $across $half end]]]
+  return [lmap entry [concat $out $back] {lindex $entry 2}]
 }
 
 # Second stages move to just behind their first stages
@@ -89,14 +110,19 @@ proc scan_flops {clock} {
 
 set block [ord::get_db_block]
 if {[$block findBTerm scan_in] ne "NULL"} {
-  stitch scan_in scan_out [serpentine [scan_flops clk]]
+  stitch scan_in scan_out [u_order [scan_flops clk] [pin_centre scan_out]]
 } else {
-  set core [keep_synchronizers [serpentine [scan_flops clk]]]
-  set half [expr {[llength $core] / 2}]
-  if {[string match *stage1* [[lindex $core [expr {$half - 1}]] getName]]} {
-    incr half
+  set pin_y [lindex [pin_centre {scan_out[5]}] 1]
+  set south {}
+  set north {}
+  foreach inst [scan_flops clk] {
+    if {[lindex [$inst getLocation] 1] < $pin_y} {
+      lappend south $inst
+    } else {
+      lappend north $inst
+    }
   }
-  stitch {scan_in[5]} {scan_out[5]} [lrange $core 0 [expr {$half - 1}]]
-  stitch {scan_in[6]} {scan_out[6]} [lrange $core $half end]
-  stitch {scan_in[7]} {scan_out[7]} [keep_synchronizers [serpentine [scan_flops rr_clk]]]
+  stitch {scan_in[5]} {scan_out[5]} [keep_synchronizers [u_order $south [pin_centre {scan_out[5]}]]]
+  stitch {scan_in[6]} {scan_out[6]} [keep_synchronizers [u_order $north [pin_centre {scan_out[6]}]]]
+  stitch {scan_in[7]} {scan_out[7]} [keep_synchronizers [u_order [scan_flops rr_clk] [pin_centre {scan_out[7]}]]]
 }
