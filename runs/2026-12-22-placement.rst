@@ -31,14 +31,19 @@ ps), which the flow times at the functional period on purpose. Sign-off's
 ``func`` mode holds ``scan_en`` at 0 and its ``shift`` mode runs at 10 ns,
 so they are not functional paths.
 
-=====================  =========  =========
-figure                 place-a    place-b
-=====================  =========  =========
-WNS register to reg.   +67 ps     +81 ps
-WNS scan_en group      -25 ps     -33 ps
-TNS scan_en group      -11.7 ns   -5.8 ns
-utilization            --         54.8%
-=====================  =========  =========
+=====================  =========  =========  =========
+figure                 place-a    place-b    place-c
+=====================  =========  =========  =========
+WNS register to reg.   +67 ps     +81 ps     +59 ps
+WNS scan_en group      -25 ps     -33 ps     -53 ps
+TNS scan_en group      -11.7 ns   -5.8 ns    -15.5 ns
+utilization            --         54.8%      54.8%
+=====================  =========  =========  =========
+
+Place-c is the RTL as committed (the choice record written at constant
+offsets) with the reworked scan stitch, and its database gives the top's
+abstract. Its worst register path is again in a lane's flip weights, +59
+ps.
 
 The floorplan check (``scripts/check_floorplan.py gcd_row``) passes on
 place-b: 6,532 scan flops and no plain flop, both banks mirrored flush with
@@ -49,7 +54,8 @@ gcd_outer
 ---------
 
 The outer partition met timing at its first placement: +258 ps register to
-register, +24 ps on the worst ``scan_en`` path, utilization 54.8%. Its
+register, +24 ps on the worst ``scan_en`` path, utilization 54.8%. The rerun
+with the reworked scan stitch gave +240 ps and +21 ps. Its
 worst register path runs in the key equation's window registers.
 
 garonne_gcd

@@ -10,7 +10,9 @@ run                    level        stage     WNS in2reg   WNS r2r  TNS         
 =====================  ===========  ========  ===========  =======  ==========  ====  ========  ===  ======  ==========
 2026-12-22 place-a     gcd_row      detailed  -25          +67      -11,691     --    --        --   42,206  13,721
 2026-12-22 place-b     gcd_row      detailed  -33          +81      -5,844      --    --        --   42,206  13,721
+2026-12-22 place-c     gcd_row      detailed  -53          +59      -15,523     --    --        --   42,206  13,721
 2026-12-22 place-a     gcd_outer    detailed  +24          +258     0           --    --        --   23,573  7,825
+2026-12-22 place-b     gcd_outer    detailed  +21          +240     0           --    --        --   23,573  7,825
 2026-12-22 place-a     garonne_gcd  detailed  -144         +204     -72,665     --    --        --   top     92,293
 2026-12-22 place-b     garonne_gcd  detailed  -173         +195     -57,710     --    --        --   top     92,293
 =====================  ===========  ========  ===========  =======  ==========  ====  ========  ===  ======  ==========

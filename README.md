@@ -17,14 +17,14 @@ the candidate-list SRAM on the south edge, pins on the east edge.
 
 ## Targets and results
 
-Figures from commit `039bd98` and the runs named in `runs/runs.rst`. Slack is
+Figures from the commit that adds the top's placement ("Top placed at 1.176 ns") and the runs named in `runs/runs.rst`. Slack is
 the flow's own figure after detailed placement at SS with OCV and
 uncertainty, before clock tree and routing; nothing is signed off yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at most 1,024 cycles a codeword | 920 cycles | bench run `test=workload` (`FIGURE codeword_cycles`) |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +81 ps reg-to-reg; gcd_outer +24 ps; top not placed yet | placement runs, `runs/runs.rst` |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | after placement, register to register: gcd_row +59 ps, gcd_outer +240 ps, top +195 ps; flow-only `scan_en` paths -53, +21, -173 ps | placement runs place-c, place-b, place-b in `runs/runs.rst` |
 | label loop | at most 5 cycles each way | 2 cycles each way (one station) | top station plan, `rtl/top/gcd_bcast.sv` |
 | gcd_row size (estimate) | about 22,000 cells | 42,206 cells synthesized | flow synthesis |
 | gcd_outer size (estimate) | about 19,000 cells | 23,573 cells synthesized | flow synthesis |
@@ -42,13 +42,14 @@ the row partition is 84 x 163 um against a planned 84 x 93 um and the die is
 
 Not signed off. Closed so far: the specification, interface and design
 review table; the reference model with its eight vector sets; the RTL of
-every unit at full size with all 16 SRAM macros; the top-level testbench
+every unit at full size with all 16 SRAM macros; placement of all three
+levels at 1.176 ns; the top-level testbench
 (twelve runs pass in Verilator, 920 cycles a codeword); the four-state
 Icarus run; mutants (the sign-off bars pass with five survivors, three of
 which were shown to change no port behaviour); constraints for both modes
-at every level; placement of `gcd_row` and `gcd_outer` at 1.176 ns.
+at every level.
 
-Open: placement of the top; scan chains at the top; clock trees, routing
+Open: clock trees, routing
 and GDS at every level; flat timing; the full `signoff run` at every level;
 coverage; the SLVT, IR and channel scripts; RTL freeze and the frozen
 outlines; the late ECO. Two mutant survivors in `rtl/row/gcd_row_record.sv`
