@@ -17,7 +17,7 @@ the candidate-list SRAM on the south edge, pins on the east edge.
 
 ## Targets and results
 
-Figures from the commit that adds the top's placement ("Top placed at 1.176 ns") and the runs named in `runs/runs.rst`. Slack is
+Figures from commit `a22202e` and the runs named in `runs/runs.rst`. Slack is
 the flow's own figure after detailed placement at SS with OCV and
 uncertainty, before clock tree and routing; nothing is signed off yet.
 
