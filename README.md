@@ -30,7 +30,7 @@ uncertainty, before clock tree and routing; nothing is signed off yet.
 | gcd_outer size (estimate) | about 19,000 cells | 23,573 cells synthesized | flow synthesis |
 | top's own logic (estimate) | about 11,000 cells | about 7,100 cells | unit synthesis, `runs/2026-12-22-unit-synthesis.rst` |
 | starting utilization | 56% in both partitions | gcd_row 54.8%, gcd_outer 54.8% after placement | `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells per level | not measured yet | |
+| SLVT share | at most 28% of cells per level | 0% at every level after placement (synthesis maps to LVT; repair may add SLVT later) | placement runs |
 | channels | at most 10 um | 5 um | `flow/garonne_gcd/outline.mk` |
 | hold (SS and FF), routing, IR drop, DRC, LVS | per the limits | not run yet | |
 
@@ -51,7 +51,10 @@ at every level.
 
 Open: clock trees, routing
 and GDS at every level; flat timing; the full `signoff run` at every level;
-coverage; the SLVT, IR and channel scripts; RTL freeze and the frozen
+coverage; the SLVT, IR and channel scripts; the crossings check; the ring
+node uses `rr_rst_n` unsynchronized in places, which the interface's rule
+that each reset is synchronized does not allow, and the sign-off
+configuration calls that reset synchronous; RTL freeze and the frozen
 outlines; the late ECO. Two mutant survivors in `rtl/row/gcd_row_record.sv`
 still want a test. The outer partition keeps row reliabilities only as
 erasure-candidate bits and stores no reliabilities in its SRAM, which the
