@@ -24,7 +24,7 @@ flow = MAKEFLAGS= $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = $(WORK)/results/asap7/$(1)/base
 
 .PHONY: all
-all: garonne_gcd-place
+all: garonne_gcd-final
 
 # Stage stamps
 # A stage reruns when the content of its inputs changes, whatever their dates:
@@ -36,6 +36,9 @@ rtl_of = $(PACKAGES) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv $(foreach 
 SYNTH_INPUTS := flow/common.mk $(wildcard flow/hooks/synth_*.tcl)
 FLOORPLAN_INPUTS := $(wildcard flow/hooks/scan_swap.tcl flow/hooks/macros.tcl flow/hooks/pins.tcl flow/hooks/pdn_*.tcl flow/hooks/set_rc.tcl)
 PLACE_INPUTS := $(wildcard flow/hooks/post_global_place.tcl flow/hooks/scan_stitch.tcl flow/hooks/check_placed.tcl)
+CTS_INPUTS := $(wildcard flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl)
+ROUTE_INPUTS := $(wildcard flow/hooks/*route*.tcl)
+FINAL_INPUTS := $(wildcard flow/hooks/*final*.tcl)
 
 ROW_RTL := $(call rtl_of,row)
 OUTER_RTL := $(call rtl_of,outer)
@@ -46,12 +49,20 @@ $(1)_SYNTH := $(STAMPS)/$(1)-synth-$(call digest,$(2) $(SYNTH_INPUTS) flow/$(1)/
 $(1)_FLOORPLAN := $(STAMPS)/$(1)-floorplan-$$(call digest,$(FLOORPLAN_INPUTS) $(wildcard flow/$(1)/*.mk flow/$(1)/*.tcl),$$($(1)_SYNTH))
 $(1)_GLOBAL_PLACE := $(STAMPS)/$(1)-global_place-$$(call digest,$(PLACE_INPUTS),$$($(1)_FLOORPLAN))
 $(1)_PLACE := $(STAMPS)/$(1)-place-$$(call digest,,$$($(1)_GLOBAL_PLACE))
+$(1)_CTS := $(STAMPS)/$(1)-cts-$$(call digest,$(CTS_INPUTS),$$($(1)_PLACE))
+$(1)_GRT := $(STAMPS)/$(1)-grt-$$(call digest,$(ROUTE_INPUTS),$$($(1)_CTS))
+$(1)_ROUTE := $(STAMPS)/$(1)-route-$$(call digest,,$$($(1)_GRT))
+$(1)_FINAL := $(STAMPS)/$(1)-final-$$(call digest,$(FINAL_INPUTS),$$($(1)_ROUTE))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
 $(1)-synth: $$($(1)_SYNTH)
 $(1)-floorplan: $$($(1)_FLOORPLAN)
 $(1)-global_place: $$($(1)_GLOBAL_PLACE)
 $(1)-place: $$($(1)_PLACE)
+$(1)-cts: $$($(1)_CTS)
+$(1)-grt: $$($(1)_GRT)
+$(1)-route: $$($(1)_ROUTE)
+$(1)-final: $$($(1)_FINAL)
 
 $$($(1)_SYNTH):
 	$$(call flow,$(1),$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
@@ -68,6 +79,22 @@ $$($(1)_GLOBAL_PLACE): $$($(1)_FLOORPLAN)
 $$($(1)_PLACE): $$($(1)_GLOBAL_PLACE)
 	$$(call flow,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@touch $$@
+
+$$($(1)_CTS): $$($(1)_PLACE)
+	$$(call flow,$(1)) do-4_1_cts do-4_cts
+	@touch $$@
+
+$$($(1)_GRT): $$($(1)_CTS)
+	$$(call flow,$(1)) do-5_1_grt
+	@touch $$@
+
+$$($(1)_ROUTE): $$($(1)_GRT)
+	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $$@
+
+$$($(1)_FINAL): $$($(1)_ROUTE)
+	$$(call flow,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@touch $$@
 endef
 
 $(eval $(call stages,gcd_row,$(ROW_RTL)))
@@ -75,21 +102,22 @@ $(eval $(call stages,gcd_outer,$(OUTER_RTL)))
 
 # Partition abstracts for the top
 # write_timing_model counts the clock port's driving cell into every arc, so
-# the views come from a copy of the placed database whose SDC drops it. Each
-# corner's view is written in a session of its own: with several corners
-# loaded, every view gets the slow clock-to-output.
+# the views come from a copy of the final database whose SDC drops it, with
+# its extracted parasitics. Each corner's view is written in a session of its
+# own: with several corners loaded, every view gets the slow clock-to-output.
 define abstract
-$(1)_ABSTRACT := $(STAMPS)/$(1)-abstract-$$(call digest,,$$($(1)_PLACE))
+$(1)_ABSTRACT := $(STAMPS)/$(1)-abstract-$$(call digest,,$$($(1)_FINAL))
 
 .PHONY: $(1)-abstract
 $(1)-abstract: $$($(1)_ABSTRACT)
 
-$$($(1)_ABSTRACT): $$($(1)_PLACE)
-	cp $(call results,$(1))/3_place.odb $(call results,$(1))/3_place_abstract.odb
-	grep -v 'set_driving_cell .*get_ports {clk}' $(call results,$(1))/3_place.sdc > $(call results,$(1))/3_place_abstract.sdc
-	$$(call flow,$(1)) ABSTRACT_SOURCE=3_place_abstract CORNERS=slow do-generate_abstract
-	$$(call flow,$(1)) ABSTRACT_SOURCE=3_place_abstract CORNERS=typ do-generate_abstract
-	$$(call flow,$(1)) ABSTRACT_SOURCE=3_place_abstract CORNERS=fast do-generate_abstract
+$$($(1)_ABSTRACT): $$($(1)_FINAL)
+	cp $(call results,$(1))/6_final.odb $(call results,$(1))/6_final_abstract.odb
+	cp $(call results,$(1))/6_final.spef $(call results,$(1))/6_final_abstract.spef
+	grep -v 'set_driving_cell .*get_ports {clk}' $(call results,$(1))/6_final.sdc > $(call results,$(1))/6_final_abstract.sdc
+	$$(call flow,$(1)) ABSTRACT_SOURCE=6_final_abstract CORNERS=slow do-generate_abstract
+	$$(call flow,$(1)) ABSTRACT_SOURCE=6_final_abstract CORNERS=typ do-generate_abstract
+	$$(call flow,$(1)) ABSTRACT_SOURCE=6_final_abstract CORNERS=fast do-generate_abstract
 	@touch $$@
 endef
 

@@ -61,7 +61,7 @@
     {
       "port": "rr_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -42,9 +42,15 @@ export MACRO_ROWS_HALO_Y = 2
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/post_global_place.tcl
 
+# Parasitics: clock wires on M5, and M8 and M9 with resistance
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/hooks/set_rc.tcl
+
 # Clock tree
-# Port budgets count from the built tree, so the SDC is read again before
-# timing repair.
+# A BUFx12 tree on M5 wires. SRAM clock pins are taken off before the tree is
+# built and hung on its leaves after. Port budgets count from the built tree,
+# so the SDC is read again before timing repair.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
 export LEVEL_SDC_FILE = $(SDC_FILE)

@@ -59,7 +59,7 @@ def dump(odb_path, out_path):
         return [rect.xMin() / dbu, rect.yMin() / dbu, rect.xMax() / dbu, rect.yMax() / dbu]
 
     facts = {"die": box(block.getDieArea()), "core": box(block.getCoreArea()),
-             "insts": [], "ports": [], "blockages": [], "chain": None}
+             "insts": [], "ports": [], "blockages": [], "chains": {}}
     for inst in block.getInsts():
         master = inst.getMaster()
         entry = {"name": inst.getName(), "master": master.getName(), "block": master.isBlock(),
@@ -80,48 +80,61 @@ def dump(odb_path, out_path):
         facts["blockages"].append({"box": box(blockage.getBBox()), "soft": blockage.isSoft(),
                                    "density": blockage.getMaxDensity()})
 
-    # Scan chain of a partition, followed from scan_in through SI and QN, and
-    # through the buffers and inverters that repair put on the chain's nets
-    def next_scan_inputs(net):
+    # Scan chains, followed from each scan_in port through SI and QN to its
+    # scan_out port. They pass the buffers and inverters that repair put on
+    # their nets, and at the top the partitions, from scan_in to scan_out.
+    def is_repeater(inst):
+        return inst.getMaster().getName().startswith(("BUF", "INV", "HB"))
+
+    def outputs(inst):
+        return [iterm.getNet() for iterm in inst.getITerms()
+                if iterm.isOutputSignal() and iterm.getNet() is not None]
+
+    def next_links(net):
         found = []
         for iterm in net.getITerms():
             if iterm.isOutputSignal():
                 continue
-            master = iterm.getInst().getMaster().getName()
-            if iterm.getMTerm().getName() == "SI":
-                found.append(iterm)
-            elif master.startswith(("BUF", "INV", "HB")):
-                for output in iterm.getInst().getITerms():
-                    if output.isOutputSignal() and output.getNet() is not None:
-                        found += next_scan_inputs(output.getNet())
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" or (inst.getMaster().isBlock() and pin == "scan_in"):
+                found.append(inst)
+            elif is_repeater(inst):
+                for output in outputs(inst):
+                    found += next_links(output)
         return found
 
-    def reaches_scan_out(net):
-        if any(bterm.getName() == "scan_out" for bterm in net.getBTerms()):
+    def reaches(net, port):
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
             return True
-        return any(iterm.getInst().getMaster().getName().startswith(("BUF", "INV", "HB"))
-                   and any(output.isOutputSignal() and output.getNet() is not None
-                           and reaches_scan_out(output.getNet()) for output in iterm.getInst().getITerms())
+        return any(is_repeater(iterm.getInst()) and any(reaches(output, port) for output in outputs(iterm.getInst()))
                    for iterm in net.getITerms() if not iterm.isOutputSignal())
 
-    scan_in = block.findBTerm("scan_in")
-    if scan_in and scan_in.getNet():
+    facts["chains"] = {}
+    for scan_in in block.getBTerms():
+        name = scan_in.getName()
+        if not name.startswith("scan_in") or scan_in.getNet() is None:
+            continue
+        port = name.replace("scan_in", "scan_out")
         net = scan_in.getNet()
-        length = 0
-        seen = set()
-        while not reaches_scan_out(net):
-            following = next_scan_inputs(net)
-            if len(following) != 1 or following[0].getInst().getName() in seen:
-                length = -1 - length
+        flops, partitions, seen, broken = 0, [], set(), False
+        while not reaches(net, port):
+            following = next_links(net)
+            if len(following) != 1 or following[0].getName() in seen:
+                broken = True
                 break
-            inst = following[0].getInst()
+            inst = following[0]
             seen.add(inst.getName())
-            length += 1
-            net = inst.findITerm("QN").getNet()
+            if inst.getMaster().isBlock():
+                partitions.append(inst.getName())
+                net = inst.findITerm("scan_out").getNet()
+            else:
+                flops += 1
+                net = inst.findITerm("QN").getNet()
             if net is None:
-                length = -1 - length
+                broken = True
                 break
-        facts["chain"] = length
+        facts["chains"][name] = {"output": port, "flops": flops, "partitions": partitions, "broken": broken}
     Path(out_path).write_text(json.dumps(facts))
 
 
@@ -297,12 +310,20 @@ def check(level, facts, settings, report):
                 f"{', '.join(port['name'] for port in supplies)} on {', '.join(supply_layers) or 'nothing'} "
                 f"(plan {plan['supply_layer']})")
 
-    # Scan chain of a partition
-    if level != "garonne_gcd":
-        chain = facts["chain"]
-        report.item(chain == len(scan), "scan chain",
-                    f"scan_in to scan_out through {chain} of {len(scan)} flops" if chain is not None and chain >= 0
-                    else "scan_in does not reach scan_out through SI and QN")
+    # Scan chains: every scan flop on exactly one chain, and at the top each
+    # partition on a chain of its own
+    chains = facts["chains"]
+    for name, chain in sorted(chains.items()):
+        through = f", through {', '.join(chain['partitions'])}" if chain["partitions"] else ""
+        report.item(not chain["broken"] and (chain["flops"] or chain["partitions"]), "scan chain",
+                    f"{name} to {chain['output']}: " + ("broken" if chain["broken"] else f"{chain['flops']} flops{through}"))
+    chained = sum(chain["flops"] for chain in chains.values() if not chain["broken"])
+    report.item(chains and chained == len(scan), "scan coverage", f"{chained} of {len(scan)} scan flops on a chain")
+    if "column" in plan:
+        on_chains = sorted(name for chain in chains.values() for name in chain["partitions"])
+        expected = sorted(m["name"] for m in macros if m["master"] in plan["column"])
+        report.item(on_chains == expected, "partition chains",
+                    f"{len(on_chains)} of {len(expected)} partitions on a chain of their own")
 
 
 def main():

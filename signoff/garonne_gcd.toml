@@ -62,6 +62,19 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizer's flops are links of a scan chain, so scan_en muxes stand in front of them"
 
+# Ring reset
+[[crossing]]
+scheme = "reset"
+from = ["rr_rst_n"]
+modes = ["func"]
+reason = "rr_rst_n is asynchronous to rr_clk and enters the two-flop u_ring_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rr_rst_n"]
+modes = ["shift"]
+reason = "in shift the ring reset synchronizer's flops are links of scan chain 7, so scan_en muxes stand in front of them"
+
 # Ring handshake and the core's reset into the ring domain
 [[crossing]]
 scheme = "synchroniser"

@@ -37,8 +37,5 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/garonne_gcd/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/garonne_gcd/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/hooks/pdn_top.tcl
 
-# M8 and M9 carry power only, and the platform gives them no resistance
-export SET_RC_TCL = $(FLOW_DIR)/hooks/set_rc.tcl
-
 # Routing: signals M2 to M7, M8 and M9 for power
 export MAX_ROUTING_LAYER = M7

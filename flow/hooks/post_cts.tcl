@@ -1,4 +1,49 @@
-# Timing repair after the tree
+# SRAM clock pins back onto the tree, then timing repair
+
+# Each SRAM's clock pin joins the leaf net of its own clock net's tree, among
+# those that drive registers directly, whose driver is nearest to the pin.
+proc leaf_nets {root} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet_* [$net getName]] || ![string match *_$root [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$driver ne "" && $flops > 0 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+    }
+  }
+  return $leaves
+}
+
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root
+  set leaves [leaf_nets [regsub -all {[^A-Za-z0-9_]} $root _]]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "post_cts: no leaf net for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts "post_cts: [[$iterm getInst] getName] clocked from [$best getName]"
+}
 
 # Port budgets count from the tree's mean arrival, so the SDC is read again
 # once the tree exists, and only then is timing repaired.

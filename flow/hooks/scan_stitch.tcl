@@ -1,7 +1,7 @@
 # Scan chains, stitched by place
 
 # A partition has one chain from scan_in to scan_out. At the top, chains 5
-# and 6 take the core domain's own flops, south and north of their pins, and
+# and 6 take the core domain's own flops, south and north of their median, and
 # chain 7 the ring domain's; chains 0 to 4 run through the partitions.
 # Scan ports are timed at speed in func, so a chain starts and ends next to
 # its pins: it runs out along one half of its flops, in 5 um bands away from
@@ -40,25 +40,54 @@ proc u_order {insts pin} {
   return [lmap entry [concat $out $back] {lindex $entry 2}]
 }
 
-# Second stages move to just behind their first stages
-proc keep_synchronizers {insts} {
-  set names [lmap inst $insts {$inst getName}]
-  set seconds {}
-  foreach inst $insts {
-    set second [string map {stage1 stage2} [$inst getName]]
-    if {$second ne [$inst getName] && [lsearch -exact $names $second] >= 0} {
-      dict set seconds [$inst getName] [lindex $insts [lsearch -exact $names $second]]
+# The flop whose D a synchronizer's first stage drives, through the inverter
+# that its QN output needs or the gate of its synchronous reset
+proc second_stage {first} {
+  set nets [list [[$first findITerm QN] getNet]]
+  for {set index 0} {$index < [llength $nets] && $index < 4} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* $master]} {
+        return $inst
+      }
+      if {![string match SDFH* $master] && ![$iterm isOutputSignal]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
     }
   }
-  set moved [dict values $seconds]
+  return ""
+}
+
+# First and second stages of the synchronizers, which the RTL names stage1
+proc synchronizer_pairs {insts} {
+  set pairs {}
+  foreach inst $insts {
+    if {[string match *stage1* [$inst getName]]} {
+      set second [second_stage $inst]
+      if {$second ne "" && $second in $insts} {
+        dict set pairs $inst $second
+      }
+    }
+  }
+  return $pairs
+}
+
+# Second stages move to just behind their first stages
+proc keep_synchronizers {insts pairs} {
+  set moved [dict values $pairs]
   set ordered {}
   foreach inst $insts {
     if {$inst in $moved} {
       continue
     }
     lappend ordered $inst
-    if {[dict exists $seconds [$inst getName]]} {
-      lappend ordered [dict get $seconds [$inst getName]]
+    if {[dict exists $pairs $inst]} {
+      lappend ordered [dict get $pairs $inst]
     }
   }
   return $ordered
@@ -112,17 +141,25 @@ set block [ord::get_db_block]
 if {[$block findBTerm scan_in] ne "NULL"} {
   stitch scan_in scan_out [u_order [scan_flops clk] [pin_centre scan_out]]
 } else {
-  set pin_y [lindex [pin_centre {scan_out[5]}] 1]
+  set core [scan_flops clk]
+  set pairs [synchronizer_pairs $core]
+  set seconds [dict values $pairs]
+  set heights [lsort -integer [lmap inst $core {lindex [$inst getLocation] 1}]]
+  set middle [lindex $heights [expr {[llength $heights] / 2}]]
   set south {}
   set north {}
-  foreach inst [scan_flops clk] {
-    if {[lindex [$inst getLocation] 1] < $pin_y} {
-      lappend south $inst
-    } else {
-      lappend north $inst
+  foreach inst $core {
+    if {$inst in $seconds} {
+      continue
+    }
+    set half [expr {[lindex [$inst getLocation] 1] < $middle ? "south" : "north"}]
+    lappend $half $inst
+    if {[dict exists $pairs $inst]} {
+      lappend $half [dict get $pairs $inst]
     }
   }
-  stitch {scan_in[5]} {scan_out[5]} [keep_synchronizers [u_order $south [pin_centre {scan_out[5]}]]]
-  stitch {scan_in[6]} {scan_out[6]} [keep_synchronizers [u_order $north [pin_centre {scan_out[6]}]]]
-  stitch {scan_in[7]} {scan_out[7]} [keep_synchronizers [u_order [scan_flops rr_clk] [pin_centre {scan_out[7]}]]]
+  set ring [scan_flops rr_clk]
+  stitch {scan_in[5]} {scan_out[5]} [keep_synchronizers [u_order $south [pin_centre {scan_out[5]}]] $pairs]
+  stitch {scan_in[6]} {scan_out[6]} [keep_synchronizers [u_order $north [pin_centre {scan_out[6]}]] $pairs]
+  stitch {scan_in[7]} {scan_out[7]} [keep_synchronizers [u_order $ring [pin_centre {scan_out[7]}]] [synchronizer_pairs $ring]]
 }
