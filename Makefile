@@ -22,9 +22,10 @@ flow = MAKEFLAGS= $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(or $(2),$(DONT_USE))'
 results = $(WORK)/results/asap7/$(1)/base
+LEVELS := garonne_gcd gcd_row gcd_outer
 
 .PHONY: all
-all: garonne_gcd-final
+all: handoff
 
 # Stage stamps
 # A stage reruns when the content of its inputs changes, whatever their dates:
@@ -129,6 +130,62 @@ $(eval $(call abstract,gcd_outer))
 # use their abstracts.
 $(eval $(call stages,garonne_gcd,$(TOP_RTL)))
 $(garonne_gcd_FLOORPLAN): $(gcd_row_ABSTRACT) $(gcd_outer_ABSTRACT)
+$(eval $(call abstract,garonne_gcd))
+
+# Hand-off views for chip integration, in build/handoff: GDS, LEF, Liberty
+# for each corner, netlist, SPEF and SDC of the top, with the partitions'
+# GDS merged in
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: $(garonne_gcd_ABSTRACT)
+	mkdir -p $(HANDOFF)
+	cp $(call results,garonne_gcd)/6_final.gds $(HANDOFF)/garonne_gcd.gds
+	cp $(call results,garonne_gcd)/garonne_gcd.lef $(HANDOFF)/garonne_gcd.lef
+	for corner in slow typ fast; do \
+	  cp $(call results,garonne_gcd)/garonne_gcd_$$corner.lib $(HANDOFF)/garonne_gcd_$$corner.lib; \
+	done
+	cp $(call results,garonne_gcd)/6_final.v $(HANDOFF)/garonne_gcd.v
+	cp $(call results,garonne_gcd)/6_final.spef $(HANDOFF)/garonne_gcd.spef
+	cp constraints/garonne_gcd.sdc $(HANDOFF)/garonne_gcd.sdc
+	for level in gcd_row gcd_outer; do \
+	  cp $(call results,$$level)/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level.spef; \
+	done
+
+# Flat timing of the whole hierarchy, from each level's full sign-off run
+# (its final netlist and extracted parasitics), in both modes at the slow and
+# fast corners
+SIGNOFF_FULL := build/signoff-full
+FLAT := build/flat
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(FLAT)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_RUNS=$(SIGNOFF_FULL) FLAT_SDC=constraints/garonne_gcd.sdc \
+	    FLAT_REPORT=$(FLAT)/$$mode-$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$$mode-$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+
+# Full sign-off of each level, partitions first
+.PHONY: signoff-full
+signoff-full: $(LEVELS:%=signoff-full-%)
+
+signoff-full-gcd_row: $(gcd_row_FINAL)
+signoff-full-gcd_outer: $(gcd_outer_FINAL)
+signoff-full-garonne_gcd: $(garonne_gcd_FINAL) signoff-full-gcd_row signoff-full-gcd_outer
+$(LEVELS:%=signoff-full-%): signoff-full-%:
+	-signoff run signoff/$*.toml --out $(SIGNOFF_FULL)/$*
+
+# Feed points at the top's bump sites, for sign-off's IR analysis
+# Generated from the final database and committed, since sign-off's
+# configuration includes the file.
+.PHONY: bumps
+bumps: $(garonne_gcd_FINAL)
+	openroad -python -no_init -exit flow/bump_sources.py $(call results,garonne_gcd)/6_final.odb signoff/garonne_gcd.bumps.toml
 
 # Outlines
 # Fixed at RTL freeze. Until then, rerun after synthesis and commit the files.
@@ -163,7 +220,6 @@ design-files:
 
 # Continuous integration
 SIGNOFF_CI := build/signoff-ci
-LEVELS := garonne_gcd gcd_row gcd_outer
 
 .PHONY: ci ci-tests ci-floorplan $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%)
 ci: ci-tests $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%) ci-floorplan

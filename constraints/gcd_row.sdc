@@ -20,6 +20,12 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Shift mode: scan_en stays high while the chains shift
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Flow: scan_en changes only between shift cycles at 100 MHz, and sign-off
+  # holds it at one value in each mode. Its paths get eight core cycles
+  # (9.4 ns, under the 10 ns shift period) and keep their hold check.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
 # Edge drivers and loads

@@ -1,5 +1,5 @@
 # Top level, with the partitions as hardened blocks
-include = "signoff/garonne_gcd.limits.toml"
+include = ["signoff/garonne_gcd.limits.toml", "signoff/garonne_gcd.bumps.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,23 +1,30 @@
 # SRAM clock pins back onto the tree, then timing repair
 
-# Each SRAM's clock pin joins the leaf net of its own clock net's tree, among
-# those that drive registers directly, whose driver is nearest to the pin.
+# Each SRAM's clock pin joins a leaf of its own clock net's tree: a net
+# reached from the pin's old net through clock buffers alone (no clock gate),
+# that clocks registers directly, and whose driver is nearest to the pin.
 proc leaf_nets {root} {
   set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![string match clknet_* [$net getName]] || ![string match *_$root [$net getName]]} {
-      continue
-    }
+  set nets [list [[ord::get_db_block] findNet $root]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
     set driver ""
     set flops 0
     foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      } elseif {[string match BUF* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]]} {
         incr flops
       }
     }
-    if {$driver ne "" && $flops > 0 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "" && $flops > 0} {
       lappend leaves [list $net {*}[[$driver getInst] getLocation]]
     }
   }
@@ -26,7 +33,7 @@ proc leaf_nets {root} {
 
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
-  set leaves [leaf_nets [regsub -all {[^A-Za-z0-9_]} $root _]]
+  set leaves [leaf_nets $root]
   lassign [[$iterm getInst] getLocation] x y
   set best ""
   set best_distance 1e18
@@ -39,7 +46,7 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    error "post_cts: no leaf net for [[$iterm getInst] getName]"
+    error "post_cts: no leaf net of $root for [[$iterm getInst] getName]"
   }
   $iterm connect $best
   puts "post_cts: [[$iterm getInst] getName] clocked from [$best getName]"

@@ -1,0 +1,58 @@
+# Flat timing of the whole hierarchy in sta, one mode and corner a session
+#
+# sta -no_splash -exit scripts/flat_timing.tcl, with FLAT_MODE (func or
+# shift), FLAT_CORNER (slow or fast), FLAT_RUNS (the folder that holds each
+# level's sign-off run: LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef)
+# and FLAT_REPORT (the report file).
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set runs $::env(FLAT_RUNS)
+set report $::env(FLAT_REPORT)
+set ::env(SIGNOFF_MODE) $mode
+
+# Liberty: every Vt of the standard cells, and the SRAMs' typical views
+set process [dict get {slow SS fast FF} $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {L R SL} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*]
+    set files [lsearch -all -inline -not $files *ccs*]
+    if {[llength $files] != 1} {
+      error "flat_timing: [llength $files] Liberty files for $group ${vt}VT $process"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach sram {fakeram_256x64 fakeram7_64x28 fakeram7_128x64} {
+  read_liberty $lib_dir/$sram.lib
+}
+
+# Netlists and parasitics, each partition instance with its own copy
+foreach level {gcd_row gcd_outer garonne_gcd} {
+  read_verilog $runs/$level/layout/final.v
+}
+link_design garonne_gcd
+
+read_spef $runs/garonne_gcd/parasitics/$corner.spef
+foreach instance {u_row0 u_row1 u_row2 u_row3} {
+  read_spef -path $instance $runs/gcd_row/parasitics/$corner.spef
+}
+read_spef -path u_outer $runs/gcd_outer/parasitics/$corner.spef
+
+# The top's constraints, with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# Results
+set out [open $report w]
+puts $out "flat timing: mode $mode, corner $corner"
+close $out
+report_worst_slack -max -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay max -fields {slew cap input_pins} -digits 1 > $report.setup_path
+report_checks -path_delay min -fields {slew cap input_pins} -digits 1 > $report.hold_path
