@@ -24,6 +24,7 @@ SEEDS = {
     "ties": 0x6006,
     "overflow": 0x7007,
     "ring": 0x8008,
+    "slots": 0x9009,
 }
 
 # spread of the cell levels at +-1 in the workload channel
@@ -31,11 +32,11 @@ WORKLOAD_SIGMA = 0.39
 
 TIE_WEIGHTS = (0x30, 0x40, 0x50, 0xE0)
 
+# codewords of the slots set
+SLOT_CODEWORDS = 9
+
 # LLR table of the ring set: opposite read polarity, all four magnitudes
 RING_TABLE = ((1, 3), (1, 2), (1, 1), (0, 0), (1, 0), (0, 1), (0, 2), (0, 3))
-
-# workload row that the back-pressure run holds before it leaves (word 168)
-HELD_SECOND_ROW = 84
 
 # only weak position of the ring set's magnitude-2 rows
 WEAK_POSITION = 40
@@ -289,26 +290,16 @@ def make_workload(rng, nrng):
         if result.rows == page.truth and result.levels[0].corrected and result.levels[1].corrected and row_fixes:
             pages.append(page)
 
-    # Codeword 2 chooses the second candidate at level 3 in one row that
-    # leaves late. The back-pressure run holds egress before that row until
-    # codeword 3 has decoded, so the choice must survive codeword 3's labels.
-    pages[2].craft([HELD_SECOND_ROW], "held second", paired(3, [0, 0, 3, 3], [0, 0, 1, 1]),
-                   lambda reports, labels: wrong(reports[2], labels[2], 2) and reports[2].second_label == labels[2])
-
     codewords = [page.reads for page in pages]
     results, eco_results = both(codewords, [])
     for n, result in enumerate(results):
         require(result.rows == pages[n].truth and result.status == n << 12, "workload codeword not corrected")
-    choices = [result.levels[2].result.choices for result in results]
-    require([r for r in range(128) if choices[2][r] != outer.CHOICE_BEST] == [HELD_SECOND_ROW]
-            and choices[2][HELD_SECOND_ROW] == outer.CHOICE_SECOND, "codeword 2: second not chosen in the held row")
-    require(choices[3] == [outer.CHOICE_BEST] * 128, "codeword 3: a choice other than best")
     bit_errors = sum(bin(a ^ b).count("1") for result in results for a, b in zip(result.hd, result.rows))
     corrected = [sum(result.levels[i].corrected for result in results) for i in range(3)]
     erased = [sum(len(result.levels[i].result.erasures) for result in results) for i in range(3)]
     return codewords, [], results, eco_results, (
         f"sigma {WORKLOAD_SIGMA}, {bit_errors} hard-decision errors, labels corrected by level {corrected}, "
-        f"erasures {erased}, {drawn} codewords drawn; codeword 2 chooses second in row {HELD_SECOND_ROW}")
+        f"erasures {erased}, {drawn} codewords drawn")
 
 
 def make_levels(rng, nrng):
@@ -598,6 +589,43 @@ def make_ring(rng, nrng):
         f"status {status_text(results)}")
 
 
+def make_slots(rng, nrng):
+    # Codeword n has no valid candidate at levels 2 and 3 in rows 16b + 4 to
+    # 16b + 7 and 16b + 12 to 16b + 15, b = n mod 8: the later row of every
+    # partition in groups 2b and 2b + 1. These rows take choice neither and
+    # the rest of the codeword best, so neighbours differ in 16 (partition,
+    # group) places. The back-pressure run holds each codeword's egress until
+    # the next one has decoded, so a choice written into the wrong slot shows
+    # in the count of kept rows. Codeword 8 repeats block 0, so that the holds
+    # of either slot see all eight blocks.
+    def no_candidate(reports, labels):
+        return not reports[1].best_valid and not reports[2].best_valid
+
+    pages = []
+    for n in range(SLOT_CODEWORDS):
+        block = n % 8
+        page = Page(rng)
+        page.craft([16 * block + 8 * half + 4 + p for half in range(2) for p in range(4)], "kept", scattered(0, 6),
+                   no_candidate)
+        pages.append(page)
+
+    codewords = [page.reads for page in pages]
+    results, eco_results = both(codewords, [])
+    for n, (page, result) in enumerate(zip(pages, results)):
+        kept = page.rows_of("kept")
+        require(result.status == n << 12 | 0x800 | len(kept) and not failed_levels(result),
+                f"slots codeword {n}: status {result.status:04x}")
+        require(result.levels[1].result.erasures == kept and result.levels[2].result.erasures == kept,
+                f"slots codeword {n}: erasures at levels 2 and 3 are not the crafted rows")
+        choices = result.levels[2].result.choices
+        require([r for r in range(128) if choices[r] != outer.CHOICE_BEST] == kept
+                and all(choices[r] == outer.CHOICE_NEITHER for r in kept),
+                f"slots codeword {n}: level-3 choices other than planned")
+        require(all(result.rows[r] == page.truth[r] for r in range(128) if r not in kept), "rows not corrected")
+    return codewords, [], results, eco_results, (
+        f"eight rows of each codeword kept at level 3; status {status_text(results)}")
+
+
 SETS = {
     "clean": make_clean,
     "workload": make_workload,
@@ -607,6 +635,7 @@ SETS = {
     "ties": make_ties,
     "overflow": make_overflow,
     "ring": make_ring,
+    "slots": make_slots,
 }
 
 

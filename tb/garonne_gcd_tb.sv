@@ -343,7 +343,8 @@ module garonne_gcd_tb;
 
   function automatic string set_for_test(input string name);
     case (name)
-      "workload", "backpressure": return "workload";
+      "workload": return "workload";
+      "backpressure": return "slots";
       "levels", "novalid", "uncorrectable", "ties", "overflow", "ring": return name;
       "reset_both": return "novalid";
       default: return "clean";
@@ -1277,15 +1278,15 @@ module garonne_gcd_tb;
     end
   endtask
 
-  // Host back-pressure across a fill: after 28 rows of codeword n have left,
-  // hs_ready stays low for 1,000 cycles, until read 3 of codeword n+2 has
-  // waited for a slot and until codeword n+1 has had time to decode. This is
-  // done for codewords 1, 2 and 3, so that each slot in turn waits decoded
-  // behind the other, with long ingress gaps elsewhere. Row 84 of codeword 2
-  // takes its second candidate, and that choice must survive the label beats
-  // of codeword 3.
+  // Host back-pressure across a fill: hs_ready stays low for 1,000 cycles,
+  // until read 3 of codeword n+2 has waited for a slot and until codeword
+  // n+1 has had time to decode, with nothing of codeword n sent. This is done
+  // for every codeword but the last, so that each slot in turn waits decoded
+  // behind the other, with long ingress gaps elsewhere. Each codeword of the
+  // slots set keeps its hard decision in eight rows where its neighbours take
+  // their best candidate, and the other way round, so a level-3 choice that
+  // the other slot's label beats overwrite shows in the status.
   task automatic run_backpressure();
-    codeword_limit = codewords < 6 ? codewords : 6;
     valid_permille = 950;
     ready_permille = 900;
     sof_noise_permille = 10;
@@ -1295,21 +1296,29 @@ module garonne_gcd_tb;
     gap_cycles = '{700, 900, 1200};
     fork
       config_writer();
-      egress_hold(1);
-      egress_hold(2);
-      egress_hold(3);
     join_none
+    for (int n = 0; n + 1 < codeword_limit; n++) begin
+      automatic int waiting = n;
+      fork
+        egress_hold(waiting);
+      join_none
+    end
     wait_traffic_done();
   endtask
 
+  // The hold for codeword n starts with the last row of codeword n-1 still in
+  // the egress, so that the slot of codeword n-1 is free while nothing of
+  // codeword n has left. Codeword 0 stops before its first word instead.
   task automatic egress_hold(input int n);
     longint start;
+    int held;
     int next;
     int later;
     bit decoded;
+    held = n == 0 ? 0 : n - 1;
     next = n + 1;
     later = n + 2;
-    while (!(eg_codeword == n && eg_word >= 56) && !run_finished) begin
+    while (!(eg_codeword == held && (n == 0 || eg_word >= WORDS_OUT - 4)) && !run_finished) begin
       @(posedge clk);
     end
     if (run_finished) begin
@@ -1325,10 +1334,10 @@ module garonne_gcd_tb;
                 (phase_seen[next][PHASE_DECODE] && cycle - arrival_cycle[next] >= DECODE_CYCLES);
     end
     ready_low = 1'b0;
-    $display("hs_ready held low for %0d cycles after word 56 of codeword %0d; read 3 of codeword %0d waited %0d cycles",
-             cycle - start, n, later, later < MAX_CODEWORDS ? read3_wait[later] : 0);
+    $display("hs_ready held low for %0d cycles at word %0d of codeword %0d; read 3 of codeword %0d waited %0d cycles",
+             cycle - start, eg_word, held, later, later < MAX_CODEWORDS ? read3_wait[later] : 0);
     if (!decoded) begin
-      fail($sformatf("codeword %0d had not had %0d cycles to decode when the hold on codeword %0d ended", next,
+      fail($sformatf("codeword %0d had not had %0d cycles to decode when the hold for codeword %0d ended", next,
                      DECODE_CYCLES, n));
     end
   endtask

@@ -432,7 +432,7 @@ def read_hex(path):
     return [int(line, 16) for line in path.read_text().split()]
 
 
-SETS = ["clean", "workload", "levels", "novalid", "uncorrectable", "ties", "overflow", "ring"]
+SETS = ["clean", "workload", "levels", "novalid", "uncorrectable", "ties", "overflow", "ring", "slots"]
 
 
 @pytest.mark.parametrize("name", SETS)
