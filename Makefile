@@ -15,12 +15,15 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_R
 # which keeps SLVT under the specification's 28% (ABC left free took 30%).
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
+# A level's own global_route.tcl, where it has one, runs ahead of global
+# routing and counts only into that stage's stamp.
 # The flow's stage targets have no order among them, so each call is serial
 # whatever -j this make runs with. MAKEFLAGS is cleared because the jobserver
 # it carries let two stages of one call run side by side.
 flow = MAKEFLAGS= $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(or $(2),$(DONT_USE))'
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(or $(2),$(DONT_USE))' \
+  $(if $(wildcard flow/$(1)/global_route.tcl),PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(1)/global_route.tcl)
 results = $(WORK)/results/asap7/$(1)/base
 LEVELS := garonne_gcd gcd_row gcd_outer
 
@@ -47,11 +50,11 @@ TOP_RTL := $(call rtl_of,row outer top)
 
 define stages
 $(1)_SYNTH := $(STAMPS)/$(1)-synth-$(call digest,$(2) $(SYNTH_INPUTS) flow/$(1)/config.mk constraints/$(1).sdc,$(SYNTH_DONT_USE))
-$(1)_FLOORPLAN := $(STAMPS)/$(1)-floorplan-$$(call digest,$(FLOORPLAN_INPUTS) $(wildcard flow/$(1)/*.mk flow/$(1)/*.tcl),$$($(1)_SYNTH))
+$(1)_FLOORPLAN := $(STAMPS)/$(1)-floorplan-$$(call digest,$(FLOORPLAN_INPUTS) $(wildcard flow/$(1)/*.mk) $(filter-out %route.tcl,$(wildcard flow/$(1)/*.tcl)),$$($(1)_SYNTH))
 $(1)_GLOBAL_PLACE := $(STAMPS)/$(1)-global_place-$$(call digest,$(PLACE_INPUTS),$$($(1)_FLOORPLAN))
 $(1)_PLACE := $(STAMPS)/$(1)-place-$$(call digest,,$$($(1)_GLOBAL_PLACE))
 $(1)_CTS := $(STAMPS)/$(1)-cts-$$(call digest,$(CTS_INPUTS),$$($(1)_PLACE))
-$(1)_GRT := $(STAMPS)/$(1)-grt-$$(call digest,$(ROUTE_INPUTS),$$($(1)_CTS))
+$(1)_GRT := $(STAMPS)/$(1)-grt-$$(call digest,$(ROUTE_INPUTS) $(wildcard flow/$(1)/*route.tcl),$$($(1)_CTS))
 $(1)_ROUTE := $(STAMPS)/$(1)-route-$$(call digest,,$$($(1)_GRT))
 $(1)_FINAL := $(STAMPS)/$(1)-final-$$(call digest,$(FINAL_INPUTS),$$($(1)_ROUTE))
 
@@ -221,11 +224,16 @@ design-files:
 # Continuous integration
 SIGNOFF_CI := build/signoff-ci
 
-.PHONY: ci ci-tests ci-floorplan $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%)
-ci: ci-tests $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%) ci-floorplan
+.PHONY: ci ci-tests ci-label-loop ci-floorplan $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%)
+ci: ci-tests ci-label-loop $(LEVELS:%=ci-signoff-%) $(LEVELS:%=ci-early-%) ci-floorplan
 
 ci-tests:
 	python3 -m pytest -q tests
+
+# Every bench run, with the label loop monitor, then its latency figures
+ci-label-loop:
+	scripts/bench.sh
+	python3 scripts/check_label_loop.py
 
 # mutants run on the top, whose bench reaches every partition
 CI_CHECKS := lock,design,bench

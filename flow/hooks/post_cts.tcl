@@ -58,7 +58,11 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold repair may use the kit's delay cells, which the platform bars with
+# the other xp cells. With buffers alone the row partition ran out at 8,800
+# (RSZ-0060), most of them on SRAM inputs and scan links.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing_helper -max_buffer_percent 30
 
 detailed_placement
 check_placement -verbose
