@@ -109,19 +109,27 @@ $(eval $(call stages,gcd_outer,$(OUTER_RTL)))
 # the views come from a copy of the final database whose SDC drops it, with
 # its extracted parasitics. Each corner's view is written in a session of its
 # own: with several corners loaded, every view gets the slow clock-to-output.
+# ABSTRACT_STAGE = 5_1_grt gives early views from the globally routed
+# database, with estimated parasitics, so that the top can start while the
+# partitions are still in detailed routing.
+ABSTRACT_STAGE ?= 6_final
+abstract_after = $(if $(filter 5_1_grt,$(ABSTRACT_STAGE)),$($(1)_GRT),$($(1)_FINAL))
+
 define abstract
-$(1)_ABSTRACT := $(STAMPS)/$(1)-abstract-$$(call digest,,$$($(1)_FINAL))
+$(1)_ABSTRACT := $(STAMPS)/$(1)-abstract-$$(call digest,,$(ABSTRACT_STAGE) $$(call abstract_after,$(1)))
 
 .PHONY: $(1)-abstract
 $(1)-abstract: $$($(1)_ABSTRACT)
 
-$$($(1)_ABSTRACT): $$($(1)_FINAL)
-	cp $(call results,$(1))/6_final.odb $(call results,$(1))/6_final_abstract.odb
-	cp $(call results,$(1))/6_final.spef $(call results,$(1))/6_final_abstract.spef
-	grep -v 'set_driving_cell .*get_ports {clk}' $(call results,$(1))/6_final.sdc > $(call results,$(1))/6_final_abstract.sdc
-	$$(call flow,$(1)) ABSTRACT_SOURCE=6_final_abstract CORNERS=slow do-generate_abstract
-	$$(call flow,$(1)) ABSTRACT_SOURCE=6_final_abstract CORNERS=typ do-generate_abstract
-	$$(call flow,$(1)) ABSTRACT_SOURCE=6_final_abstract CORNERS=fast do-generate_abstract
+$$($(1)_ABSTRACT): $$(call abstract_after,$(1))
+	cp $(call results,$(1))/$(ABSTRACT_STAGE).odb $(call results,$(1))/$(ABSTRACT_STAGE)_abstract.odb
+	if [ -f $(call results,$(1))/$(ABSTRACT_STAGE).spef ]; then \
+	  cp $(call results,$(1))/$(ABSTRACT_STAGE).spef $(call results,$(1))/$(ABSTRACT_STAGE)_abstract.spef; \
+	fi
+	grep -v 'set_driving_cell .*get_ports {clk}' $(call results,$(1))/$(ABSTRACT_STAGE).sdc > $(call results,$(1))/$(ABSTRACT_STAGE)_abstract.sdc
+	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_STAGE)_abstract CORNERS=slow do-generate_abstract
+	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_STAGE)_abstract CORNERS=typ do-generate_abstract
+	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_STAGE)_abstract CORNERS=fast do-generate_abstract
 	@touch $$@
 endef
 
@@ -173,7 +181,8 @@ flat-timing:
 	  done; \
 	done
 
-# Full sign-off of each level, partitions first
+# Full sign-off of each level, partitions first. Each run renews its
+# level's figures in runs/signoff.csv, which is then committed.
 .PHONY: signoff-full
 signoff-full: $(LEVELS:%=signoff-full-%)
 
@@ -181,7 +190,7 @@ signoff-full-gcd_row: $(gcd_row_FINAL)
 signoff-full-gcd_outer: $(gcd_outer_FINAL)
 signoff-full-garonne_gcd: $(garonne_gcd_FINAL) signoff-full-gcd_row signoff-full-gcd_outer
 $(LEVELS:%=signoff-full-%): signoff-full-%:
-	-signoff run signoff/$*.toml --out $(SIGNOFF_FULL)/$*
+	-signoff run signoff/$*.toml --record --out $(SIGNOFF_FULL)/$*
 
 # Feed points at the top's bump sites, for sign-off's IR analysis
 # Generated from the final database and committed, since sign-off's
