@@ -101,3 +101,10 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks rr_clk] -to [get_cloc
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rr_clk]
 set_false_path -hold -from [get_clocks rr_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rr_clk]
+
+# In the flow, scan_en reaches the ring's flops and clock gates, which the
+# clk to rr_clk bound above would hold to one core cycle. It gets the same
+# eight core cycles there as in its own domain.
+if {$mode eq "flow"} {
+  set_max_delay 9408 -from [get_ports scan_en] -to [get_clocks rr_clk]
+}

@@ -123,3 +123,33 @@ Second review
        flops, erases invalid rows first, and qualifies every choice by its
        valid bit.
      - ``test=novalid``; outer unit test
+
+Coverage not reachable from the ports
+-------------------------------------
+
+Sign-off's coverage run leaves these points uncovered at the top. Each was
+traced to a condition that the block's own timing never produces, so no
+test at the ports reaches it. They stay in the RTL as defensive paths and
+are not excluded from the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - place
+     - why no run reaches it
+   * - ``gcd_outer_key_equation.sv``, the waits for the erasure selector
+     - The selector starts two cycles before the key equation can reach
+       its decision step and always has the next erasure, or the end of
+       the list, ready in time. The margin is zero cycles, so a change to
+       the syndrome or selector timing makes these lines live.
+   * - ``gcd_row_ctrl.sv``, a level start while a level still runs
+     - The top sends a level start only after all 16 label beats, long
+       after every row partition has finished its level. Only a testbench
+       at the partition's own ports could reach it.
+   * - ``gcd_ring.sv``, the ``WAIT_IDLE`` state
+     - At 850 MHz against 100 MHz the acknowledge falls about three
+       ``rr_clk`` cycles after the request, while the next frame needs at
+       least eight. Only a slowed or stopped ``clk`` reaches it.
+   * - ``gcd_seq.sv``, the ``default`` of the state decode
+     - The fourth state code is never entered.
