@@ -227,8 +227,8 @@ seq_level          in     2
 seq_done           out    1      last label beat of the level sent (pulse)
 seq_fail           out    1      with seq_done: the level's RS decoding failed
 cfg_threshold      in     24     thr[i] at bits 8i-1:8i-8, stable during a decode
-relP_*             in            reports of row partition P, fields as rel_
-lbl_*              out           label beats, fields as on gcd_row
+relP_*             in            reports of row partition P, fields as ``rel_``
+lbl_*              out           label beats, fields as on ``gcd_row``
 =================  =====  =====  ===============================================
 
 Where requests meet

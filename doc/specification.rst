@@ -68,13 +68,13 @@ position ``r`` with locator beta^r. A vector ``v`` is a codeword when
 
     T_s = sum over r = 0..127 of v[r] * beta^(r*s) = 0,   s = 1 .. n - k.
 
-======  ==========  =====  ===========================
-level   code        n - k  corrects (2e + f <= n - k)
-======  ==========  =====  ===========================
-1       RS(128,96)  32     16 errors
-2       RS(128,112) 16     8 errors
-3       RS(128,120) 8      4 errors
-======  ==========  =====  ===========================
+======  ===========  =====  ===========================
+level   code         n - k  corrects (2e + f <= n - k)
+======  ===========  =====  ===========================
+1       RS(128,96)   32     16 errors
+2       RS(128,112)  16     8 errors
+3       RS(128,120)  8      4 errors
+======  ===========  =====  ===========================
 
 A codeword holds 16,384 - 1,024 - 256 - 128 - 64 = 14,912 information bits.
 The mapping of information bits to positions is the encoder's business and is
@@ -333,17 +333,21 @@ utilization, counted after the swap to scan flops and with taps (cell area
 with taps plus macro area, over core area). ``flow/size_outline.py`` writes
 the figures into each level's ``outline.mk``:
 
-==============  ========  =========  ==========  ===========  ==============
-level           cells     cell area  macro area  outline      at the plan
-==============  ========  =========  ==========  ===========  ==============
-gcd_row         42,206    5,951 um2  1,492 um2   84 x 163 um  84 x 93 um
-gcd_outer       23,573    3,491 um2  722 um2     84 x 93 um   84 x 68 um
-garonne_gcd     (column)                         113 x 817 um 113 x 520 um
-==============  ========  =========  ==========  ===========  ==============
+==============  ========  =========  ==========  ============  ==============
+level           cells     cell area  macro area  outline       at the plan
+==============  ========  =========  ==========  ============  ==============
+gcd_row         42,206    5,951 um2  1,492 um2   84 x 163 um   84 x 93 um
+gcd_outer       23,573    3,491 um2  722 um2     84 x 93 um    84 x 68 um
+garonne_gcd     (column)                         113 x 817 um  113 x 520 um
+==============  ========  =========  ==========  ============  ==============
 
 The row partition is 75% taller than planned because a Chase lane
 synthesizes to about 5,600 cells against 3,500, and the top grows with it.
-These outlines are not frozen yet.
+These outlines are not frozen yet. The row partition does not route at
+56% utilization in its present floorplan: global routing overflows south
+of its LLR banks, where every north-south route of its east half passes the
+banks' corner, so either its floorplan or its outline changes before
+freeze.
 
 In a row partition the two LLR banks are stacked flush with the west edge
 and mirrored, so that their pins face east, with a 4 um keep-out in front
@@ -365,6 +369,17 @@ to its pin, and port budgets count from the mean clock arrival at the port
 registers, so one set of budgets serves all four row instances. Clock gates
 are ICG cells behind ``gcd_clock_gate`` on register groups of eight bits or
 more that share an enable, with the test enable on ``scan_en``.
+
+Each level builds its own tree of BUFx12 buffers. SRAM clock pins are not
+sinks of the tree builder, which would clock them on a macro tree well
+ahead of the registers and so give every SRAM input a hold repair. They
+join the register leaf of their own clock that is nearest to them. At the
+top the partitions are sinks of the tree, and each partition's timing view
+gives its own insertion delay (214 to 392 ps at SS in the row's early
+view). After the first top tree the partitions' clock pins see 306 to 441
+ps and the top's own registers about 740 ps on average at SS, so a
+partition's registers land near the top's. That figure still comes from
+estimated parasitics; flat timing on the extracted layout decides it.
 
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every
 flop is a scan flop, and each chain holds one clock domain.

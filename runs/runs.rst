@@ -5,17 +5,27 @@ One row per flow run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, from the flow's
 own timing after detailed placement with ideal clocks, in ps.
 
-=====================  ===========  ========  ===========  =======  ==========  ====  ========  ===  ======  ==========
-run                    level        stage     WNS in2reg   WNS r2r  TNS         hold  overflow  DRC  cells   die (um2)
-=====================  ===========  ========  ===========  =======  ==========  ====  ========  ===  ======  ==========
-2026-12-22 place-a     gcd_row      detailed  -25          +67      -11,691     --    --        --   42,206  13,721
-2026-12-22 place-b     gcd_row      detailed  -33          +81      -5,844      --    --        --   42,206  13,721
-2026-12-22 place-c     gcd_row      detailed  -53          +59      -15,523     --    --        --   42,206  13,721
-2026-12-22 place-a     gcd_outer    detailed  +24          +258     0           --    --        --   23,573  7,825
-2026-12-22 place-b     gcd_outer    detailed  +21          +240     0           --    --        --   23,573  7,825
-2026-12-22 place-a     garonne_gcd  detailed  -144         +204     -72,665     --    --        --   top     92,293
-2026-12-22 place-b     garonne_gcd  detailed  -173         +195     -57,710     --    --        --   top     92,293
-=====================  ===========  ========  ===========  =======  ==========  ====  ========  ===  ======  ==========
+==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
+run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  overflow  DRC     cells   die (um2)
+==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
+2026-12-22 place-a  gcd_row      detailed  -25         +67      -11,691  --    --        --      42,206  13,721
+2026-12-22 place-b  gcd_row      detailed  -33         +81      -5,844   --    --        --      42,206  13,721
+2026-12-22 place-c  gcd_row      detailed  -53         +59      -15,523  --    --        --      42,206  13,721
+2026-12-22 place-a  gcd_outer    detailed  +24         +258     0        --    --        --      23,573  7,825
+2026-12-22 place-b  gcd_outer    detailed  +21         +240     0        --    --        --      23,573  7,825
+2026-12-22 place-a  garonne_gcd  detailed  -144        +204     -72,665  --    --        --      top     92,293
+2026-12-22 place-b  garonne_gcd  detailed  -173        +195     -57,710  --    --        --      top     92,293
+2026-12-23 cts-a    gcd_outer    cts       -50         met      -7,122   met   --        --      23,573  7,825
+2026-12-23 grt-a    gcd_outer    grt       met         met      0        met   0         --      23,573  7,825
+2026-12-23 route-a  gcd_outer    detailed  --          --       --       --    0         1,294   23,573  7,825
+2026-12-23 cts-a    gcd_row      cts       met         met      0        -53   --        --      42,206  13,721
+2026-12-23 grt-a    gcd_row      grt       --          --       --       --    928       --      42,206  13,721
+2026-12-23 grt-b    gcd_row      grt       met         +7       0        -2.7  0         --      42,206  13,721
+2026-12-23 route-a  gcd_row      detailed  --          --       --       --    0         39,072  42,206  13,721
+2026-12-23 grt-c    gcd_row      place     --          --       --       --    --        --      42,206  13,721
+2026-12-23 grt-a    garonne_gcd  grt       -518        met      -44,270  met   0         --      top     92,293
+2026-12-23 route-a  garonne_gcd  detailed  --          --       --       --    0         4,975   top     92,293
+==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
 ``scan_en`` at the functional period so that shift paths get hold repair,
@@ -24,8 +34,18 @@ while sign-off's ``func`` mode holds it at 0 and its ``shift`` mode runs at
 Cells are the flow's synthesized count (the top's own cells are in the placement record). Hold, overflow and DRC are not
 measured before routing.
 
+From 2026-12-23 the in-to-register column holds the flow-only ``scan_en``
+paths of the tree's first repair (cts-a of ``gcd_outer``) and of the top's
+paths into the ring (grt-a of the top); both are explained in the run
+record. The DRC column is the detailed router's count after its last
+finished pass: three passes for ``gcd_outer`` and one for the other two,
+none of them complete at the time of the table. Hold of cts-a in
+``gcd_row`` is the repair that stopped at its buffer limit; grt-c stopped
+in detailed placement.
+
 Records
 -------
 
 - ``2026-12-22-unit-synthesis.rst``: cells per unit, and ``N_LANES``.
 - ``2026-12-22-placement.rst``: the first placements of every level.
+- ``2026-12-23-first-pass.rst``: clock trees and routing, the first pass.
