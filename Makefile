@@ -225,6 +225,15 @@ pictures:
 	  klayout -zz -r flow/picture.py -rd boxes=$(WORK)/$$level.boxes -rd png=$(WORK)/$$level.png; \
 	done
 
+# Routed layout pictures from each level's GDS, metals M2 to M7, in runs/img
+.PHONY: route-pictures
+route-pictures:
+	for level in gcd_row gcd_outer garonne_gcd; do \
+	  gds=$(WORK)/results/asap7/$$level/base/6_final.gds; \
+	  [ -f $$gds ] || continue; \
+	  klayout -zz -r flow/route_picture.py -rd gds=$$gds -rd png=runs/img/$${level}_route.png; \
+	done
+
 # Design file lists
 .PHONY: design-files
 design-files:

@@ -20,6 +20,9 @@ export SYNTH_HIERARCHICAL = 0
 PARTITION_RESULTS = $(WORK_HOME)/results/asap7/$(1)/base
 export ADDITIONAL_LEFS = $(call SRAM_LEF,fakeram_256x64) \
                          $(call PARTITION_RESULTS,gcd_row)/gcd_row.lef $(call PARTITION_RESULTS,gcd_outer)/gcd_outer.lef
+# Their GDS is merged into the top's
+export ADDITIONAL_GDS = $(call PARTITION_RESULTS,gcd_row)/6_final.gds $(call PARTITION_RESULTS,gcd_outer)/6_final.gds
+
 # The partitions' SRAM views are loaded too, so that synthesis can take their
 # wrappers in rtl/common as black boxes.
 export ADDITIONAL_LIBS = $(call SRAM_LIB,fakeram_256x64) $(call SRAM_LIB,fakeram7_64x28) $(call SRAM_LIB,fakeram7_128x64)
