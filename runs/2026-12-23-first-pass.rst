@@ -105,10 +105,83 @@ blockage covers, as it would cover an endcap. The screen has to leave the
 tap columns free, or be made another way; grt-c is not in the committed
 flow, which keeps the 15% reserve of grt-b.
 
+Run grt-d put the bank stack at mid-height on the west edge instead of the
+north corner, so that the lanes would reach its pins from both sides, and
+kept the platform's 25% reserve. It was worse: at the 25th extra iteration
+8,644 gcells overflowed (22,583 tracks in all) against 928 in grt-a, and we
+stopped it. With the stack in the middle, the lanes' operand buses have to
+cross between the north and south parts of the east half on 63 um of
+width along the whole stack. It is not in the committed flow.
+
+=======  ==========================  =======  ==================  =================
+run      change                      reserve  overflow (gcells)   detailed route
+=======  ==========================  =======  ==================  =================
+grt-a    as placed                   25%      928 after 30 iter.  not started
+grt-b    as placed                   15%      0                   39,072 after pass 1
+grt-c    40% screen at bank corner   25%      placement failed    --
+grt-d    bank stack at mid-height    25%      8,644 at iter. 25   not started
+=======  ==========================  =======  ==================  =================
+
+gcd_outer to GDS and sign-off
+-----------------------------
+
+Detailed routing of ``gcd_outer`` took four passes at four threads (9,079,
+1,653, 1,294 and then 1 violation) and left one M4 spacing marker at the
+pin edge of a label SRAM::
+
+   violation type: Metal Spacing
+      srcs: net:best_read_data\[0\] inst:u_label_store/u_second_store/u_macro
+      bbox = (17.2360, 70.9920) - (17.2600, 71.0400) on Layer M4
+
+Its full sign-off run (``signoff run signoff/gcd_outer.toml --record``)
+passed 24 checks and failed three, now listed in ``signoff/pending``::
+
+   FAIL  structure  unread_input: rel0_row[3], rel0_row[4], rel1_row[3], ...
+   FAIL  electrical port_buffers: scan_out
+   FAIL  routing    rules/Metal_Spacing/M4: 1 ... at 17.248 71.016 um
+
+=========================  ================================
+figure                     sign-off, gcd_outer
+=========================  ================================
+setup slack                +17.5 ps (every mode and corner)
+hold slack                 +5.4 ps
+IR drop, VDD               0.49% (its share is 1%)
+power                      10.8 mW
+cell area                  3,752 um2 in 7,632 um2 of core
+SLVT                       110 of 25,685 cells, 0.43%
+scan shift                 3,108 flops, passes
+=========================  ================================
+
+DRC, LVS, gate-level simulation, equivalence, coverage and mutants passed.
+
+The top, first sign-off run
+---------------------------
+
+The top was routed against the partitions' early views and routed clean
+(0 violations after three passes), but its GDS merge stopped because the
+top's configuration did not name the partitions' GDS, and ``gcd_row`` has
+none. Its sign-off run is therefore incomplete. The failures it did show
+are listed in ``signoff/pending``:
+
+- crossings: the entries name the RTL's registers, and the netlist's
+  names differ (``u_regs.ring_acknowledge``, ``u_ring.request``); the ring
+  write enables take ``u_ring.field_q`` with no gate that follows from a
+  listed synchronizer.
+- slack: setup -119 ps from ``scan_in[0]`` to ``u_row0/scan_in`` (func, SS,
+  a scan port timed at speed), and hold -45 ps at FF in 240 endpoints of the
+  top's own registers (worst in ``u_egress``).
+- clocks: clock slew up to 354 ps at TT on the read merge's registers (60 ps
+  allowed) and port-register skew up to 94 ps against 59 ps.
+- electrical: slew up to 0.445 ns at clock-gate enables of the label
+  stations (0.32 ns allowed), and ``scan_out[5]`` and ``scan_out[7]`` with no
+  port buffer.
+
 What was not run
 ----------------
 
 The partitions' views for the top come from their globally routed
 databases (``ABSTRACT_STAGE=5_1_grt``), since ``gcd_row`` has no detailed
-route yet. ``gcd_row`` has no GDS, so neither it nor the top has a full
-sign-off run that can pass.
+route. ``gcd_row`` has no GDS and no sign-off run. Flat timing
+(``make flat-timing``) needs every level's full sign-off run and was not
+run. The scan shift simulation ran on the final netlist of ``gcd_outer``
+only. No ECO stage exists yet.
