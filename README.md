@@ -17,9 +17,13 @@ on the east edge. It is the first level through GDS and a full sign-off run.
 
 ## Targets and results
 
-Figures from commit `COMMIT` and the runs named in `runs/runs.rst` and
-`runs/2026-12-23-first-pass.rst`. Slack is the flow's own figure at SS with
-OCV and uncertainty unless a row says otherwise; nothing is signed off yet.
+Figures come from the runs named in `runs/runs.rst` and
+`runs/2026-12-23-first-pass.rst`: the layouts were built by the flow at
+commit `9d7a10d` (the top from the partitions' early views; the top's
+flow-only `scan_en` bound and its GDS list came after it), and the
+sign-off runs read the configuration of commit `e3d193b`. Slack is the
+flow's own figure at SS with OCV and uncertainty unless a row says
+sign-off. Nothing is signed off yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
