@@ -56,12 +56,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous to clk and enters the two-flop u_core_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizer's flops are links of a scan chain, so scan_en muxes stand in front of them"
-
 # Ring reset
 [[crossing]]
 scheme = "reset"
@@ -69,28 +63,22 @@ from = ["rr_rst_n"]
 modes = ["func"]
 reason = "rr_rst_n is asynchronous to rr_clk and enters the two-flop u_ring_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rr_rst_n"]
-modes = ["shift"]
-reason = "in shift the ring reset synchronizer's flops are links of scan chain 7, so scan_en muxes stand in front of them"
-
 # Ring handshake and the core's reset into the ring domain
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request_q"]
+from = ["u_ring.request"]
 to = ["u_regs.u_request_sync.stage1"]
 reason = "the ring's request flag, rr_clk to clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.acknowledge_q"]
+from = ["u_regs.ring_acknowledge"]
 to = ["u_ring.u_acknowledge_sync.stage1"]
 reason = "the core's acknowledge flag, clk to rr_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.stage2"]
+from = ["u_core_reset_sync.rst_n_sync"]
 to = ["u_ring.u_core_reset_sync.stage1"]
 reason = "the core's synchronized reset, seen by the ring node to fail accesses while the core is in reset"
 
@@ -102,5 +90,5 @@ reason = "request fields stay stable from before the request rises until the ack
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.fail_q", "u_regs.value_q"]
+from = ["u_regs.ring_fail", "u_regs.ring_value"]
 reason = "the response stays in its registers until the next access; the ring node reads it only once the synchronized acknowledge is up"
