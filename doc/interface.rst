@@ -215,7 +215,9 @@ partitions 0 to 3 with the same fields as ``rel_``. Global row is
 ``4 * rel_row + p``. The outer collects reports in four beat registers of
 eight rows, so no report of beat ``b + 4`` may arrive before beat ``b`` is
 complete: no row partition may run more than six local rows ahead of the
-slowest. The row partitions start a level together and run in lockstep
+slowest. Bits 4:3 of ``relP_row`` are not read: the beat that a report
+belongs to follows from the order of the reports, and ``relP_row[2:0]``
+places it in the beat. The row partitions start a level together and run in lockstep
 apart from fill and egress stalls, which stay well inside this. The
 threshold of a level is read from ``cfg_threshold`` at ``seq_start``.
 

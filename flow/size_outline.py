@@ -11,15 +11,20 @@ SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 MARGIN = 0.54
 
-PARTITION_WIDTH = 84.0
+# Partition widths. The row is square: at 84 um wide and 163 um tall, every
+# route between its north half (LLR banks, fetch) and its south half (lanes,
+# list selector) crossed one 84 um line on the two vertical layers (M3, M5)
+# and global routing overflowed there, while the three horizontal layers had
+# room to spare. The outer partition keeps the planned 84 um.
+PARTITION_WIDTH = {"gcd_row": 116.0, "gcd_outer": 84.0}
 UTILIZATION = 0.56
 
 # Taps: an endcap at each end of every row, and one more every 25 um
 TAP_CELL = "TAPCELL_ASAP7_75t_L"
 TAP_DISTANCE = 25.0
 
-# Top spine
-TOP_WIDTH = 113.0
+# Top spine: the east strip's width is the die's width less the column's
+STRIP_WIDTH = 29.0
 NORTH_BAND = 48.0
 CHANNEL = 5.0
 SOUTH_MARGIN = 1.08
@@ -95,7 +100,8 @@ def partition(args):
     macro_area = sum(area(kind) * count for kind, count in macros.items())
     flops = sum(count for kind, count in cells.items() if scan_twin(kind) != kind)
 
-    sites = math.floor((PARTITION_WIDTH - 2 * MARGIN) / SITE_WIDTH)
+    width = PARTITION_WIDTH[args.top]
+    sites = math.floor((width - 2 * MARGIN) / SITE_WIDTH)
     core_width = sites * SITE_WIDTH
     taps_per_row = 2 + math.floor(core_width / TAP_DISTANCE)
     rows = 1
@@ -108,7 +114,7 @@ def partition(args):
     core_height = rows * ROW_HEIGHT
     utilization = used / (core_width * core_height)
 
-    die = (0.0, 0.0, PARTITION_WIDTH, round(core_height + 2 * MARGIN, 3))
+    die = (0.0, 0.0, width, round(core_height + 2 * MARGIN, 3))
     core = (MARGIN, MARGIN, round(MARGIN + core_width, 3), round(MARGIN + core_height, 3))
     lines = [
         f"# {args.top} outline at {UTILIZATION:.0%} utilization after the scan swap, with taps",
@@ -125,28 +131,29 @@ def partition(args):
     return lines
 
 
-def die_height(outline):
+def die_size(outline):
     text = Path(outline).read_text()
     match = re.search(r"^export DIE_AREA = (\S+) (\S+) (\S+) (\S+)$", text, re.M)
     if not match:
         sys.exit(f"size_outline: no DIE_AREA in {outline}")
-    return float(match.group(4)) - float(match.group(2))
+    return (float(match.group(3)) - float(match.group(1)), float(match.group(4)) - float(match.group(2)))
 
 
 def top(args):
-    row = die_height(args.row_outline)
-    outer = die_height(args.outer_outline)
+    row_width, row = die_size(args.row_outline)
+    outer_width, outer = die_size(args.outer_outline)
     column = 4 * row + outer + 4 * CHANNEL
+    top_width = max(row_width, outer_width) + STRIP_WIDTH
     core_height = math.ceil((NORTH_BAND + column + SOUTH_MARGIN) / ROW_HEIGHT) * ROW_HEIGHT
-    sites = math.floor((TOP_WIDTH - 2 * MARGIN) / SITE_WIDTH)
+    sites = math.floor((top_width - 2 * MARGIN) / SITE_WIDTH)
     core_width = sites * SITE_WIDTH
-    die = (0.0, 0.0, TOP_WIDTH, round(core_height + 2 * MARGIN, 3))
+    die = (0.0, 0.0, top_width, round(core_height + 2 * MARGIN, 3))
     core = (MARGIN, MARGIN, round(MARGIN + core_width, 3), round(MARGIN + core_height, 3))
     return [
         "# garonne_gcd outline: the partition column with the north band and the east strip",
         "# Written by flow/size_outline.py from the partitions' outlines",
         f"#   column     4 x {row:.3f} + {outer:.3f} + 4 x {CHANNEL:g} um channels",
-        f"#   band       {NORTH_BAND:g} um north, strip {TOP_WIDTH - PARTITION_WIDTH - 2 * MARGIN:.2f} um east",
+        f"#   band       {NORTH_BAND:g} um north, strip {STRIP_WIDTH - 2 * MARGIN:.2f} um east",
         f"export DIE_AREA = {' '.join(f'{value:g}' for value in die)}",
         f"export CORE_AREA = {' '.join(f'{value:g}' for value in core)}",
         f"export NORTH_BAND = {NORTH_BAND:g}",

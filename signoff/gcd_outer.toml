@@ -20,6 +20,16 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+# A row partition reports its local row (0 to 31) on rel_row, the same port
+# at every use. The label store places a report by row bits 2:0 and takes the
+# group of eight rows from the fixed order of the reports (Garonne-GCD
+# interface, section gcd_outer), so bits 4:3 are not read here.
+[[allow]]
+what = "unread_input"
+names = ["rel0_row[3]", "rel0_row[4]", "rel1_row[3]", "rel1_row[4]",
+         "rel2_row[3]", "rel2_row[4]", "rel3_row[3]", "rel3_row[4]"]
+reason = "the reports' fixed order gives the group of eight rows; the row partitions' report port keeps its full row number"
+
 # Port budgets
 # The top takes 70% of the cycle outside every port in func; in shift every
 # port has 4 ns, as at the top.

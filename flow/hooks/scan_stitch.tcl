@@ -7,7 +7,10 @@
 # its pins: it runs out along one half of its flops, in 5 um bands away from
 # the pins, and back along the other half. A synchronizer's second stage
 # follows its first, so that the first stage feeds nothing else. The RTL ties
-# the chains' outputs low; those ties are dropped here.
+# the chains' outputs low; those ties are dropped here. Each chain starts and
+# ends in a buffer next to its pins: the flow buffers the ports before
+# global placement, while scan_out is still tied, and its ties and the
+# chain's flops would otherwise meet the ports bare.
 
 proc pin_centre {name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
@@ -93,14 +96,34 @@ proc keep_synchronizers {insts pairs} {
   return $ordered
 }
 
+# A buffer at a scan port, placed inside the core next to the pin for
+# detailed placement to legalize. It drives to_net from from_net.
+proc port_buffer {port from_net to_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set name "scan_port_buffer_[regsub -all {[^A-Za-z0-9]} [$port getName] _]"
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $from_net
+  [$inst findITerm Y] connect $to_net
+  set core [$block getCoreArea]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 proc stitch {input output flops} {
   set block [ord::get_db_block]
   set scan_in [$block findBTerm $input]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block $input]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block $input]
+    $scan_in connect $port_net
   }
+  set previous [odb::dbNet_create $block "${input}_buffered"]
+  port_buffer $scan_in $port_net $previous
   foreach inst $flops {
     set si [$inst findITerm SI]
     $si disconnect
@@ -108,21 +131,23 @@ proc stitch {input output flops} {
     set previous [[$inst findITerm QN] getNet]
   }
 
+  # The port keeps its own net, with the tie cells that held it low
+  # replaced by the buffer
   set scan_out [$block findBTerm $output]
-  set tied [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
-  if {$tied ne "NULL" && $tied ne $previous} {
-    foreach iterm [$tied getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
+  set port_net [$scan_out getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block $output]
+    $scan_out connect $port_net
+  }
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    } else {
+      utl::error FLW 912 "$output also drives or is driven by [$inst getName]"
     }
   }
+  port_buffer $scan_out $previous $port_net
   utl::info FLW 911 "Scan chain $input to $output: [llength $flops] flops"
 }
 

@@ -1,0 +1,77 @@
+Second pass: a square row partition, port buffers on the scan chains
+=====================================================================
+
+Runs of 2026-12-23, second session, on the commits named in each section.
+Slack is the flow's own, at the slow corner, from global-route parasitics
+unless a section says otherwise.
+
+Why the 84 um row did not route (diagnosis)
+-------------------------------------------
+
+The four attempts of the first pass (grt-a to grt-d in
+``2026-12-23-first-pass.rst``) changed the routing reserve, a density screen
+and the bank stack's place. None changed the outline. Before a fifth, the
+congestion report of grt-a and the placed database of grt-b were read
+(scratch scripts, not committed):
+
+- All 928 overflowing gcells of grt-a lay in one band, y = 70 to 100 um,
+  across the whole width, and 926 of them were vertical overflow
+  (``capacity:21 usage:22``). The horizontal layers had room to spare:
+  at 15% reserve grt-b used M2 at 40% against M3 at 64%.
+- Nets whose pins lie on both sides of a horizontal line at y = 90 um:
+  2,458, of which 924 are internal to the Chase lanes and 800 top-level
+  nets of the row (``lookup_magnitude``, ``magnitude_low``/``high``,
+  ``read_data`` and repair buffers). At the line's 84 um the two vertical
+  layers (M3, M5) give about 3,000 tracks at the 25% reserve, before any
+  local net. Across a vertical line the count was 940 to 1,280 nets over
+  163 um of three horizontal layers.
+- The placement had spread each lane over most of the height (lane 0 held
+  cells from y = 0 to 150 um), so lane-internal nets added to the same
+  crossing.
+
+The outline, not the macro placement, set the limit: a tall, narrow block
+whose modules the placer orders from north to south pushes every
+connection between them through lines that only two vertical layers cross.
+
+Fix (row-sq)
+------------
+
+``flow/size_outline.py`` sizes the row partition from a width of 116 um,
+which makes its core square at the same 56% utilization (114.9 x 116.4 um,
+55.9%); the outer partition keeps 84 um. The top's die follows from the
+column: 145 x 632.61 um (91,729 um2, against 113 x 816.75 = 92,293 um2).
+The platform's 25% routing reserve is back for the row (its 15% setting
+is removed).
+
+Global routing of the row at the platform's 25% reserve, first pass
+(``build/flow/logs/asap7/gcd_row/base/5_1_grt.log``)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              292285        146844           50.24%             0 /  0 /  0
+   M3              417639        251895           60.31%             0 /  0 /  0
+   M4              319022        141557           44.37%             0 /  0 /  0
+   M5              323583        136814           42.28%             0 /  0 /  0
+   M6              219170         49607           22.63%             0 /  0 /  0
+   Total          1571699        726717           46.24%             0 /  0 /  0
+
+against 928 overflowing gcells for the 84 um outline at the same reserve.
+Setup after the repair at global route: +0.7 ps. Hold repair there left
+``RSZ-0064`` (worst -33.8 ps against its 10 ps margin, TNS -104 ps, at
+``g_lane[3].u_lane/syndrome_lrb_w[30]`` SI, a scan link): those few
+endpoints go to the ECO stage. Hold repair after the tree inserted 4,022
+buffers (1,492 in the 84 um outline), since the scan chain's links now run
+farther on the square outline.
+
+The first pass of detailed routing reached 5,448 violations at 80% of the
+die, against 25,741 at the same point in route-a of the 84 um outline.
+
+Scan port buffers
+-----------------
+
+The flow buffers ports before global placement, while ``scan_out`` is still
+tied low, and the chain stitched after placement then met its ports bare:
+sign-off's electrical check failed ``port_buffers`` on ``scan_out`` of
+``gcd_outer`` and on ``scan_out[5]`` and ``scan_out[7]`` of the top. The
+stitch now starts and ends every chain in a BUFx2 placed next to its pins
+(``flow/hooks/scan_stitch.tcl``); the placed row and outer partitions report
+``FLW-0911`` with 6,532 and 3,108 flops as before.
