@@ -3,7 +3,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 WORK := build/flow
 STAMPS := $(WORK)/stamps
-NUM_CORES ?= 8
+# Threads for each level, pinned, since the placer and the routers give
+# the same result again only at the same count. The partitions run side by
+# side with the top on a machine of 15 cores.
+THREADS_gcd_row := 8
+THREADS_gcd_outer := 4
+THREADS_garonne_gcd := 4
 
 # The platform's own list is replaced on the command line. DFFHQx4 is barred
 # so that every flop maps to DFFHQN, which has a scan twin. SDFH stays free so
@@ -16,14 +21,16 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_R
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
 # A level's own global_route.tcl, where it has one, runs ahead of global
-# routing and counts only into that stage's stamp.
+# routing and counts only into that stage's stamp; its own post_cts.tcl
+# likewise replaces the common hook after the tree and counts only there.
 # The flow's stage targets have no order among them, so each call is serial
 # whatever -j this make runs with. MAKEFLAGS is cleared because the jobserver
 # it carries let two stages of one call run side by side.
 flow = MAKEFLAGS= $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(or $(2),$(DONT_USE))' \
-  $(if $(wildcard flow/$(1)/global_route.tcl),PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(1)/global_route.tcl)
+  NUM_CORES=$(THREADS_$(1)) DONT_USE_CELLS='$(or $(2),$(DONT_USE))' \
+  $(if $(wildcard flow/$(1)/global_route.tcl),PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(1)/global_route.tcl) \
+  $(if $(wildcard flow/$(1)/post_cts.tcl),POST_CTS_TCL=$(CURDIR)/flow/$(1)/post_cts.tcl)
 results = $(WORK)/results/asap7/$(1)/base
 LEVELS := garonne_gcd gcd_row gcd_outer
 
@@ -50,10 +57,10 @@ TOP_RTL := $(call rtl_of,row outer top)
 
 define stages
 $(1)_SYNTH := $(STAMPS)/$(1)-synth-$(call digest,$(2) $(SYNTH_INPUTS) flow/$(1)/config.mk constraints/$(1).sdc,$(SYNTH_DONT_USE))
-$(1)_FLOORPLAN := $(STAMPS)/$(1)-floorplan-$$(call digest,$(FLOORPLAN_INPUTS) $(wildcard flow/$(1)/*.mk) $(filter-out %route.tcl,$(wildcard flow/$(1)/*.tcl)),$$($(1)_SYNTH))
+$(1)_FLOORPLAN := $(STAMPS)/$(1)-floorplan-$$(call digest,$(FLOORPLAN_INPUTS) $(wildcard flow/$(1)/*.mk) $(filter-out %route.tcl %cts.tcl,$(wildcard flow/$(1)/*.tcl)),$$($(1)_SYNTH))
 $(1)_GLOBAL_PLACE := $(STAMPS)/$(1)-global_place-$$(call digest,$(PLACE_INPUTS),$$($(1)_FLOORPLAN))
 $(1)_PLACE := $(STAMPS)/$(1)-place-$$(call digest,,$$($(1)_GLOBAL_PLACE))
-$(1)_CTS := $(STAMPS)/$(1)-cts-$$(call digest,$(CTS_INPUTS),$$($(1)_PLACE))
+$(1)_CTS := $(STAMPS)/$(1)-cts-$$(call digest,$(CTS_INPUTS) $(wildcard flow/$(1)/*cts.tcl),$$($(1)_PLACE))
 $(1)_GRT := $(STAMPS)/$(1)-grt-$$(call digest,$(ROUTE_INPUTS) $(wildcard flow/$(1)/*route.tcl),$$($(1)_CTS))
 $(1)_ROUTE := $(STAMPS)/$(1)-route-$$(call digest,,$$($(1)_GRT))
 $(1)_FINAL := $(STAMPS)/$(1)-final-$$(call digest,$(FINAL_INPUTS),$$($(1)_ROUTE))

@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -195,6 +196,13 @@ def edge_of(rect, die):
 
 
 def interface(name):
+    """The interface a port belongs to: its prefix, and for the top's scan
+    ports their chain, since each chain's pair sits by its own partition."""
+    chain = re.match(r"scan_(?:in|out)\[(\d+)\]$", name)
+    if chain:
+        return f"scan{chain.group(1)}"
+    if name == "scan_en":
+        return name
     return name.split("_")[0] if "_" in name else name
 
 

@@ -42,3 +42,10 @@ export PDN_TCL = $(FLOW_DIR)/hooks/pdn_top.tcl
 
 # Routing: signals M2 to M7, M8 and M9 for power
 export MAX_ROUTING_LAYER = M7
+
+# Repair leaves a fifth of each slew and capacitance limit free: the first
+# top layout, repaired to the limits on global-route parasitics, had 61 pins
+# over the 320 ps slew limit once extracted (up to 445 ps, on long enables of
+# the label stations).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
