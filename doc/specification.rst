@@ -318,42 +318,57 @@ Floorplan
 ---------
 
 The partitions form one column on the west side of the die, from north to
-south R0, R1, the outer partition, R2 and R3, all 84 um wide and 5 um apart.
-The channels between them hold no cells. The top's own area is an L-shaped
-spine of two abutted, aligned rectangles: a north band over the whole width,
-which holds the read merge and its two stash SRAMs next to the ``nd_``
-pins, and an east strip down the full height, which carries the fill bus,
-the label and report stations, the ring node next to its pins and, at its
-south end, the egress next to the ``hs_`` pins. The outer partition sits in
-the middle of the column, so that labels reach the farthest row partition
-through one station.
+south R0, R1, the outer partition, R2 and R3, 5 um apart, flush with the
+west edge. The row partitions are 116 um wide and the outer partition 84 um.
+The channels between them hold no cells; a channel is as wide as the
+narrower of its two partitions. The top's own area is an L-shaped spine of
+two abutted, aligned rectangles: a north band over the whole width, which
+holds the read merge and its two stash SRAMs next to the ``nd_`` pins, and
+an east strip down the full height, which carries the fill bus, the label
+and report stations, the ring node and, at its south end, the egress next
+to the ``hs_`` pins. East of the outer partition the strip widens by the
+difference of the widths. The outer partition sits in the middle of the
+column, so that labels reach the farthest row partition through one
+station.
 
 Each outline is sized from the flow's synthesized netlist at 56%
 utilization, counted after the swap to scan flops and with taps (cell area
 with taps plus macro area, over core area). ``flow/size_outline.py`` writes
 the figures into each level's ``outline.mk``:
 
-==============  ========  =========  ==========  ============  ==============
-level           cells     cell area  macro area  outline       at the plan
-==============  ========  =========  ==========  ============  ==============
-gcd_row         42,206    5,951 um2  1,492 um2   84 x 163 um   84 x 93 um
-gcd_outer       23,573    3,491 um2  722 um2     84 x 93 um    84 x 68 um
-garonne_gcd     (column)                         113 x 817 um  113 x 520 um
-==============  ========  =========  ==========  ============  ==============
+==============  ========  =========  ==========  ==============  ==============
+level           cells     cell area  macro area  outline         at the plan
+==============  ========  =========  ==========  ==============  ==============
+gcd_row         41,726    5,914 um2  1,492 um2   116 x 117.5 um  84 x 93 um
+gcd_outer       23,926    3,477 um2  722 um2     84 x 92.6 um    84 x 68 um
+garonne_gcd     (column)                         145 x 632.6 um  113 x 520 um
+==============  ========  =========  ==========  ==============  ==============
 
-The row partition is 75% taller than planned because a Chase lane
+The row partition holds 1.8 times the planned area because a Chase lane
 synthesizes to about 5,600 cells against 3,500, and the top grows with it.
-These outlines are not frozen yet. The row partition does not route at
-56% utilization in its present floorplan: global routing overflows south
-of its LLR banks, where every north-south route of its east half passes the
-banks' corner, so either its floorplan or its outline changes before
-freeze.
+Its width departs from the plan's 84 um. At 84 x 163 um the row did not
+route at 56%: every connection between its north half (LLR banks, fetch)
+and its south half (lanes, list selector) crossed one 84 um line on the two
+vertical layers, and global routing overflowed in that band while the three
+horizontal layers had room. Square, at the same utilization, it routes
+globally at the platform's 25% reserve with no overflow (run record
+"Second pass: a square row partition", section "Why the 84 um row did not
+route"). The die keeps about the same area (91,729
+um2 against 92,293) and stays a column that four engines side by side make
+near square.
 
 In a row partition the two LLR banks are stacked flush with the west edge
 and mirrored, so that their pins face east, with a 4 um keep-out in front
 of the pins. The candidate-list SRAM sits on the south edge next to the list
 selector, with room for the late ECO beside it. The outer partition stacks
 its two label SRAMs the same way. Partition pins are on the east edge.
+At the top, ``nd_`` pins are on the north edge and ``hs_`` pins on the
+south edge under the east strip. The others are on the east edge: the ring
+ports with the scan ports of chains 6 and 7 beside the north band, the scan
+ports of each chain that runs through a partition level with that
+partition (their paths are timed at speed in ``func``), and ``clk``,
+``rst_n`` and ``scan_en`` level with the outer partition, in the middle of
+the column.
 
 Partitions route on M2 to M6 and have M1/M2 rails and M5/M6 straps, with
 supply pins on M6. The top routes signals up to M7 and adds an M8/M9 mesh

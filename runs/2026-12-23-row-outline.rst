@@ -62,8 +62,10 @@ endpoints go to the ECO stage. Hold repair after the tree inserted 4,022
 buffers (1,492 in the 84 um outline), since the scan chain's links now run
 farther on the square outline.
 
-The first pass of detailed routing reached 5,448 violations at 80% of the
-die, against 25,741 at the same point in route-a of the 84 um outline.
+The first pass of detailed routing reached 10,995 violations at 60% of the
+die, against 16,602 at the same point in route-a of the 84 um outline.
+(An earlier version of this record gave 5,448 at 80%: that line was read
+from the outer partition's log by mistake.)
 
 Scan port buffers
 -----------------
@@ -75,3 +77,38 @@ sign-off's electrical check failed ``port_buffers`` on ``scan_out`` of
 stitch now starts and ends every chain in a BUFx2 placed next to its pins
 (``flow/hooks/scan_stitch.tcl``); the placed row and outer partitions report
 ``FLW-0911`` with 6,532 and 3,108 flops as before.
+
+Top channels (top-b)
+--------------------
+
+The first top run on the new outlines stopped in detailed placement::
+
+   [WARNING DPL-0004] Placed in rows check failed (23).
+    PHY_EDGE_ROW_1253_2_Left_1927 ... TAP_TAPCELL_ROW_910_2_5351
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Rows 904 to 910 and 1253 to 1260 are the short rows east of the outer
+partition (84 um wide, under and over 116 um rows): their west endcaps lay
+under the channel blockages, which spanned the column's full 116 um. A
+channel now spans the narrower of its two partitions
+(``flow/garonne_gcd/macros.tcl``), as the floorplan check already measured
+it. The rerun placed, built its tree and routed globally with no overflow
+(M3 31%, M5 25%, M7 12%); its setup repair ended at +1.4 ps and hold met
+its 10 ps margin.
+
+Routing ECO (not in the flow)
+-----------------------------
+
+A scripted ECO stage between detailed routing and the final stage was
+tried on a copy of the first pass's routed ``gcd_outer`` (27 hold buffers
+against extracted parasitics, and the one marker net to route again).
+Both orders of the edits and OpenROAD's incremental global route
+(``global_route -start_incremental`` ... ``-end_incremental``) in a fresh
+session from the routed database gave a detailed route that grew instead of
+mending: 667,425 and then 413,235 violations part-way through the first
+pass, against one before. Both runs were stopped. The incremental global
+route appears to give every net a new route when it is started from a
+loaded database, so that the existing wires and the new guides disagree.
+The stage is not in the flow; the last hold misses and markers stay for
+another attempt (destroy every wire and route again from the guides, or
+route the changed nets alone).

@@ -36,11 +36,15 @@ foreach inst $column {
   set column_right [expr {max($column_right, $left + $width)}]
 }
 
-# Channels between the partitions, as placed, hold no cells
+# Channels between the partitions, as placed, hold no cells. A channel is
+# as wide as the narrower of its two partitions: east of the outer
+# partition, which is narrower than the rows, the space is the top's own,
+# and a blockage there would cover the endcaps of its short rows.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach upper [lrange $column 0 end-1] lower [lrange $column 1 end] {
+  set channel_right [expr {min([[$upper getBBox] xMax], [[$lower getBBox] xMax]) / double($dbu)}]
   hard_blockage $left [expr {[[$lower getBBox] yMax] / double($dbu)}] \
-    $column_right [expr {[[$upper getBBox] yMin] / double($dbu)}]
+    $channel_right [expr {[[$upper getBBox] yMin] / double($dbu)}]
 }
 if {$y < $bottom} {
   utl::error FLW 942 "the partition column runs [expr {$bottom - $y}] um below the core"
