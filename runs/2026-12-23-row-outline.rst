@@ -65,7 +65,12 @@ farther on the square outline.
 The first pass of detailed routing reached 10,995 violations at 60% of the
 die, against 16,602 at the same point in route-a of the 84 um outline.
 (An earlier version of this record gave 5,448 at 80%: that line was read
-from the outer partition's log by mistake.)
+from the outer partition's log by mistake.) The pass ended at 27,224
+violations (39,072 in route-a), and the second pass was at 10,721 at 90%
+when the kernel killed the router for want of memory (``Out of memory:
+Killed process ... anon-rss:18560596kB``): the ECO trial below ran beside
+the three flows and took the machine past its 48 GB. The route was started
+again from the same global route, with nothing else beside the flows.
 
 Scan port buffers
 -----------------
