@@ -33,8 +33,8 @@ The outline, not the macro placement, set the limit: a tall, narrow block
 whose modules the placer orders from north to south pushes every
 connection between them through lines that only two vertical layers cross.
 
-Fix (row-sq)
-------------
+Fix (grt-e, route-e)
+--------------------
 
 ``flow/size_outline.py`` sizes the row partition from a width of 116 um,
 which makes its core square at the same 56% utilization (114.9 x 116.4 um,
@@ -117,3 +117,51 @@ loaded database, so that the existing wires and the new guides disagree.
 The stage is not in the flow; the last hold misses and markers stay for
 another attempt (destroy every wire and route again from the guides, or
 route the changed nets alone).
+
+gcd_outer, second layout
+------------------------
+
+On the rewritten outline (84 x 92.61 um) and with the scan port buffers,
+detailed routing at four threads took 9,213, 1,775, 1,293, 97, 16, 6, 6
+and then 1 violation, and left the same M4 marker as the first layout
+(``best_read_data[0]`` at the pin edge of ``u_label_store/u_second_store``).
+Full sign-off (``make signoff-full-gcd_outer``, figures in
+``runs/signoff.csv``)::
+
+   SIGNOFF FAIL gcd_outer (not signed off): 24 passed; failed: structure,
+   electrical; open: routing
+
+The two failures are the pending rows that the fixes cleared (sign-off
+asks for their removal) and a new slew item: 12 pins over 320 ps at SS
+(worst 334.5 ps), which the first layout did not have. Setup +34.0 ps,
+hold +4.8 ps, IR 0.47%, power 10.8 mW, DRC and LVS clean.
+
+Top, second layout (top-b)
+--------------------------
+
+Built from the partitions' globally routed views (``ABSTRACT_STAGE=5_1_grt``)
+with the fixes of commit 9295149. Detailed routing at four threads: 6,695,
+1,402, 1,230, 410, 311, 180, 143, 38, 19, 8 and then 0 violations. The
+final stage stopped at the GDS merge, since ``gcd_row`` had no GDS yet.
+Sign-off without the checks that need the GDS or the bench
+(``signoff run --only ... --out build/signoff-top2``)::
+
+   SIGNOFF PARTIAL garonne_gcd (not signed off): 14 passed; open: slack,
+   clocks, electrical
+
+==========================  ===================  ====================
+item                        first layout         second layout
+==========================  ===================  ====================
+die                         113 x 816.75 um      145 x 632.61 um
+setup, func SS              -119 ps (scan port)  +10.6 ps
+hold, FF                    -45 ps, 240 ends     -17.1 ps, 8 ends
+hold, SS                    -1 ps, 1 end         -23.9 ps, 3 ends
+crossings                   fail (names)         pass
+clock slew at TT            354 ps, 138 pins     216 ps, 137 pins
+port-register skew          94 ps (59 allowed)   40 ps, pass
+slew over 320 ps at SS      61 pins              24 pins
+port buffers                scan_out[5], [7]     pass
+==========================  ===================  ====================
+
+The clock slew limit at ASAP7's typical corner is 60 ps; the tree's leaves
+are still too long for it. The hold misses rest on the row's early view.

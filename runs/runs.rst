@@ -25,6 +25,11 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-23 grt-c    gcd_row      place     --          --       --       --    --        --      42,206  13,721
 2026-12-23 grt-a    garonne_gcd  grt       -518        met      -44,270  met   0         --      top     92,293
 2026-12-23 route-a  garonne_gcd  detailed  --          --       --       --    0         4,975   top     92,293
+2026-12-23 grt-e    gcd_row      grt       met         +0.7     0        -24   0         --      41,726  13,624
+2026-12-23 route-e  gcd_row      detailed  --          --       --       --    0         1       41,726  13,624
+2026-12-23 route-b  gcd_outer    detailed  --          --       --       --    0         1       23,926  7,779
+2026-12-23 grt-b    garonne_gcd  grt       met         +1.4     0        met   0         --      top     91,728
+2026-12-23 route-b  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
 ==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -41,7 +46,9 @@ record. The DRC column is the detailed router's count after its last
 finished pass: three passes for ``gcd_outer`` and one for the other two,
 none of them complete at the time of the table. Hold of cts-a in
 ``gcd_row`` is the repair that stopped at its buffer limit; grt-c stopped
-in detailed placement.
+in detailed placement. From grt-e on, slack and hold are the flow's at
+global route (hold against its 10 ps margin) and DRC the router's count
+after its last pass.
 
 Records
 -------
@@ -49,3 +56,5 @@ Records
 - ``2026-12-22-unit-synthesis.rst``: cells per unit, and ``N_LANES``.
 - ``2026-12-22-placement.rst``: the first placements of every level.
 - ``2026-12-23-first-pass.rst``: clock trees and routing, the first pass.
+- ``2026-12-23-row-outline.rst``: the square row partition, the second
+  layouts of ``gcd_outer`` and the top, and the routing ECO that was tried.

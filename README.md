@@ -17,38 +17,39 @@ on the east edge. It is the first level through GDS and a full sign-off run.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst` and
-`runs/2026-12-23-first-pass.rst`: the layouts were built by the flow at
-commit `9d7a10d` (the top from the partitions' early views; the top's
-flow-only `scan_en` bound and its GDS list came after it), and the
-sign-off runs read the configuration of commit `e3d193b`. Slack is the
-flow's own figure at SS with OCV and uncertainty unless a row says
-sign-off. Nothing is signed off yet.
+Figures come from the runs named in `runs/runs.rst`,
+`runs/2026-12-23-first-pass.rst` and `runs/2026-12-23-row-outline.rst`.
+Second layouts (current): `gcd_outer` and the top were built by the flow at
+commit `74d76ab` (the top from the partitions' globally routed views),
+`gcd_row` at the same commit; sign-off runs read the configuration of the
+commit that records them. Slack is sign-off's at SS with OCV and
+uncertainty unless a row says flow. Nothing is signed off yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at most 1,024 cycles a codeword | 920 cycles | bench run `test=workload` (`FIGURE codeword_cycles`) |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_outer signed off at +17.5 ps; gcd_row +7 ps after global routing (flow); top -119 ps, one scan port path (sign-off, against the partitions' early views) | gcd_outer and top full sign-off runs, gcd_row run grt-b |
-| hold | met at SS and FF | gcd_outer +5.4 ps (sign-off); gcd_row -2.7 ps after global routing (flow); top -45 ps at FF in 240 endpoints (sign-off) | same runs |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_outer +34.0 ps; top +10.6 ps (against the row's early view, partial run); gcd_row +0.7 ps after global routing (flow) | sign-off runs of the second layouts |
+| hold | met at SS and FF | gcd_outer +4.8 ps; top -23.9 ps at SS, -17.1 ps at FF in 3 to 8 endpoints (pending) | same runs |
 | label loop | at most 5 cycles each way | 2 cycles forward, 2 back | bench monitor (`FIGURE label_forward_cycles`, `reliability_return_cycles`), `scripts/check_label_loop.py` |
-| gcd_row size (estimate) | about 22,000 cells | 42,206 cells synthesized | flow synthesis |
-| gcd_outer size (estimate) | about 19,000 cells | 23,573 cells synthesized | flow synthesis |
+| gcd_row size (estimate) | about 22,000 cells | 41,726 cells synthesized | flow synthesis |
+| gcd_outer size (estimate) | about 19,000 cells | 23,926 cells synthesized | flow synthesis |
 | top's own logic (estimate) | about 11,000 cells | about 7,100 cells | unit synthesis, `runs/2026-12-22-unit-synthesis.rst` |
-| starting utilization | 56% in both partitions | 56.0% by the outline script; 54.8% after placement | `flow/*/outline.mk`, `scripts/check_floorplan.py` |
-| routing | no overflow, no DRC marker | gcd_outer 1 M4 spacing marker (pending, for an ECO); top 0; gcd_row does not route: 928 gcells overflow at the platform's 25% reserve, 39,072 violations after the first detailed pass at 15% | run record, routing of gcd_row |
-| DRC, LVS | clean | gcd_outer clean; top and gcd_row have no GDS | gcd_outer full sign-off run |
-| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_outer 0.49% on VDD | gcd_outer full sign-off run |
+| starting utilization | 56% in both partitions | 55.9% and 56.0% by the outline script | `flow/*/outline.mk`, `scripts/check_floorplan.py` |
+| routing | no overflow, no DRC marker | gcd_row: no overflow at the platform's 25% reserve, see Status for detailed routing; gcd_outer 1 M4 spacing marker (pending); top 0 | run record of the square row |
+| DRC, LVS | clean | gcd_outer clean; the top has no GDS yet | gcd_outer full sign-off run |
+| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_outer 0.47% | gcd_outer full sign-off run |
 | power | (figure only) | gcd_outer 10.8 mW on the bench workload | gcd_outer full sign-off run |
-| SLVT share | at most 28% of cells per level | gcd_outer 0.43% in its final netlist; 0% after placement at every level | `scripts/check_slvt.py` |
+| SLVT share | at most 28% of cells per level | 0% after placement at every level; gcd_outer 0.43% in its first final netlist | `scripts/check_slvt.py` |
 | channels | at most 10 um | 5 um, no cells | `scripts/check_floorplan.py` |
 | coverage | 90% of lines and branches | top 99.3% / 98.1%, gcd_row 100% / 98.9%, gcd_outer 99.6% / 99.1% | `signoff run --only coverage` at each level |
 | mutants | sign-off's bars | 29 of 30, 18 of 20 in control logic | `signoff run --only mutants` at the top |
-| scan | every flop on a chain, chains shift | 31,407 of 31,407 flops on 8 chains at the top (placed databases); gcd_outer's final netlist shifts its 3,108 flops | `scripts/scan_shift.py` |
-| flat timing | as each level | not run: `gcd_row` has no final netlist | `make flat-timing` |
+| scan | every flop on a chain, chains shift | 31,407 of 31,407 flops on 8 chains at the top (first placed databases); gcd_outer's first final netlist shifts its 3,108 flops | `scripts/scan_shift.py` |
+| flat timing | as each level | not run: the top and `gcd_row` have no full sign-off run | `make flat-timing` |
 
-The lanes are larger than planned (about 5,600 cells each against 3,500), so
-the row partition is 84 x 163 um against a planned 84 x 93 um and the die is
-113 x 817 um against 113 x 520 um. `N_LANES` is 4.
+The lanes are larger than planned (about 5,600 cells each against 3,500).
+The row partition is 116 x 117.5 um, square, against a planned 84 x 93 um:
+at 84 um wide it did not route (run record of the square row). The die is
+145 x 632.6 um (91,729 um2) against 113 x 520 um. `N_LANES` is 4.
 
 ## Status
 
@@ -59,29 +60,27 @@ every unit at full size with all 16 SRAM macros; the top-level testbench
 Icarus run; coverage above 90% at every level; mutants (the sign-off bars
 pass; the three survivors were each shown to change no port behaviour);
 constraints for both modes at every level; own checks for SLVT share, label
-loop latency and scan shift; the flow through clock tree and global routing
-at every level, with partition views for the top; `gcd_outer` through GDS.
+loop latency and scan shift; every level through detailed routing with a
+routing clean or one marker; `gcd_outer` through GDS and full sign-off;
+the top's crossings, port buffers, scan port setup and port-register skew.
 
 Open:
 
-- `gcd_row` does not route: congestion south-east of its LLR bank stack
-  (see the run record). A cell density screen in that corner failed
-  detailed placement on the tap cells it covered; the next attempt must
-  leave the tap columns free or change the bank placement.
-- `gcd_outer` is through GDS and sign-off with three items pending
-  (`signoff/pending`): two unread bits on each report port, `scan_out`
-  with no port buffer, one M4 spacing marker.
-- The top routed clean against the partitions' early views (from their
-  globally routed databases), but has no GDS, since `gcd_row` has none.
-  Its first sign-off run fails crossings (entry names), slack, clocks and
-  electrical; each is a pending row with its figure.
-- Flat timing, and IR drop, DRC and LVS at the top and in `gcd_row`.
-- The top's clock tree: register arrivals spread widely at SS after the
-  tree (partition clock pins 306 to 441 ps, the top's flops about 740 ps
-  on average), and the partitions' insertion delay is not yet balanced by
-  any step of our own.
-- RTL freeze and the frozen outlines: the row outline at 56% does not
-  route yet, so the outlines are not frozen.
+- `gcd_row` on its square outline routes globally with no overflow and its
+  detailed routing came down to one violation (27,224, 6,758, 5,775, 245,
+  7, then 1); its final stage and first full sign-off run are the next
+  step (see the closing figures in the run record).
+- The top has no GDS (its merge needs `gcd_row`'s) and no full sign-off
+  run: drc, lvs, power, ir and levels wait for it. Its partial run leaves
+  hold (-23.9 ps at SS, -17.1 ps at FF, 3 to 8 endpoints), clock slew
+  (216 ps at TT against 60) and 24 slew pins open.
+- `gcd_outer`: one M4 spacing marker at a label SRAM pin (both layouts), 12
+  pins over the slew limit at SS; both pending.
+- No routing ECO stage: the incremental route from a loaded database
+  failed (run record); the last hold misses and markers wait for it.
+- Flat timing, scan shift on the final netlists of every level.
+- RTL freeze and the frozen outlines: they follow once `gcd_row` and the top
+  pass their full runs.
 - The late ECO.
 - The outer partition keeps row reliabilities only as erasure-candidate
   bits and stores no reliabilities in its SRAM, which the requirements'
@@ -125,7 +124,7 @@ every level with mutants at the top, `signoff run --early` at every level,
 The flow, in `build/flow/`: `make LEVEL-STAGE` for each level (`gcd_row`,
 `gcd_outer`, `garonne_gcd`) and stage (`synth`, `floorplan`,
 `global_place`, `place`, `cts`, `grt`, `route`, `final`), each redone when
-the content of its inputs changes. `make handoff` builds every level in
+the content of its inputs changes, at a thread count pinned per level. `make handoff` builds every level in
 order and collects the hand-off views (GDS, LEF, Liberty per corner,
 netlist, SPEF, SDC) in `build/handoff/`. `make signoff-full` runs the full
 sign-off of every level and renews `runs/signoff.csv`, `make flat-timing`
