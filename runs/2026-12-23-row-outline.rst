@@ -165,3 +165,52 @@ port buffers                scan_out[5], [7]     pass
 
 The clock slew limit at ASAP7's typical corner is 60 ps; the tree's leaves
 are still too long for it. The hold misses rest on the row's early view.
+
+gcd_row, detailed routing (route-e)
+-----------------------------------
+
+Restarted at eight threads from the same global route: 27,224, 6,758,
+5,775, 245, 7 and then 1 violation, which the remaining passes (to the
+64th) did not clear::
+
+   violation type: Metal Spacing
+      srcs: net:read_data\[0\] inst:u_store/u_bank1/u_macro
+      bbox = (17.2360, 74.8800) - (17.2600, 74.9280) on Layer M4
+
+It is the same marker as in ``gcd_outer`` (``best_read_data[0]`` at
+x = 17.236 to 17.260 um): in both partitions the lowest data output pin of
+a mirrored SRAM at the west edge, where the pin meets the macro's east
+edge at 17.26 um. A floorplan-wide cause (the pin's place against the M4
+tracks) is the likely one, and both markers stay for one fix.
+
+gcd_row, first GDS and full sign-off
+------------------------------------
+
+The final stage wrote the row's first GDS (picture ``img/gcd_row_route.png``).
+Full sign-off (``make signoff-full-gcd_row``, figures in
+``runs/signoff.csv``)::
+
+   SIGNOFF FAIL gcd_row (not signed off): 22 passed; failed: rtl, routing,
+   slack, clocks, electrical
+
+Passed: DRC, LVS, IR, power (20.4 mW), bench, gatesim, coverage, mutants,
+equiv, crossings, structure, placement, grid, macros and the constraint
+checks. Failed, each a pending row with its figure:
+
+- slack: setup -18.3 ps at SS from ``rst_n`` (15 endpoints); hold -28.3 ps
+  at FF on scan links into lane 3 (7 endpoints), the ones that hold repair
+  at global route left.
+- electrical: 965 pins over 320 ps slew at SS, most of them scan-link SI
+  pins behind hold delay cells; two delay cells over their capacitance.
+- clocks: slew up to 166 ps at TT on 49 clock pins (60 allowed).
+- routing: the M4 marker above.
+- rtl: four SRAM address inputs (``addr_in[7:6]`` of both banks) differ
+  from the RTL and 196 registers are undecided, while equiv against the
+  synthesized netlist passes. Not diagnosed in this session.
+
+Top GDS
+-------
+
+With the row's GDS in place the top's final stage merged its GDS (picture
+``img/garonne_gcd_route.png``). No full top sign-off run was made on it in
+this session, and its timing rests on the partitions' early views.

@@ -9,11 +9,11 @@ codeword with a status word. It is built in ASAP7 at 850 MHz as three
 levels: the top `garonne_gcd`, four instances of `gcd_row` and one
 `gcd_outer`, with 16 SRAM macros in all.
 
-<img src="runs/img/gcd_outer_route.png" width="200" alt="gcd_outer routed, metals M2 to M7">
+<img src="runs/img/gcd_row_route.png" width="220" alt="gcd_row routed, metals M2 to M6">
 
-The outer partition `gcd_outer` routed, from its GDS: the two label SRAMs
-stacked on the west edge with their pins facing east, pins of the partition
-on the east edge. It is the first level through GDS and a full sign-off run.
+The row partition `gcd_row` routed, from its GDS: the two LLR banks
+stacked on the west edge with their pins facing east, the candidate SRAM on
+the south edge, pins of the partition on the east edge, square at 56%.
 
 ## Targets and results
 
@@ -28,17 +28,17 @@ uncertainty unless a row says flow. Nothing is signed off yet.
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at most 1,024 cycles a codeword | 920 cycles | bench run `test=workload` (`FIGURE codeword_cycles`) |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_outer +34.0 ps; top +10.6 ps (against the row's early view, partial run); gcd_row +0.7 ps after global routing (flow) | sign-off runs of the second layouts |
-| hold | met at SS and FF | gcd_outer +4.8 ps; top -23.9 ps at SS, -17.1 ps at FF in 3 to 8 endpoints (pending) | same runs |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_outer +34.0 ps; gcd_row -18.3 ps (15 endpoints from `rst_n`, pending); top +10.6 ps (against the row's early view, partial run) | sign-off runs of the second layouts |
+| hold | met at SS and FF | gcd_outer +4.8 ps; gcd_row -28.3 ps at FF on 7 scan links; top -23.9 ps at SS, -17.1 ps at FF in 3 to 8 endpoints (all pending) | same runs |
 | label loop | at most 5 cycles each way | 2 cycles forward, 2 back | bench monitor (`FIGURE label_forward_cycles`, `reliability_return_cycles`), `scripts/check_label_loop.py` |
 | gcd_row size (estimate) | about 22,000 cells | 41,726 cells synthesized | flow synthesis |
 | gcd_outer size (estimate) | about 19,000 cells | 23,926 cells synthesized | flow synthesis |
 | top's own logic (estimate) | about 11,000 cells | about 7,100 cells | unit synthesis, `runs/2026-12-22-unit-synthesis.rst` |
 | starting utilization | 56% in both partitions | 55.9% and 56.0% by the outline script | `flow/*/outline.mk`, `scripts/check_floorplan.py` |
-| routing | no overflow, no DRC marker | gcd_row: no overflow at the platform's 25% reserve, see Status for detailed routing; gcd_outer 1 M4 spacing marker (pending); top 0 | run record of the square row |
-| DRC, LVS | clean | gcd_outer clean; the top has no GDS yet | gcd_outer full sign-off run |
-| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_outer 0.47% | gcd_outer full sign-off run |
-| power | (figure only) | gcd_outer 10.8 mW on the bench workload | gcd_outer full sign-off run |
+| routing | no overflow, no DRC marker | no overflow at any level; one M4 spacing marker in gcd_row and one in gcd_outer, the same pattern at an SRAM pin (pending); top 0 | run record of the square row |
+| DRC, LVS | clean | gcd_outer and gcd_row clean; the top has a GDS but no run on it yet | gcd_outer full sign-off run |
+| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_outer 0.47%; gcd_row passes its 1% | gcd_outer full sign-off run |
+| power | (figure only) | gcd_outer 10.8 mW, gcd_row 20.4 mW on the bench workload | gcd_outer full sign-off run |
 | SLVT share | at most 28% of cells per level | 0% after placement at every level; gcd_outer 0.43% in its first final netlist | `scripts/check_slvt.py` |
 | channels | at most 10 um | 5 um, no cells | `scripts/check_floorplan.py` |
 | coverage | 90% of lines and branches | top 99.3% / 98.1%, gcd_row 100% / 98.9%, gcd_outer 99.6% / 99.1% | `signoff run --only coverage` at each level |
@@ -66,14 +66,16 @@ the top's crossings, port buffers, scan port setup and port-register skew.
 
 Open:
 
-- `gcd_row` on its square outline routes globally with no overflow and its
-  detailed routing came down to one violation (27,224, 6,758, 5,775, 245,
-  7, then 1); its final stage and first full sign-off run are the next
-  step (see the closing figures in the run record).
-- The top has no GDS (its merge needs `gcd_row`'s) and no full sign-off
-  run: drc, lvs, power, ir and levels wait for it. Its partial run leaves
+- `gcd_row` on its square outline is through GDS and its first full
+  sign-off run: 22 checks pass (DRC, LVS, IR, power, bench, gatesim,
+  coverage, mutants, equiv); failed and pending are slack (-18.3 ps setup,
+  -28.3 ps hold), slew (965 pins, mostly scan links behind hold delay
+  cells), clock slew, one M4 marker, and rtl (four SRAM address inputs
+  differ from the RTL, not yet diagnosed).
+- The top has a GDS but no full sign-off run on it; its partial run leaves
   hold (-23.9 ps at SS, -17.1 ps at FF, 3 to 8 endpoints), clock slew
-  (216 ps at TT against 60) and 24 slew pins open.
+  (216 ps at TT against 60) and 24 slew pins open, against the row's early
+  view.
 - `gcd_outer`: one M4 spacing marker at a label SRAM pin (both layouts), 12
   pins over the slew limit at SS; both pending.
 - No routing ECO stage: the incremental route from a loaded database
