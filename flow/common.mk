@@ -58,6 +58,12 @@ export LEVEL_SDC_FILE = $(SDC_FILE)
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone
 export HOLD_SLACK_MARGIN = 10
 
+# Repair works on estimated parasitics, and extraction read slew and load
+# higher: 12 to 965 pins over the slew limit at SS in the partitions' first
+# layouts, 61 at the top. Every level repairs to 80% of the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 

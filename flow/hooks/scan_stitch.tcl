@@ -5,8 +5,9 @@
 # chain 7 the ring domain's; chains 0 to 4 run through the partitions.
 # Scan ports are timed at speed in func, so a chain starts and ends next to
 # its pins: it runs out along one half of its flops, in 5 um bands away from
-# the pins, and back along the other half. A synchronizer's second stage
-# follows its first, so that the first stage feeds nothing else. The RTL ties
+# the pins' edge and in a serpentine, and back along the other half. A
+# synchronizer's second stage follows its first, so that the first stage
+# feeds nothing else. The RTL ties
 # the chains' outputs low; those ties are dropped here. Each chain starts and
 # ends in a buffer next to its pins: the flow buffers the ports before
 # global placement, while scan_out is still tied, and its ties and the
@@ -26,21 +27,46 @@ proc u_order {insts pin} {
   set to_end [expr {min($pin_y - [$die yMin], [$die yMax] - $pin_y)}]
   set side_pins [expr {$to_side < $to_end}]
 
-  # Distance from the pins' edge position, and the coordinate across it
+  # Band: distance from the pins' edge, in 5 um steps. Along: the coordinate
+  # parallel to that edge.
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
     if {$side_pins} {
-      lappend keyed [list [expr {abs($y - $pin_y) / $band}] $x $inst]
-    } else {
       lappend keyed [list [expr {abs($x - $pin_x) / $band}] $y $inst]
+    } else {
+      lappend keyed [list [expr {abs($y - $pin_y) / $band}] $x $inst]
     }
   }
-  set across [lsort -integer -index 1 $keyed]
-  set half [expr {[llength $across] / 2}]
-  set out [lsort -integer -index 0 [lsort -integer -index 1 [lrange $across 0 [expr {$half - 1}]]]]
-  set back [lsort -integer -decreasing -index 0 [lsort -integer -decreasing -index 1 [lrange $across $half end]]]
+
+  # The chain runs out through the half below the median along the edge and
+  # back through the half above it. Each half is a serpentine: band by band,
+  # alternating direction, so that every link but the turn at the far end
+  # joins neighbours. Out starts at the median, and back ends there.
+  set along [lsort -integer -index 1 $keyed]
+  set half [expr {[llength $along] / 2}]
+  set out [serpentine [lrange $along 0 [expr {$half - 1}]] 0]
+  set back [lreverse [serpentine [lrange $along $half end] 1]]
   return [lmap entry [concat $out $back] {lindex $entry 2}]
+}
+
+# Entries {band along inst} in band order, the first band ascending along
+# the edge if ascending is 1, each later band the other way from the last
+proc serpentine {entries ascending} {
+  set bands [dict create]
+  foreach entry $entries {
+    dict lappend bands [lindex $entry 0] $entry
+  }
+  set ordered {}
+  foreach key [lsort -integer [dict keys $bands]] {
+    set members [lsort -integer -index 1 [dict get $bands $key]]
+    if {!$ascending} {
+      set members [lreverse $members]
+    }
+    lappend ordered {*}$members
+    set ascending [expr {!$ascending}]
+  }
+  return $ordered
 }
 
 # The flop whose D a synchronizer's first stage drives, through the inverter

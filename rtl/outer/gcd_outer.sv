@@ -61,6 +61,14 @@ module gcd_outer
 
   assign scan_out = 1'b0;
 
+  // Reset register at the pin, like every other port: the whole partition
+  // leaves reset one cycle after the top's per-partition reset register.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // input pins
   logic seq_start_pin;
   logic [1:0] seq_level_pin;
@@ -74,7 +82,7 @@ module gcd_outer
   logic [3:0][7:0] report_reliability;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       seq_start_pin <= 1'b0;
       report_valid <= '0;
     end else begin
@@ -116,7 +124,7 @@ module gcd_outer
 
   gcd_outer_control u_control (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .seq_start(seq_start_pin),
     .seq_level(seq_level_pin),
@@ -171,7 +179,7 @@ module gcd_outer
 
   gcd_outer_label_store u_label_store (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .level_start(seq_start_pin),
     .level(level),
@@ -236,7 +244,7 @@ module gcd_outer
 
   gcd_outer_erasure_select u_erasure_select (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .level_start(seq_start_pin),
     .start(select_start),
@@ -260,7 +268,7 @@ module gcd_outer
 
   gcd_outer_syndrome u_syndrome (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .level_start(seq_start_pin),
     .level(level),
@@ -275,7 +283,7 @@ module gcd_outer
 
   gcd_outer_key_equation u_key_equation (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .level_start(seq_start_pin),
     .start(key_start),
@@ -303,7 +311,7 @@ module gcd_outer
 
   gcd_outer_chien u_chien (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .level_start(seq_start_pin),
     .load_lambda(lambda_ready),
@@ -320,7 +328,7 @@ module gcd_outer
 
   gcd_outer_forney u_forney (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .level_start(seq_start_pin),
     .start(stream_start),
@@ -346,7 +354,7 @@ module gcd_outer
 
   // output pins
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       lbl_valid <= 1'b0;
       seq_done <= 1'b0;
       seq_fail <= 1'b0;

@@ -57,6 +57,14 @@ module gcd_row
   logic [1:0] start_level;
   logic start_slot;
   logic [31:0] weight;
+  // Reset register at the pin, like every other port: the whole partition
+  // leaves reset one cycle after the top's per-partition reset register.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic fill_valid;
   logic fill_slot;
   logic [4:0] fill_row;
@@ -70,7 +78,7 @@ module gcd_row
   logic cw_ready_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       start_valid <= 1'b0;
       fill_valid <= 1'b0;
       label_valid <= 1'b0;
@@ -125,7 +133,7 @@ module gcd_row
 
   gcd_llr_store u_store (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .fill_valid(fill_valid),
     .fill_slot(fill_slot),
@@ -233,7 +241,7 @@ module gcd_row
   for (genvar l = 0; l < N_LANES; l++) begin : g_lane
     gcd_chase_lane u_lane (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n),
       .scan_en(scan_en),
       .in_valid(issue_valid[l]),
       .in_tag(issue_tag),
@@ -285,7 +293,7 @@ module gcd_row
 
   gcd_list_sel u_list_sel (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .lane_valid(lane_out_valid[0]),
     .lane_row(lane_out_tag[0][4:0]),
@@ -314,7 +322,7 @@ module gcd_row
 
   gcd_row_ctrl u_ctrl (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .partition(partition),
     .start_valid(start_valid),

@@ -581,10 +581,16 @@ module gcd_row_ctrl
     .clk_gated(descriptor_clock)
   );
 
+  // Descriptors live in the top quarter of the bank's addresses, so only
+  // the slot and the row are registered.
+  logic [5:0] descriptor_entry;
+
   always_ff @(posedge descriptor_clock) begin
-    descriptor_address <= {2'b11, slot, describe_row};
+    descriptor_entry <= {slot, describe_row};
     descriptor_data <= {12'd0, flip_list, 12'd0, best_list};
   end
+
+  assign descriptor_address = {2'b11, descriptor_entry};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
