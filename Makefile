@@ -49,6 +49,10 @@ FLOORPLAN_INPUTS := $(wildcard flow/hooks/scan_swap.tcl flow/hooks/macros.tcl fl
 PLACE_INPUTS := $(wildcard flow/hooks/post_global_place.tcl flow/hooks/scan_stitch.tcl flow/hooks/check_placed.tcl)
 CTS_INPUTS := $(wildcard flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl)
 ROUTE_INPUTS := $(wildcard flow/hooks/*route*.tcl)
+ECO_INPUTS := flow/hooks/eco.tcl
+# Levels whose routed database goes through the routing ECO before the
+# final stage. The partitions route clean and meet hold without it so far.
+ECO_LEVELS := garonne_gcd
 FINAL_INPUTS := $(wildcard flow/hooks/*final*.tcl)
 
 ROW_RTL := $(call rtl_of,row)
@@ -63,9 +67,11 @@ $(1)_PLACE := $(STAMPS)/$(1)-place-$$(call digest,,$$($(1)_GLOBAL_PLACE))
 $(1)_CTS := $(STAMPS)/$(1)-cts-$$(call digest,$(CTS_INPUTS) $(wildcard flow/$(1)/*cts.tcl),$$($(1)_PLACE))
 $(1)_GRT := $(STAMPS)/$(1)-grt-$$(call digest,$(ROUTE_INPUTS) $(wildcard flow/$(1)/*route.tcl),$$($(1)_CTS))
 $(1)_ROUTE := $(STAMPS)/$(1)-route-$$(call digest,,$$($(1)_GRT))
-$(1)_FINAL := $(STAMPS)/$(1)-final-$$(call digest,$(FINAL_INPUTS),$$($(1)_ROUTE))
+$(1)_ECO := $(STAMPS)/$(1)-eco-$$(call digest,$(ECO_INPUTS),$$($(1)_ROUTE))
+$(1)_ROUTED := $$(if $$(filter $(1),$(ECO_LEVELS)),$$($(1)_ECO),$$($(1)_ROUTE))
+$(1)_FINAL := $(STAMPS)/$(1)-final-$$(call digest,$(FINAL_INPUTS),$$($(1)_ROUTED))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
 $(1)-synth: $$($(1)_SYNTH)
 $(1)-floorplan: $$($(1)_FLOORPLAN)
 $(1)-global_place: $$($(1)_GLOBAL_PLACE)
@@ -73,6 +79,7 @@ $(1)-place: $$($(1)_PLACE)
 $(1)-cts: $$($(1)_CTS)
 $(1)-grt: $$($(1)_GRT)
 $(1)-route: $$($(1)_ROUTE)
+$(1)-eco: $$($(1)_ECO)
 $(1)-final: $$($(1)_FINAL)
 
 $$($(1)_SYNTH):
@@ -103,7 +110,14 @@ $$($(1)_ROUTE): $$($(1)_GRT)
 	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $$@
 
-$$($(1)_FINAL): $$($(1)_ROUTE)
+# The routing ECO writes 5_route.odb again; its log ends in "eco: done"
+# only when it ran to its end.
+$$($(1)_ECO): $$($(1)_ROUTE)
+	$$(call flow,$(1)) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco.log | grep -qx 'eco: done'
+	@touch $$@
+
+$$($(1)_FINAL): $$($(1)_ROUTED)
 	$$(call flow,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $$@
 endef
