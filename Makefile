@@ -9,6 +9,9 @@ STAMPS := $(WORK)/stamps
 THREADS_gcd_row := 8
 THREADS_gcd_outer := 4
 THREADS_garonne_gcd := 4
+# The routing ECO routes every net again after the partitions are done, so
+# it takes more threads, pinned as well.
+THREADS_ECO := 8
 
 # The platform's own list is replaced on the command line. DFFHQx4 is barred
 # so that every flop maps to DFFHQN, which has a scan twin. SDFH stays free so
@@ -113,7 +116,7 @@ $$($(1)_ROUTE): $$($(1)_GRT)
 # The routing ECO writes 5_route.odb again; its log ends in "eco: done"
 # only when it ran to its end.
 $$($(1)_ECO): $$($(1)_ROUTE)
-	$$(call flow,$(1)) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco.log | grep -qx 'eco: done'
 	@touch $$@
 

@@ -388,13 +388,29 @@ more that share an enable, with the test enable on ``scan_en``.
 Each level builds its own tree of BUFx12 buffers. SRAM clock pins are not
 sinks of the tree builder, which would clock them on a macro tree well
 ahead of the registers and so give every SRAM input a hold repair. They
-join the register leaf of their own clock that is nearest to them. At the
-top the partitions are sinks of the tree, and each partition's timing view
+join the register leaf of their own clock that is nearest to them. The
+tree builder sizes a leaf by its buffer's load, so the leaves of the small
+gated trees spread over up to 71 um in a row partition and 159 um at the
+top, and routed they broke the 60 ps clock slew limit at the typical
+corner. After the tree is built, a leaf whose buffer and sinks span more
+than 30 um (half perimeter) is cut across its longer side until each part
+fits, and every part but the one nearest the leaf's buffer gets a BUFx12
+of its own, driven from the same net as the leaf's buffer, so that it sits
+at the same depth. At the top the partitions are sinks of the tree, and each partition's timing view
 gives its own insertion delay (214 to 392 ps at SS in the row's early
 view). After the first top tree the partitions' clock pins see 306 to 441
 ps and the top's own registers about 740 ps on average at SS, so a
 partition's registers land near the top's. That figure still comes from
 estimated parasitics; flat timing on the extracted layout decides it.
 
+Each partition registers ``rst_n`` next to its pin, like every other
+port, so a partition leaves reset one cycle after the top's reset register
+for it, and its reset fan-out has a whole cycle.
+
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every
-flop is a scan flop, and each chain holds one clock domain.
+flop is a scan flop, and each chain holds one clock domain. A chain starts
+and ends at its pins. It runs out through the half of its flops below the
+median along the pins' edge and back through the other half, each half in
+5 um bands away from that edge, taken as a serpentine, so that every link
+but the turn at the far end joins neighbours (13 mm of links in a row
+partition, 7 of them over 20 um).

@@ -43,11 +43,3 @@ export PDN_TCL = $(FLOW_DIR)/hooks/pdn_top.tcl
 # Routing: signals M2 to M7, M8 and M9 for power
 export MAX_ROUTING_LAYER = M7
 
-# Clock tree
-# The partitions' clock pins are macro sinks of the tree. Clustered in fours
-# within 235 um (the tree builder's choice), a leaf reached two partitions
-# 309 um apart and its slew was 302 ps at the typical corner (60 ps
-# allowed). Each macro sink now gets a leaf of its own. The other settings
-# are the flow's.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
-  -macro_clustering_size 1 -macro_clustering_max_diameter 40
