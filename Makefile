@@ -5,10 +5,11 @@ WORK := build/flow
 STAMPS := $(WORK)/stamps
 # Threads for each level, pinned, since the placer and the routers give
 # the same result again only at the same count. The partitions run side by
-# side with the top on a machine of 15 cores.
+# side on a machine of 15 cores; the top starts once the row partition is
+# through detailed routing.
 THREADS_gcd_row := 8
 THREADS_gcd_outer := 4
-THREADS_garonne_gcd := 4
+THREADS_garonne_gcd := 8
 # The routing ECO routes every net again after the partitions are done, so
 # it takes more threads, pinned as well.
 THREADS_ECO := 8
@@ -135,12 +136,14 @@ $(eval $(call stages,gcd_outer,$(OUTER_RTL)))
 # own: with several corners loaded, every view gets the slow clock-to-output.
 # ABSTRACT_STAGE = 5_1_grt gives early views from the globally routed
 # database, with estimated parasitics, so that the top can start while the
-# partitions are still in detailed routing.
+# partitions are still in detailed routing. The LEF's obstructions cover the
+# whole outline (flow/abstract_lef.py), so that the early and the final LEF
+# are the same.
 ABSTRACT_STAGE ?= 6_final
 abstract_after = $(if $(filter 5_1_grt,$(ABSTRACT_STAGE)),$($(1)_GRT),$($(1)_FINAL))
 
 define abstract
-$(1)_ABSTRACT := $(STAMPS)/$(1)-abstract-$$(call digest,,$(ABSTRACT_STAGE) $$(call abstract_after,$(1)))
+$(1)_ABSTRACT := $(STAMPS)/$(1)-abstract-$$(call digest,flow/abstract_lef.py,$(ABSTRACT_STAGE) $$(call abstract_after,$(1)))
 
 .PHONY: $(1)-abstract
 $(1)-abstract: $$($(1)_ABSTRACT)
@@ -154,6 +157,7 @@ $$($(1)_ABSTRACT): $$(call abstract_after,$(1))
 	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_STAGE)_abstract CORNERS=slow do-generate_abstract
 	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_STAGE)_abstract CORNERS=typ do-generate_abstract
 	$$(call flow,$(1)) ABSTRACT_SOURCE=$(ABSTRACT_STAGE)_abstract CORNERS=fast do-generate_abstract
+	python3 flow/abstract_lef.py $(call results,$(1))/$(1).lef
 	@touch $$@
 endef
 

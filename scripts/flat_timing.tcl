@@ -2,7 +2,7 @@
 #
 # sta -no_splash -exit scripts/flat_timing.tcl, with FLAT_MODE (func or
 # shift), FLAT_CORNER (slow or fast), FLAT_RUNS (the folder that holds each
-# level's sign-off run: LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef)
+# level's sign-off run: LEVEL/layout/final.v and LEVEL/parasitics/SS.spef or FF.spef)
 # and FLAT_REPORT (the report file).
 
 set mode $::env(FLAT_MODE)
@@ -14,10 +14,12 @@ set ::env(SIGNOFF_MODE) $mode
 # Liberty: every Vt of the standard cells, and the SRAMs' typical views
 set process [dict get {slow SS fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The platform's releases of each group (the kit also ships a later SIMPLE
+# RVT FF file, which the flow does not read)
+set release {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*]
-    set files [lsearch -all -inline -not $files *ccs*]
+    set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_[dict get $release $group].lib*]
     if {[llength $files] != 1} {
       error "flat_timing: [llength $files] Liberty files for $group ${vt}VT $process"
     }
@@ -34,11 +36,11 @@ foreach level {gcd_row gcd_outer garonne_gcd} {
 }
 link_design garonne_gcd
 
-read_spef $runs/garonne_gcd/parasitics/$corner.spef
+read_spef $runs/garonne_gcd/parasitics/$process.spef
 foreach instance {u_row0 u_row1 u_row2 u_row3} {
-  read_spef -path $instance $runs/gcd_row/parasitics/$corner.spef
+  read_spef -path $instance $runs/gcd_row/parasitics/$process.spef
 }
-read_spef -path u_outer $runs/gcd_outer/parasitics/$corner.spef
+read_spef -path u_outer $runs/gcd_outer/parasitics/$process.spef
 
 # The top's constraints, with the tree built
 set ::clock_tree_built 1
