@@ -370,6 +370,32 @@ partition (their paths are timed at speed in ``func``), and ``clk``,
 ``rst_n`` and ``scan_en`` level with the outer partition, in the middle of
 the column.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that declares it (2026-12-23, named in
+the README). Its last changes came from sign-off reports: the row's
+descriptor address registers only its slot and row (the rtl check found
+two constant registers that synthesis had tied off), and both partitions
+register ``rst_n`` at the pin (the row's reset fan-out missed setup). The
+outlines are frozen as the flow builds them, and the die area is a goal of
+its own from here on:
+
+==============  ================  ===========  ==================================
+level           outline           area         utilization with the frozen RTL
+==============  ================  ===========  ==================================
+gcd_row         116 x 117.45 um   13,624 um2   56.1% (41,977 cells synthesized)
+gcd_outer       84 x 92.61 um     7,779 um2    56.0% (23,946 cells synthesized)
+garonne_gcd     145 x 632.61 um   91,728 um2   the column and its spine
+==============  ================  ===========  ==================================
+
+The outlines were sized by ``flow/size_outline.py`` from the netlists just
+before the freeze; the frozen netlists, 251 and 20 cells larger, fill them
+to the utilization shown, and the script, which rounds up to keep at or
+under 56%, would now add one cell row to each. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded with it.
+
 Partitions route on M2 to M6 and have M1/M2 rails and M5/M6 straps, with
 supply pins on M6. The top routes signals up to M7 and adds an M8/M9 mesh
 that drops to the partitions' M6 pins.

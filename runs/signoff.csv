@@ -27,15 +27,15 @@ gcd_outer,synth_cells,23926
 gcd_outer,timed_endpoints,13138
 gcd_outer,wire_length_um,183634
 gcd_row,bench_codeword_cycles,920
-gcd_row,cell_area_um2,6640.43
+gcd_row,cell_area_um2,6589.08
 gcd_row,core_area_um2,13372.3
 gcd_row,die_area_um2,13624.2
 gcd_row,excepted_endpoints,0
 gcd_row,exceptions,2
-gcd_row,hold_slack_ns,-0.028282
+gcd_row,hold_slack_ns,0.006062
 gcd_row,period_ns,1.176
-gcd_row,power_mw,20.381
-gcd_row,setup_slack_ns,-0.018272
-gcd_row,synth_cells,41726
-gcd_row,timed_endpoints,27084
-gcd_row,wire_length_um,425064
+gcd_row,power_mw,19.8793
+gcd_row,setup_slack_ns,0.028073
+gcd_row,synth_cells,41977
+gcd_row,timed_endpoints,27088
+gcd_row,wire_length_um,265045
