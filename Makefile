@@ -55,8 +55,10 @@ CTS_INPUTS := $(wildcard flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl)
 ROUTE_INPUTS := $(wildcard flow/hooks/*route*.tcl)
 ECO_INPUTS := flow/hooks/eco.tcl
 # Levels whose routed database goes through the routing ECO before the
-# final stage. The partitions route clean and meet hold without it so far.
-ECO_LEVELS := garonne_gcd
+# final stage. None yet: the stage clears every signal wire and routes all
+# nets again, a full detailed route, and its first full run is still to be
+# made on a final database (run record "Third pass").
+ECO_LEVELS :=
 FINAL_INPUTS := $(wildcard flow/hooks/*final*.tcl)
 
 ROW_RTL := $(call rtl_of,row)
@@ -282,8 +284,9 @@ ci-label-loop:
 	python3 scripts/check_label_loop.py
 
 # mutants run on the top, whose bench reaches every partition
-CI_CHECKS := lock,design,bench
-CI_CHECKS_garonne_gcd := lock,design,bench,mutants
+# Coverage joins at RTL freeze
+CI_CHECKS := lock,design,bench,coverage
+CI_CHECKS_garonne_gcd := lock,design,bench,coverage,mutants
 
 $(LEVELS:%=ci-signoff-%): ci-signoff-%:
 	signoff run signoff/$*.toml --only $(or $(CI_CHECKS_$*),$(CI_CHECKS)) --out $(SIGNOFF_CI)/$*

@@ -113,3 +113,39 @@ keeping the other nets' wires, the detailed router met 10,965 and then
 all nets from their guides ran normally (1,586 violations at 30% of the
 first pass) but takes a full detailed route; the trial was stopped to free
 the cores for the partitions.
+
+Third layouts
+-------------
+
+Every level was built again by the flow with these fixes and the frozen
+RTL, in a clean build folder, the partitions side by side (``gcd_row`` at
+8 threads, ``gcd_outer`` at 4) and the top from the partitions' globally
+routed views at 8 threads once the row was in detailed routing. The
+partitions' views were then written again from their final databases, and
+the top's final stage and its sign-off read those.
+
+``gcd_row`` (run f): at global route no overflow, M3 at 44% against 60% in
+the second layout (the scan links' 90 mm are gone), flow slack +13.9 ps, 171
+hold buffers after 4,799 at the tree. Detailed routing went 17,728 -> 2,901
+-> 2,432 -> 76 -> 6 -> 6 -> 1 and stayed at one marker. Its full sign-off
+run: 22 checks pass; the four that fail fail only on their old pending rows,
+which are removed (``slack``, ``clocks``, ``electrical``, ``rtl``). Setup
++28.1 ps at SS, hold +6.1 ps at FF, clock slew 45.5 ps at TT, no pin over a
+slew or capacitance limit, IR 0.99% (1% allowed), power 19.9 mW, DRC and LVS
+clean; ``rtl`` passes with 13 of 20,015 compare points resting on 20,000
+random cycles. The M4 marker at the lower LLR bank's lowest data pin stays
+(pending).
+
+``gcd_outer`` (run c): no overflow at global route, flow slack +51.3 ps.
+Detailed routing reached one marker in its second pass and kept it to the
+router's last pass. Full sign-off: 25 checks pass; ``electrical`` fails
+only on its two old pending rows, now removed (no slew pin over at any
+corner, against 12 at SS). Setup +54.7 ps at SS, hold +4.4 ps at FF, clock
+slew 48.3 ps, IR 0.47%, power 10.7 mW. Open: the M4 marker at the lower
+label SRAM's lowest data pin, as in both earlier layouts.
+
+``garonne_gcd`` (run c): the top from the partitions' globally routed
+views (their LEFs now the same as the final ones), global route without
+overflow, detailed routing 19 -> 4 -> 0 markers; the leaf split added 81
+clock buffers to 36 leaves. Its final stage read the partitions' views from
+their final databases.

@@ -30,6 +30,10 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-23 route-b  gcd_outer    detailed  --          --       --       --    0         1       23,926  7,779
 2026-12-23 grt-b    garonne_gcd  grt       met         +1.4     0        met   0         --      top     91,728
 2026-12-23 route-b  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
+2026-12-23 grt-f    gcd_row      grt       met         +13.9    0        met   0         --      41,977  13,624
+2026-12-23 route-f  gcd_row      detailed  --          --       --       --    0         1       41,977  13,624
+2026-12-23 grt-c    gcd_outer    grt       met         +51.3    0        met   0         --      23,946  7,779
+2026-12-23 grt-c    garonne_gcd  grt       met         met      0        met   0         --      top     91,728
 ==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -58,3 +62,9 @@ Records
 - ``2026-12-23-first-pass.rst``: clock trees and routing, the first pass.
 - ``2026-12-23-row-outline.rst``: the square row partition, the second
   layouts of ``gcd_outer`` and the top, and the routing ECO that was tried.
+
+Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
+pass, with the frozen RTL (run record "Third pass"): slack is the flow's
+clock slack at global route, in-to-register included, after its hold
+repair. The top's grt-c is from the partitions' globally routed views.
+

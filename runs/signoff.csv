@@ -14,18 +14,18 @@ garonne_gcd,synth_cells,9725
 garonne_gcd,timed_endpoints,12152
 garonne_gcd,wire_length_um,409907
 gcd_outer,bench_codeword_cycles,920
-gcd_outer,cell_area_um2,3767.79
+gcd_outer,cell_area_um2,3796.49
 gcd_outer,core_area_um2,7586.92
 gcd_outer,die_area_um2,7779.24
 gcd_outer,excepted_endpoints,0
 gcd_outer,exceptions,2
-gcd_outer,hold_slack_ns,0.004788
+gcd_outer,hold_slack_ns,0.004437
 gcd_outer,period_ns,1.176
-gcd_outer,power_mw,10.7706
-gcd_outer,setup_slack_ns,0.034039
-gcd_outer,synth_cells,23926
-gcd_outer,timed_endpoints,13138
-gcd_outer,wire_length_um,183634
+gcd_outer,power_mw,10.731
+gcd_outer,setup_slack_ns,0.054676
+gcd_outer,synth_cells,23946
+gcd_outer,timed_endpoints,13142
+gcd_outer,wire_length_um,156491
 gcd_row,bench_codeword_cycles,920
 gcd_row,cell_area_um2,6589.08
 gcd_row,core_area_um2,13372.3
