@@ -149,3 +149,54 @@ views (their LEFs now the same as the final ones), global route without
 overflow, detailed routing 19 -> 4 -> 0 markers; the leaf split added 81
 clock buffers to 36 leaves. Its final stage read the partitions' views from
 their final databases.
+
+Top full sign-off (third layout): 23 checks pass, among them ``macros``
+(the LEF fix), DRC (on 192 of the die's 960 windows, as the tool draws
+them), LVS, routing, crossings, power (102.0 mW), coverage (99.3% of
+lines, 98.1% of branches) and mutants (96.7%, 90% in control logic).
+Against the second layout's run:
+
+==============  =========================  ===========================
+item            second layout              third layout
+==============  =========================  ===========================
+macros          fail (LEF obstructions)    pass
+hold, FF        -17.1 ps, 11 endpoints     -20.3 ps, 37 endpoints
+setup, SS       +10.8 ps                   -0.7 ps (one port path)
+output setup    met                        -47.2 ps at ``hs_valid``
+clock slew, TT  216 ps, 137 pins           187 ps, 72 pins
+slew pins, SS   25                         14
+IR drop         1.86% (run of its own)     2.82% VDD, 2.92% VSS
+==============  =========================  ===========================
+
+The ``hs_valid`` miss comes from synthesis: the egress registers the core
+reset (``unit_rst_n <= rst_n``) as the broadcast unit does for the outer
+partition, the flat top synthesis merged the two registers, and the
+survivor sits in the broadcast unit in the middle of the column, while
+``hs_valid = head_valid_q & unit_rst_n`` leaves at the south edge. The IR
+rise is not explained yet: the feed points, the top's vias over the row
+partitions and the partitions' own drops are the same as before.
+
+Flat timing (``runs/flat/third-pass``):
+
+=====  ======  ==========  ==========
+mode   corner  setup (ps)  hold (ps)
+=====  ======  ==========  ==========
+func   SS      -161.7      -96.9
+func   FF      +53.1       -45.7
+shift  SS      +788.2      -59.8
+shift  FF      +930.8      -34.9
+=====  ======  ==========  ==========
+
+The worst paths were read: setup at the ``hs_valid`` output (the merged
+reset register above); hold at SS from ``scan_in[6]`` into
+``u_regs.ring_value[14]`` SI. The reports also list the egress's valid
+registers (``taken_last_q``, ``head_valid_q``, ``skid_valid_q``,
+``taken_fail_q``) at every corner, the read merge's scan links as in the
+top's own run, and at FF a scan input inside ``u_row2``
+(``label_choice[6]`` SI, -45.7 ps); their startpoints were not read. The
+partitions' own paths meet setup with +27.9 ps at SS. Port paths are read
+against the flat design's mean clock arrival, which the partitions'
+registers move; the script is to take the top's own.
+
+Own checks on the final netlists: SLVT 0.56% (row), 0.47% (outer), 0.54%
+(top); scan shift passes at every level (6,533, 3,109 and 31,412 flops).

@@ -13,76 +13,82 @@ levels: the top `garonne_gcd`, four instances of `gcd_row` and one
 
 The row partition `gcd_row` routed, from its GDS: the two LLR banks
 stacked on the west edge with their pins facing east, the candidate SRAM on
-the south edge, pins of the partition on the east edge, square at 56%.
+the south edge, pins of the partition on the east edge, square at 56%
+(third layout, frozen RTL).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`,
-`runs/2026-12-23-first-pass.rst` and `runs/2026-12-23-row-outline.rst`.
-Second layouts (current): `gcd_outer` and the top were built by the flow at
-commit `74d76ab` (the top from the partitions' globally routed views),
-`gcd_row` at the same commit; sign-off runs read the configuration of the
-commit that records them. Slack is sign-off's at SS with OCV and
-uncertainty unless a row says flow. Nothing is signed off yet.
+Figures come from the runs named in `runs/runs.rst` and the run records in
+`runs/` (the latest: `runs/2026-12-23-third-pass.rst`). Third layouts
+(current): every level built by the flow at commit `7673fd4` with the
+frozen RTL, the top from the partitions' globally routed views and its
+final stage and sign-off on their final views; sign-off runs at the same
+commit, recorded in `runs/signoff.csv`. Slack is sign-off's with OCV and
+uncertainty. Nothing is signed off yet.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at most 1,024 cycles a codeword | 920 cycles | bench run `test=workload` (`FIGURE codeword_cycles`) |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_outer +34.0 ps; gcd_row -18.3 ps (15 endpoints from `rst_n`, pending); top +10.6 ps (against the row's early view, partial run) | sign-off runs of the second layouts |
-| hold | met at SS and FF | gcd_outer +4.8 ps; gcd_row -28.3 ps at FF on 7 scan links; top -23.9 ps at SS, -17.1 ps at FF in 3 to 8 endpoints (all pending) | same runs |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +28.1 ps, gcd_outer +54.7 ps; top -0.7 ps at one port path and -47.2 ps at the `hs_valid` output (pending) | full sign-off runs of the third layouts |
+| hold | met at every corner | gcd_row +6.1 ps, gcd_outer +4.4 ps; top -20.3 ps at FF on 37 scan links in the read merge (pending) | same runs |
+| clock slew | 60 ps at TT | gcd_row 45.5 ps, gcd_outer 48.3 ps; top 187 ps on 72 of 2,171 pins (pending) | same runs |
+| slew, capacitance | Liberty and SDC limits | partitions: no pin over; top: 14 slew pins at SS, worst 371 ps (pending) | same runs |
 | label loop | at most 5 cycles each way | 2 cycles forward, 2 back | bench monitor (`FIGURE label_forward_cycles`, `reliability_return_cycles`), `scripts/check_label_loop.py` |
-| gcd_row size (estimate) | about 22,000 cells | 41,726 cells synthesized | flow synthesis |
-| gcd_outer size (estimate) | about 19,000 cells | 23,926 cells synthesized | flow synthesis |
-| top's own logic (estimate) | about 11,000 cells | about 7,100 cells | unit synthesis, `runs/2026-12-22-unit-synthesis.rst` |
-| starting utilization | 56% in both partitions | 55.9% and 56.0% by the outline script | `flow/*/outline.mk`, `scripts/check_floorplan.py` |
-| routing | no overflow, no DRC marker | no overflow at any level; one M4 spacing marker in gcd_row and one in gcd_outer, the same pattern at an SRAM pin (pending); top 0 | run record of the square row |
-| DRC, LVS | clean | gcd_outer and gcd_row clean; the top has a GDS but no run on it yet | gcd_outer full sign-off run |
-| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_outer 0.47%; gcd_row passes its 1% | gcd_outer full sign-off run |
-| power | (figure only) | gcd_outer 10.8 mW, gcd_row 20.4 mW on the bench workload | gcd_outer full sign-off run |
-| SLVT share | at most 28% of cells per level | 0% after placement at every level; gcd_outer 0.43% in its first final netlist | `scripts/check_slvt.py` |
+| gcd_row size (estimate) | about 22,000 cells | 41,977 cells synthesized, 47,133 placed | flow synthesis, sign-off |
+| gcd_outer size (estimate) | about 19,000 cells | 23,946 synthesized, 26,103 placed | flow synthesis, sign-off |
+| top's own logic (estimate) | about 11,000 cells | 14,539 placed | `scripts/check_slvt.py` |
+| starting utilization | 56% in both partitions | 56.1% and 56.0% in the frozen outlines | `flow/*/outline.mk`, specification section "RTL freeze" |
+| die area | fixed at RTL freeze | 145 x 632.61 um = 91,728 um2 | specification section "RTL freeze" |
+| routing | no overflow, no DRC marker | no overflow; top 0 markers; one M4 spacing marker in each partition at the lowest data pin of its lower mirrored SRAM (pending) | run record "Third pass" |
+| DRC, LVS | clean | clean at every level | full sign-off runs |
+| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_row 0.99%, gcd_outer 0.47%; top 2.82% (VDD), 2.92% (VSS) at `u_row3` (pending; 1.86% on the second layouts) | full sign-off runs |
+| power | (figure only) | gcd_row 19.9 mW, gcd_outer 10.7 mW, top 102.0 mW (100 mW of it the SRAM macros' figure) on the bench workload | full sign-off runs |
+| SLVT share | at most 28% of cells per level | 0.56% row, 0.47% outer, 0.54% top, final netlists | `scripts/check_slvt.py` |
 | channels | at most 10 um | 5 um, no cells | `scripts/check_floorplan.py` |
-| coverage | 90% of lines and branches | top 99.3% / 98.1%, gcd_row 100% / 98.9%, gcd_outer 99.6% / 99.1% | `signoff run --only coverage` at each level |
-| mutants | sign-off's bars | 29 of 30, 18 of 20 in control logic | `signoff run --only mutants` at the top |
-| scan | every flop on a chain, chains shift | 31,407 of 31,407 flops on 8 chains at the top (first placed databases); gcd_outer's first final netlist shifts its 3,108 flops | `scripts/scan_shift.py` |
-| flat timing | as each level | not run: the top and `gcd_row` have no full sign-off run | `make flat-timing` |
+| coverage | 90% of lines and branches | gcd_row 100% / 98.9%, gcd_outer 99.6% / 99.1%, top 99.3% / 98.1% | `signoff run` at each level, in CI |
+| mutants | sign-off's bars | 96.7% killed, 90% in control logic | top full sign-off run |
+| scan | every flop on a chain, chains shift | every level's final netlist shifts: 6,533 (row), 3,109 (outer), 31,412 flops at the top on 8 chains | `scripts/scan_shift.py` |
+| flat timing | as each level | partition paths +27.9 ps setup at SS; setup -161.7 ps at the `hs_valid` output, hold -96.9 ps at SS (from `scan_in[6]`) and -45.7 ps at FF; port budgets read against a mean clock arrival that includes the partitions' registers (pending) | `make flat-timing`, `runs/flat/third-pass` |
 
 The lanes are larger than planned (about 5,600 cells each against 3,500).
-The row partition is 116 x 117.5 um, square, against a planned 84 x 93 um:
-at 84 um wide it did not route (run record of the square row). The die is
-145 x 632.6 um (91,729 um2) against 113 x 520 um. `N_LANES` is 4.
+The row partition is 116 x 117.45 um, square, against a planned 84 x 93
+um: at 84 um wide it did not route (run record of the square row). The die
+is 145 x 632.61 um against 113 x 520 um. `N_LANES` is 4.
 
 ## Status
 
-Not signed off. Closed so far: the specification, interface and design
-review table; the reference model with its nine vector sets; the RTL of
-every unit at full size with all 16 SRAM macros; the top-level testbench
-(twelve runs pass in Verilator, 920 cycles a codeword); the four-state
-Icarus run; coverage above 90% at every level; mutants (the sign-off bars
-pass; the three survivors were each shown to change no port behaviour);
-constraints for both modes at every level; own checks for SLVT share, label
-loop latency and scan shift; every level through detailed routing with a
-routing clean or one marker; `gcd_outer` through GDS and full sign-off;
-the top's crossings, port buffers, scan port setup and port-register skew.
+RTL freeze is declared (specification, section "RTL freeze", from commit
+`d94ba1f`): outlines gcd_row 116 x 117.45 um and gcd_outer 84 x 92.61 um,
+die 91,728 um2. Not signed off.
 
-Open:
+Closed: the specification, interface and design review table; the
+reference model and its vectors; the RTL at full size with all 16 SRAM
+macros; the top-level testbench (twelve runs, 920 cycles a codeword); the
+four-state run; coverage at every level, in CI; mutants; constraints for
+both modes; every level through GDS with a full sign-off run, and flat
+timing in both modes; the own checks (SLVT share, label loop, scan shift,
+floorplan) on the final databases. `gcd_row` and `gcd_outer` pass every
+check but one routing marker each.
 
-- `gcd_row` on its square outline is through GDS and its first full
-  sign-off run: 22 checks pass (DRC, LVS, IR, power, bench, gatesim,
-  coverage, mutants, equiv); failed and pending are slack (-18.3 ps setup,
-  -28.3 ps hold), slew (965 pins, mostly scan links behind hold delay
-  cells), clock slew, one M4 marker, and rtl (four SRAM address inputs
-  differ from the RTL, not yet diagnosed).
-- The top has a GDS but no full sign-off run on it; its partial run leaves
-  hold (-23.9 ps at SS, -17.1 ps at FF, 3 to 8 endpoints), clock slew
-  (216 ps at TT against 60) and 24 slew pins open, against the row's early
-  view.
-- `gcd_outer`: one M4 spacing marker at a label SRAM pin (both layouts), 12
-  pins over the slew limit at SS; both pending.
-- No routing ECO stage: the incremental route from a loaded database
-  failed (run record); the last hold misses and markers wait for it.
-- Flat timing, scan shift on the final netlists of every level.
-- RTL freeze and the frozen outlines: they follow once `gcd_row` and the top
-  pass their full runs.
+Open (each in `signoff/pending`):
+
+- The top: hold at FF on scan links of the read merge (-20.3 ps, 37
+  endpoints), one port setup path (-0.7 ps), and the `hs_valid` output
+  (-47.2 ps): synthesis merged the egress's reset register with the
+  broadcast's outer-partition reset register (both sample the core
+  reset), so `hs_valid` is gated from a register in the middle of the
+  column. Clock slew (187 ps at TT on 72 pins), 14 slew pins, and IR drop
+  (2.8% against 2%; the top's grid and the partitions' own drop are the
+  same as in the second layouts, which read 1.86%; not yet explained).
+- One M4 spacing marker in each partition, at the lowest data pin of the
+  lower mirrored SRAM in its west stack; cause not found.
+- Flat timing: setup at the `hs_valid` output and hold misses, the worst
+  from the top's ports, whose budgets the script reads against the flat
+  design's mean clock arrival; it is to take the top's own registers'.
+- The routing ECO stage (`flow/hooks/eco.tcl`) exists but no level goes
+  through it yet: its trial on the second top layout showed that the
+  detailed router cannot keep the other nets' wires, so it routes every net
+  again.
 - The late ECO.
 - The outer partition keeps row reliabilities only as erasure-candidate
   bits and stores no reliabilities in its SRAM, which the requirements'
@@ -119,13 +125,14 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model, unit, check and scan-shift tests (pytest), every bench
-run with the label loop check, `signoff run --only lock,design,bench` at
-every level with mutants at the top, `signoff run --early` at every level,
+run with the label loop check, `signoff run --only lock,design,bench,coverage`
+at every level with mutants at the top, `signoff run --early` at every level,
 `gcd_row` through placement, and the floorplan check.
 
 The flow, in `build/flow/`: `make LEVEL-STAGE` for each level (`gcd_row`,
 `gcd_outer`, `garonne_gcd`) and stage (`synth`, `floorplan`,
-`global_place`, `place`, `cts`, `grt`, `route`, `final`), each redone when
+`global_place`, `place`, `cts`, `grt`, `route`, `eco` for the levels in
+`ECO_LEVELS` (none yet), `final`), each redone when
 the content of its inputs changes, at a thread count pinned per level. `make handoff` builds every level in
 order and collects the hand-off views (GDS, LEF, Liberty per corner,
 netlist, SPEF, SDC) in `build/handoff/`. `make signoff-full` runs the full
