@@ -20,10 +20,11 @@ the south edge, pins of the partition on the east edge, square at 56%
 
 Figures come from the runs named in `runs/runs.rst` and the run records in
 `runs/` (the latest: `runs/2026-12-23-third-pass.rst`). Third layouts
-(current): every level built by the flow at commit `7673fd4` with the
-frozen RTL, the top from the partitions' globally routed views and its
-final stage and sign-off on their final views; sign-off runs at the same
-commit, recorded in `runs/signoff.csv`. Slack is sign-off's with OCV and
+(current): every level built by the flow with the frozen RTL, in one clean
+build folder (at commit `c9298a4`, `make` finds every stage of them up to
+date, the top with `ABSTRACT_STAGE=5_1_grt`: it was laid out on the
+partitions' globally routed views, and its final stage and sign-off read
+their final views); the sign-off runs are recorded in `runs/signoff.csv`. Slack is sign-off's with OCV and
 uncertainty. Nothing is signed off yet.
 
 | target | specification | measured | source |
