@@ -77,3 +77,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_codeword_cycles"
 max = 1024
+
+# Outline fixed at RTL freeze: 145 x 632.61 um, from 56% starting utilization in the partitions
+[[goal]]
+figure = "die_area_um2"
+min = 91728
+max = 91729

@@ -26,3 +26,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze: 84 x 92.61 um, from 56% starting utilization in the partitions
+[[goal]]
+figure = "die_area_um2"
+min = 7779
+max = 7780

@@ -27,3 +27,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze: 116 x 117.45 um, from 56% starting utilization in the partitions
+[[goal]]
+figure = "die_area_um2"
+min = 13624
+max = 13625

@@ -42,17 +42,26 @@ proc place_below {inst x y orientation} {
   return $y
 }
 
-# A stack of macros flush against the west edge from the north edge down,
+# A stack of macros against the west edge from the north edge down,
 # mirrored so that their pins (on the left edge in the LEF) face east, with a
 # keep-out in front of the pins. Returns the stack's east edge and bottom.
+#
+# Stacked macros stand one M4 track (48 nm) apart. The SRAMs' lowest data
+# output pin lies 48 nm above the macro's bottom edge, and each macro's M4
+# obstruction covers its whole outline, so that it counts as wide metal,
+# which needs 72 nm to any other M4 shape (the technology's spacing table).
+# Flush, the upper macro's lowest pin stood 48 nm from the lower macro's
+# obstruction, and every layout of both partitions kept that one Metal
+# Spacing marker (run record "Closure", partition M4 marker).
+set ::stack_gap 0.048
 proc west_stack {insts keep_out} {
   lassign [core_box] left bottom right top
   set stack_top $top
-  set y $top
+  set y [expr {$top + $::stack_gap}]
   set east $left
   foreach inst $insts {
     lassign [macro_size $inst] width height
-    set y [expr {$y - $height}]
+    set y [expr {$y - $::stack_gap - $height}]
     set y [place_below $inst $left $y MY]
     set east [expr {max($east, $left + $width)}]
   }
