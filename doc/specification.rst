@@ -396,6 +396,14 @@ under 56%, would now add one cell row to each. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, and is
 recorded with it.
 
+One change followed the freeze. The top's full sign-off run of the third
+layouts (run record "Third pass") read -47.2 ps of setup at the ``hs_valid``
+output, because flat synthesis had merged the egress's reset register
+with the broadcast's outer-partition reset register, so that ``hs_valid``
+was gated from a flop in the middle of the column. Every unit's own reset
+register at the top (egress, read merge, the four row resets and the outer
+reset in the broadcast) is now kept through synthesis.
+
 Partitions route on M2 to M6 and have M1/M2 rails and M5/M6 straps, with
 supply pins on M6. The top routes signals up to M7 and adds an M8/M9 mesh
 that drops to the partitions' M6 pins.

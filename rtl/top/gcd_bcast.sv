@@ -74,12 +74,20 @@ module gcd_bcast (
 );
 
   // Partition resets are retimed next to each partition, which gives every
-  // partition a full cycle for its own reset tree.
+  // partition a full cycle for its own reset tree. Each register is kept,
+  // since flat synthesis merges equal registers across units.
   logic [3:0] row_rst_n_q;
   logic outer_rst_n_q;
 
+  for (genvar p = 0; p < 4; p++) begin : g_row_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      row_rst_n_q[p] <= rst_n;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    row_rst_n_q <= {4{rst_n}};
     outer_rst_n_q <= rst_n;
   end
 

@@ -31,9 +31,12 @@ module gcd_egress (
 
   // The synchronized core reset is registered once more here, at the
   // south end, so that its long route gets a cycle of its own and the port
-  // handshake is gated from a local flop.
+  // handshake is gated from a local flop. The register is kept because
+  // flat synthesis merged it with the other core reset registers, which
+  // gated hs_valid from the middle of the column.
   logic unit_rst_n;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     unit_rst_n <= rst_n;
   end

@@ -39,9 +39,11 @@ module gcd_merge (
 
   // The synchronized core reset is registered once more here, at the
   // north band, so that its long route gets a cycle of its own and the port
-  // handshake is gated from a local flop.
+  // handshake is gated from a local flop. The register is kept, since flat
+  // synthesis merges equal registers across units.
   logic unit_rst_n;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     unit_rst_n <= rst_n;
   end
