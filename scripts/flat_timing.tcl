@@ -43,8 +43,41 @@ foreach instance {u_row0 u_row1 u_row2 u_row3} {
 read_spef -path u_outer $runs/gcd_outer/parasitics/$process.spef
 
 # The top's constraints, with the tree built
+# Port budgets count from the mean clock arrival at the top's own
+# registers, as in the top's sign-off, where the partitions are macros.
+# While the SDC is read, all_registers leaves the partitions' registers out,
+# and the reference pins that it picks must be the top's.
+set partitions {u_row0 u_row1 u_row2 u_row3 u_outer}
+set ::flat_left_out 0
+rename sta::all_registers flat_all_registers
+proc sta::all_registers {args} {
+  set kept {}
+  foreach object [flat_all_registers {*}$args] {
+    set name [get_full_name $object]
+    if {[lsearch -exact $::partitions [lindex [split $name /] 0]] >= 0} {
+      incr ::flat_left_out
+    } else {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+
+rename sta::all_registers {}
+rename flat_all_registers sta::all_registers
+if {$::flat_left_out == 0} {
+  error "flat_timing: no register of [join $partitions {, }] was left out of the port budgets' reference"
+}
+foreach key [array names ::clock_arrival::chosen] {
+  set pin_name [lindex [split $key ,] 1]
+  if {[lsearch -exact $partitions [lindex [split $pin_name /] 0]] >= 0} {
+    error "flat_timing: port budgets refer to $pin_name, inside a partition"
+  }
+  puts "flat_timing: port budgets of [lindex [split $key ,] 0] refer to $pin_name"
+}
 
 # Results
 set out [open $report w]

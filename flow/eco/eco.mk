@@ -1,0 +1,71 @@
+# Late ECO on the routed row partition, included by the Makefile
+#
+# The frozen RTL and flow stay as they are. The patched RTL (ECO_RTL_DIR,
+# made by the rule that applies eco/*.patch to a copy) is synthesized as
+# variant eco of gcd_row with the frozen synthesis settings; flow/eco/cones.py
+# turns the changed registers' fan-in cones into a patch of the frozen
+# routed database, and flow/eco/row_eco.tcl applies it, places the new cells
+# with every start cell locked and routes the touched nets alone. The
+# variant's final stage then writes its GDS and reports.
+
+ECO_VARIANT := eco
+ECO_RESULTS := $(WORK)/results/asap7/gcd_row/$(ECO_VARIANT)
+ECO_LOGS := $(WORK)/logs/asap7/gcd_row/$(ECO_VARIANT)
+ECO_ROW_VERILOG = $(sort $(wildcard $(CURDIR)/$(ECO_RTL_DIR)/*/*_pkg.sv)) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard $(CURDIR)/$(ECO_RTL_DIR)/common/*.sv $(CURDIR)/$(ECO_RTL_DIR)/row/*.sv)))
+ECO_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
+
+eco_flow = $(call flow,gcd_row,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
+
+gcd_row_eco_SYNTH := $(STAMPS)/gcd_row_eco-synth-$(call digest,$(ECO_PATCHES) $(ROW_RTL) $(SYNTH_INPUTS) flow/gcd_row/config.mk constraints/gcd_row.sdc,$(SYNTH_DONT_USE))
+gcd_row_eco_PATCH := $(STAMPS)/gcd_row_eco-patch-$(call digest,flow/eco/cones.py flow/eco/cells.tcl,$(gcd_row_eco_SYNTH) $(gcd_row_FINAL))
+gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/row_eco.tcl,$(gcd_row_eco_PATCH))
+gcd_row_eco_FINAL := $(STAMPS)/gcd_row_eco-final-$(call digest,$(FINAL_INPUTS),$(gcd_row_eco_ROUTE))
+
+.PHONY: gcd_row_eco-synth gcd_row_eco-patch gcd_row_eco-route gcd_row_eco-final
+gcd_row_eco-synth: $(gcd_row_eco_SYNTH)
+gcd_row_eco-patch: $(gcd_row_eco_PATCH)
+gcd_row_eco-route: $(gcd_row_eco_ROUTE)
+gcd_row_eco-final: $(gcd_row_eco_FINAL)
+
+$(gcd_row_eco_SYNTH): $(ECO_RTL_STAMP)
+	$(call eco_flow,$(SYNTH_DONT_USE)) VERILOG_FILES='$(ECO_ROW_VERILOG)' do-yosys-canonicalize do-yosys
+	@mkdir -p $(@D) && touch $@
+
+# The frozen database is copied in as the start of the variant
+$(gcd_row_eco_PATCH): $(gcd_row_eco_SYNTH) $(gcd_row_FINAL)
+	cp $(call results,gcd_row)/6_final.odb $(ECO_RESULTS)/frozen.odb
+	cp $(call results,gcd_row)/6_final.sdc $(ECO_RESULTS)/frozen.sdc
+	ECO_DATABASE=$(ECO_RESULTS)/frozen.odb ECO_CELLS=$(ECO_RESULTS)/frozen_cells.txt \
+	  openroad -no_init -no_splash -exit -threads 1 flow/eco/cells.tcl
+	python3 flow/eco/cones.py --lef $(ECO_LEFS) \
+	  --frozen $(call results,gcd_row)/1_2_yosys.v --patched $(ECO_RESULTS)/1_2_yosys.v \
+	  --module gcd_list_sel --instance u_list_sel --database-cells $(ECO_RESULTS)/frozen_cells.txt \
+	  --tcl $(ECO_RESULTS)/patch.tcl --summary $(ECO_RESULTS)/patch.txt
+	@touch $@
+
+$(gcd_row_eco_ROUTE): $(gcd_row_eco_PATCH)
+	$(call eco_flow) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/row_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	tail -n 1 $(ECO_LOGS)/5_4_eco.log | grep -qx 'eco: done'
+	@touch $@
+
+$(gcd_row_eco_FINAL): $(gcd_row_eco_ROUTE)
+	$(call eco_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@touch $@
+
+# Views of the ECO row for the top, one corner a session as for the frozen row
+gcd_row_eco_ABSTRACT := $(STAMPS)/gcd_row_eco-abstract-$(call digest,flow/abstract_lef.py,$(gcd_row_eco_FINAL))
+
+.PHONY: gcd_row_eco-abstract
+gcd_row_eco-abstract: $(gcd_row_eco_ABSTRACT)
+
+$(gcd_row_eco_ABSTRACT): $(gcd_row_eco_FINAL)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final_abstract.odb
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final_abstract.spef
+	grep -v 'set_driving_cell .*get_ports {clk}' $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_final_abstract.sdc
+	$(call eco_flow) ABSTRACT_SOURCE=6_final_abstract CORNERS=slow do-generate_abstract
+	$(call eco_flow) ABSTRACT_SOURCE=6_final_abstract CORNERS=typ do-generate_abstract
+	$(call eco_flow) ABSTRACT_SOURCE=6_final_abstract CORNERS=fast do-generate_abstract
+	python3 flow/abstract_lef.py $(ECO_RESULTS)/gcd_row.lef
+	@touch $@
