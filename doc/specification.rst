@@ -306,6 +306,11 @@ four cycles in the lanes, and the sustained interval between codewords is at
 most 1,024 cycles, which the testbench measures as
 ``FIGURE codeword_cycles``.
 
+``N_LANES`` must be at least 4. The least reliable position finder takes
+four cycles a row, and the row control issues all 16 test patterns of a row
+within that period, so it stops elaboration with fewer lanes (run record
+"Lane count: the workload at three lanes").
+
 Label loop
 ~~~~~~~~~~
 

@@ -62,6 +62,8 @@ Records
 - ``2026-12-23-first-pass.rst``: clock trees and routing, the first pass.
 - ``2026-12-23-row-outline.rst``: the square row partition, the second
   layouts of ``gcd_outer`` and the top, and the routing ECO that was tried.
+- ``2026-12-23-lanes.rst``: the workload at three lanes, outside the row
+  control's range; four lanes are the fewest that the RTL accepts.
 
 Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
 pass, with the frozen RTL (run record "Third pass"): slack is the flow's

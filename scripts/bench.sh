@@ -24,7 +24,9 @@ done
 
 mkdir -p "$build/logs"
 echo "building $build/obj/bench"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# An elaboration $error (such as the row control's lane count check) is only
+# a warning under -Wno-fatal, so it is made an error again.
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR \
     --x-initial unique --x-assign unique --build-jobs 3 \
     --top-module garonne_gcd_tb -Mdir "$build/obj" -o bench "${sources[@]}" > "$build/logs/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/logs/build.log" || tail -20 "$build/logs/build.log"
