@@ -319,6 +319,101 @@ five cycles, counted from the outer's output register to the row's input
 register, and reports return in at most five. The top's broadcast stations
 are plain pipeline registers with no arbitration.
 
+Size
+----
+
+The requirements estimated about 118,000 placed cells, that is 22,000 in
+each row partition, 19,000 in the outer partition and 11,000 of the top's
+own. The design holds about 229,000 once placed, with ``N_LANES`` at 4, the
+fewest lanes that meet the cycle budget, and with no cell that serves no
+function. We correct the plan to these figures rather than drop function.
+Three things account for the difference. The lane and the row control
+synthesize larger than estimated, the flow maps for speed at 850 MHz, and
+layout adds scan flops, hold buffers and repair.
+
+Units
+~~~~~
+
+Each unit was synthesized alone with Yosys and ABC against the slow-corner
+Liberty, LVT and RVT allowed (run record "First synthesis of every unit").
+Its count replaces the estimate:
+
+=====  ====================================  ========  ===============
+level  unit                                  estimate  synthesized
+=====  ====================================  ========  ===============
+row    Chase lane, each                      3,500     5,652
+row    syndrome and LRB finder               2,500     3,362
+row    list selector                         2,000     1,925
+row    LLR store                             2,500     1,456
+row    row control, record and egress        2,500     5,390
+row    port registers                        --        334
+row    gcd_row, four lanes, area script      23,000    29,981
+outer  key equation                          7,000     9,971
+outer  Chien search and Forney               5,000     6,333
+outer  syndromes                             2,500     2,162
+outer  row flags and label store             2,500     3,081
+outer  erasure selector                      2,000     645
+outer  pins and control                      --        613
+outer  gcd_outer                             19,000    20,388
+top    read merge                            2,500     2,800
+top    correction and egress                 2,500     2,408
+top    label broadcast                       1,200     918
+top    level sequencer                       800       405
+top    register ring and registers           1,500     528
+top    own logic                             11,000    7,057
+=====  ====================================  ========  ===============
+
+The lane is 60% over its estimate, mostly in the three 128-way magnitude
+lookups (about 1,250 cells), the log and x-mask tables (950) and ten
+GF(2^7) multipliers (1,100). Inside the row partition, which was mapped
+with ABC's area script, the four lanes come to 17,268 cells. The top's own
+estimate included 2,500 cells of fill stations, reset synchronizers and
+scan, which its units do not count.
+
+Levels
+~~~~~~
+
+The flow maps for speed. Yosys runs its generic synthesis with ``-noabc``,
+and the flow's own ABC pass then maps for delay at 1,176 ps against the
+slow-corner Liberty, where timing is closed, with LVT cells only, which
+keeps SLVT under 28% after repair. The adder map is left empty, so adders
+are built from LVT gates and not from the kit's full-adder cells. On the
+row partition, speed mapping alone took the unit synthesis from 29,981 to
+38,359 cells (run record "First synthesis of every unit"), and the flow
+gives 41,977 with the frozen RTL.
+
+Layout then adds cells and area. Every flop is swapped for a scan flop,
+which leaves the count alone and adds 9% of cell area in the row partition
+(6,656 flops, 5,428 to 5,914 um2 at the outline's sizing). Hold repair adds
+buffers on scan links and SRAM inputs, which need about 50 ps of hold
+(run record "First pass", section "Hold buffers"). In the row partition's
+third layout that was 4,799 buffers after the clock tree and 171 at
+global route (run record "Third pass", run f). Clock tree buffers, port
+buffers and setup repair add the rest.
+
+=============  ========  ===========  ==============  =======  ===========  =========
+level          estimate  unit synth.  flow synthesis  placed   limit cells  room
+=============  ========  ===========  ==============  =======  ===========  =========
+gcd_row, each  22,000    29,981       41,977          47,133   44,000       2,023
+gcd_outer      19,000    20,388       23,946          26,103   38,000       14,054
+top's own      11,000    7,057        9,725           14,539   22,000       12,275
+design         118,000   147,369      201,579         229,174  236,000
+=============  ========  ===========  ==============  =======  ===========  =========
+
+Flow synthesis is the frozen RTL's netlist of the third layouts (run f of
+``gcd_row``, run c of ``gcd_outer`` and of the top) as sign-off counts it,
+every cell included. Placed is the count on the final netlists of the same
+layouts. The design row counts the row partition four times.
+
+The limit cells of each level are the locked planned size in its sign-off
+limits, twice the requirements' estimate. Sign-off's size check lets the
+synthesized netlist hold 1.5 times that figure, buffers and ties aside, and
+every level passed it in the full sign-off runs of the third layouts.
+Against the locked figure itself the row partition is closest, at 41,977 of
+44,000, which leaves 2,023 cells (4.6%) for the late ECO. That ECO changes only the
+list selector's metric sums and comparisons, and the whole list selector
+synthesized alone to 1,925 cells.
+
 Floorplan
 ---------
 
@@ -349,8 +444,8 @@ gcd_outer       23,926    3,477 um2  722 um2     84 x 92.6 um    84 x 68 um
 garonne_gcd     (column)                         145 x 632.6 um  113 x 520 um
 ==============  ========  =========  ==========  ==============  ==============
 
-The row partition holds 1.8 times the planned area because a Chase lane
-synthesizes to about 5,600 cells against 3,500, and the top grows with it.
+The row partition holds 1.8 times the planned area for the reasons given
+in section "Size", and the top grows with it.
 Its width departs from the plan's 84 um. At 84 x 163 um the row did not
 route at 56%: every connection between its north half (LLR banks, fetch)
 and its south half (lanes, list selector) crossed one 84 um line on the two

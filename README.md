@@ -35,9 +35,10 @@ uncertainty. Nothing is signed off yet.
 | clock slew | 60 ps at TT | gcd_row 45.5 ps, gcd_outer 48.3 ps; top 187 ps on 72 of 2,171 pins (pending) | same runs |
 | slew, capacitance | Liberty and SDC limits | partitions: no pin over; top: 14 slew pins at SS, worst 371 ps (pending) | same runs |
 | label loop | at most 5 cycles each way | 2 cycles forward, 2 back | bench monitor (`FIGURE label_forward_cycles`, `reliability_return_cycles`), `scripts/check_label_loop.py` |
-| gcd_row size (estimate) | about 22,000 cells | 41,977 cells synthesized, 47,133 placed | flow synthesis, sign-off |
-| gcd_outer size (estimate) | about 19,000 cells | 23,946 synthesized, 26,103 placed | flow synthesis, sign-off |
-| top's own logic (estimate) | about 11,000 cells | 14,539 placed | `scripts/check_slvt.py` |
+| gcd_row size | 44,000 cells in its limits (first estimate 22,000) | 41,977 cells synthesized, 47,133 placed | third layouts: flow synthesis of the frozen RTL as sign-off counts it, and the final netlist (run f) |
+| gcd_outer size | 38,000 cells in its limits (first estimate 19,000) | 23,946 synthesized, 26,103 placed | the same, run c |
+| top's own logic | 22,000 cells in its limits (first estimate 11,000) | 9,725 synthesized, 14,539 placed | the same, run c |
+| whole design | about 118,000 placed cells (first estimate) | 201,579 synthesized, 229,174 placed | the rows above, the row partition four times |
 | starting utilization | 56% in both partitions | 56.1% and 56.0% in the frozen outlines | `flow/*/outline.mk`, specification section "RTL freeze" |
 | die area | fixed at RTL freeze | 145 x 632.61 um = 91,728 um2 | specification section "RTL freeze" |
 | routing | no overflow, no DRC marker | no overflow; top 0 markers; one M4 spacing marker in each partition at the lowest data pin of its lower mirrored SRAM (pending) | run record "Third pass" |
@@ -51,10 +52,16 @@ uncertainty. Nothing is signed off yet.
 | scan | every flop on a chain, chains shift | every level's final netlist shifts: 6,533 (row), 3,109 (outer), 31,412 flops at the top on 8 chains | `scripts/scan_shift.py` |
 | flat timing | as each level | partition paths +27.9 ps setup at SS; setup -161.7 ps at the `hs_valid` output, hold -96.9 ps at SS (from `scan_in[6]`) and -45.7 ps at FF; port budgets read against a mean clock arrival that includes the partitions' registers (pending) | `make flat-timing`, `runs/flat/third-pass` |
 
-The lanes are larger than planned (about 5,600 cells each against 3,500).
-The row partition is 116 x 117.45 um, square, against a planned 84 x 93
-um: at 84 um wide it did not route (run record of the square row). The die
-is 145 x 632.61 um against 113 x 520 um. `N_LANES` is 4.
+The design is about twice its first estimate of 118,000 placed cells. The
+lanes are larger than planned (5,652 cells alone against 3,500), the flow
+maps for speed at 850 MHz (slow corner, LVT only, no full-adder cells),
+and layout adds scan flops and hold buffers. The specification's section
+"Size" gives the corrected plan per unit and per level. The row partition
+leaves 2,023 cells under its limit's 44,000 for the late ECO. It is 116 x
+117.45 um, square, against a planned 84 x 93 um: at 84 um wide it did not
+route (run record of the square row). The die is 145 x 632.61 um against
+113 x 520 um. `N_LANES` is 4, the fewest lanes that the row control
+accepts (run record "Lane count: the workload at three lanes").
 
 ## Status
 
