@@ -325,8 +325,8 @@ Size
 The requirements estimated about 118,000 placed cells, that is 22,000 in
 each row partition, 19,000 in the outer partition and 11,000 of the top's
 own. The design holds about 229,000 once placed, with ``N_LANES`` at 4, the
-fewest lanes that meet the cycle budget, and with no cell that serves no
-function. We correct the plan to these figures rather than drop function.
+fewest lanes that the row control accepts (they meet the cycle budget with
+920 cycles a codeword), and with no cell that serves no function. We correct the plan to these figures rather than drop function.
 Three things account for the difference. The lane and the row control
 synthesize larger than estimated, the flow maps for speed at 850 MHz, and
 layout adds scan flops, hold buffers and repair.
