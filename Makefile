@@ -52,6 +52,8 @@ SYNTH_INPUTS := flow/common.mk $(wildcard flow/hooks/synth_*.tcl)
 FLOORPLAN_INPUTS := $(wildcard flow/hooks/scan_swap.tcl flow/hooks/macros.tcl flow/hooks/pins.tcl flow/hooks/pdn_*.tcl flow/hooks/set_rc.tcl)
 PLACE_INPUTS := $(wildcard flow/hooks/post_global_place.tcl flow/hooks/scan_stitch.tcl flow/hooks/check_placed.tcl)
 CTS_INPUTS := $(wildcard flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl)
+# Read by the levels that have a post_cts.tcl of their own
+SRAM_CLOCK_INPUTS := flow/hooks/sram_clock_buffers.tcl
 ROUTE_INPUTS := $(wildcard flow/hooks/*route*.tcl)
 ECO_INPUTS := flow/hooks/eco.tcl
 # Levels whose routed database goes through the routing ECO before the
@@ -70,7 +72,7 @@ $(1)_SYNTH := $(STAMPS)/$(1)-synth-$(call digest,$(2) $(SYNTH_INPUTS) flow/$(1)/
 $(1)_FLOORPLAN := $(STAMPS)/$(1)-floorplan-$$(call digest,$(FLOORPLAN_INPUTS) $(wildcard flow/$(1)/*.mk) $(filter-out %route.tcl %cts.tcl,$(wildcard flow/$(1)/*.tcl)),$$($(1)_SYNTH))
 $(1)_GLOBAL_PLACE := $(STAMPS)/$(1)-global_place-$$(call digest,$(PLACE_INPUTS),$$($(1)_FLOORPLAN))
 $(1)_PLACE := $(STAMPS)/$(1)-place-$$(call digest,,$$($(1)_GLOBAL_PLACE))
-$(1)_CTS := $(STAMPS)/$(1)-cts-$$(call digest,$(CTS_INPUTS) $(wildcard flow/$(1)/*cts.tcl),$$($(1)_PLACE))
+$(1)_CTS := $(STAMPS)/$(1)-cts-$$(call digest,$(CTS_INPUTS) $(wildcard flow/$(1)/*cts.tcl) $(if $(wildcard flow/$(1)/post_cts.tcl),$(SRAM_CLOCK_INPUTS)),$$($(1)_PLACE))
 $(1)_GRT := $(STAMPS)/$(1)-grt-$$(call digest,$(ROUTE_INPUTS) $(wildcard flow/$(1)/*route.tcl),$$($(1)_CTS))
 $(1)_ROUTE := $(STAMPS)/$(1)-route-$$(call digest,,$$($(1)_GRT))
 $(1)_ECO := $(STAMPS)/$(1)-eco-$$(call digest,$(ECO_INPUTS),$$($(1)_ROUTE))

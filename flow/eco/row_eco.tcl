@@ -89,7 +89,7 @@ proc eco_net_of_pin {name pin} {
 proc eco_make_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType SIGNAL
-  dict set ::eco_touched $name $net
+  dict set ::eco_touched $name 1
 }
 
 # One tie cell of each kind serves the patch's constants
@@ -121,20 +121,22 @@ proc eco_connect {name pin net} {
     error "eco: $name has no pin $pin"
   }
   $iterm connect $net
-  dict set ::eco_touched [$net getName] $net
+  dict set ::eco_touched [$net getName] 1
 }
 
 # The register's old data net is left to the sweep
+set ::eco_rewired [dict create]
 proc eco_rewire {name pin net} {
   set iterm [[eco_find_inst $name] findITerm $pin]
+  dict set ::eco_rewired "$name/$pin" 1
   set old [$iterm getNet]
   $iterm disconnect
   if {$old ne "NULL"} {
-    lappend ::eco_orphans $old
-    dict set ::eco_touched [$old getName] $old
+    lappend ::eco_orphans [$old getName]
+    dict set ::eco_touched [$old getName] 1
   }
   $iterm connect $net
-  dict set ::eco_touched [$net getName] $net
+  dict set ::eco_touched [$net getName] 1
 }
 
 set ::eco_new_cells {}
@@ -156,12 +158,13 @@ proc has_load {net} {
   return 0
 }
 
+# Nets are held by name, since a net may come up again after it is gone.
 set removed {}
 set queue $::eco_orphans
 while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
+  set net [$block findNet [lindex $queue 0]]
   set queue [lrange $queue 1 end]
-  if {[has_load $net]} {
+  if {$net eq "NULL" || [has_load $net]} {
     continue
   }
   set drivers {}
@@ -187,18 +190,22 @@ while {[llength $queue] > 0} {
     set inputs {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend inputs [$iterm getNet]
+        lappend inputs [[$iterm getNet] getName]
       }
     }
     lappend removed [$inst getName]
     odb::dbInst_destroy $inst
     foreach input $inputs {
-      dict set ::eco_touched [$input getName] $input
+      dict set ::eco_touched $input 1
       lappend queue $input
     }
   }
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    dict unset ::eco_touched [$net getName]
+}
+# Nets left without any connection go
+foreach name [dict keys $::eco_touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset ::eco_touched $name
     odb::dbNet_destroy $net
   }
 }
@@ -276,7 +283,37 @@ estimate_parasitics -placement
 repair_design_helper
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing_helper -setup
-repair_timing_helper -hold
+# Hold at the rewired registers
+# Placement parasitics stand in for the extracted ones here, so hold is
+# judged only at the registers that the patch rewired: repair_timing would
+# also take on start endpoints (scan links) whose nets it may not touch. A
+# rewired input under the margin gets a delay cell right before it.
+set margin $::env(HOLD_SLACK_MARGIN)
+set delay_cells 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $::eco_rewired "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+      continue
+    }
+    set location [[$iterm getInst] getLocation]
+    if {[catch {insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
+      -location [lmap value $location {expr {$value / double($dbu)}}] \
+      -buffer_name "u_list_sel/eco_hold_$delay_cells" -net_name "u_list_sel/eco_hold_net_$delay_cells"} message]} {
+      note "hold: no delay cell before [get_full_name $pin]: $message"
+      continue
+    }
+    incr delay_cells
+    incr mended
+  }
+  if {$mended == 0} {
+    break
+  }
+}
+note "hold: $delay_cells delay cells before load pins"
 detailed_placement
 check_placement -verbose
 foreach inst [$block getInsts] {
@@ -296,7 +333,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set ::eco_touched [$net getName] $net
+      dict set ::eco_touched [$net getName] 1
     }
   }
 }
@@ -315,8 +352,9 @@ foreach inst [$block getInsts] {
 # Their wires go, global routing gives them guides, and the detailed router
 # routes the nets without wires first and keeps every other net's wires.
 set rerouted 0
-dict for {name net} $::eco_touched {
-  if {[$block findNet $name] eq "NULL"} {
+foreach name [dict keys $::eco_touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
     continue
   }
   set wire [$net getWire]
