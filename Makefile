@@ -173,26 +173,53 @@ $(eval $(call stages,garonne_gcd,$(TOP_RTL)))
 $(garonne_gcd_FLOORPLAN): $(gcd_row_ABSTRACT) $(gcd_outer_ABSTRACT)
 $(eval $(call abstract,garonne_gcd))
 
-# Hand-off views for chip integration, in build/handoff: GDS, LEF, Liberty
-# for each corner, netlist, SPEF and SDC of the top, with the partitions'
-# GDS merged in
+# Hand-off views for chip integration
+# One folder for each level in build/handoff: GDS (the top's with the
+# partitions merged), LEF, Liberty at SS, TT and FF, final netlist, SPEF and
+# pin order, and for each mode its SDC and port budget table. They are taken
+# from HANDOFF_WORK, this tree's flow folder. Pointed at another build's, it
+# is only read and nothing is built.
 HANDOFF := build/handoff
+HANDOFF_WORK ?= $(CURDIR)/$(WORK)
+HANDOFF_MODES := func shift
+handoff_results = $(HANDOFF_WORK)/results/asap7/$(1)/base
 
-.PHONY: handoff
-handoff: $(garonne_gcd_ABSTRACT)
-	mkdir -p $(HANDOFF)
-	cp $(call results,garonne_gcd)/6_final.gds $(HANDOFF)/garonne_gcd.gds
-	cp $(call results,garonne_gcd)/garonne_gcd.lef $(HANDOFF)/garonne_gcd.lef
+# SDC sessions run in the flow's environment, which gives the level's
+# corners and Liberty files. Their logs go to the hand-off folder.
+handoff_session = MAKEFLAGS= $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(HANDOFF_WORK) NUM_CORES=2 \
+  LOG_DIR=$(abspath $(HANDOFF))/$(1)/logs RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl \
+  RUN_LOG_NAME_STEM=views_$(2) HANDOFF_MODE=$(2) HANDOFF_STAGE=6_final \
+  HANDOFF_SDC=$(CURDIR)/constraints/$(1).sdc HANDOFF_OUT=$(abspath $(HANDOFF))/$(1) run
+
+.PHONY: handoff $(LEVELS:%=handoff-%)
+handoff: $(LEVELS:%=handoff-%)
+
+ifeq ($(HANDOFF_WORK) $(ABSTRACT_STAGE),$(CURDIR)/$(WORK) 6_final)
+handoff-gcd_row: $(gcd_row_ABSTRACT)
+handoff-gcd_outer: $(gcd_outer_ABSTRACT)
+handoff-garonne_gcd: $(garonne_gcd_ABSTRACT)
+endif
+
+# Views come from the final abstracts only. ASAP7 has one set of
+# extraction rules, so the final stage's SPEF serves every corner.
+$(LEVELS:%=handoff-%): handoff-%:
+	@test '$(ABSTRACT_STAGE)' = 6_final || { echo "handoff: the views need ABSTRACT_STAGE=6_final, not $(ABSTRACT_STAGE)"; exit 1; }
+	rm -rf $(HANDOFF)/$*
+	mkdir -p $(HANDOFF)/$*/logs
+	cp $(call handoff_results,$*)/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(call handoff_results,$*)/$*.lef $(HANDOFF)/$*/$*.lef
 	for corner in slow typ fast; do \
-	  cp $(call results,garonne_gcd)/garonne_gcd_$$corner.lib $(HANDOFF)/garonne_gcd_$$corner.lib; \
+	  cp $(call handoff_results,$*)/$*_$$corner.lib $(HANDOFF)/$*/$*_$$corner.lib || exit 1; \
 	done
-	cp $(call results,garonne_gcd)/6_final.v $(HANDOFF)/garonne_gcd.v
-	cp $(call results,garonne_gcd)/6_final.spef $(HANDOFF)/garonne_gcd.spef
-	cp constraints/garonne_gcd.sdc $(HANDOFF)/garonne_gcd.sdc
-	for level in gcd_row gcd_outer; do \
-	  cp $(call results,$$level)/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level.spef; \
+	cp $(call handoff_results,$*)/6_final.v $(HANDOFF)/$*/$*.v
+	cp $(call handoff_results,$*)/6_final.spef $(HANDOFF)/$*/$*.spef
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_session,$*,$$mode) > /dev/null || { tail -n 5 $(HANDOFF)/$*/logs/views_$$mode.log; exit 1; }; \
+	  tclsh scripts/port_budgets.tcl $(HANDOFF)/$*/logs/$*_$$mode.written.sdc $(HANDOFF)/$*/logs/$*_ports.txt \
+	    $(HANDOFF)/$*/$*_$${mode}_budgets.csv || exit 1; \
 	done
+	ls $(HANDOFF)/$*
 
 # Flat timing of the whole hierarchy, from each level's full sign-off run
 # (its final netlist and extracted parasitics), in both modes at the slow and
