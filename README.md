@@ -176,10 +176,14 @@ of the level's registers, as the SDC chooses it on the final database. The
 budget tables are read from the SDC that the timer wrote, and the reader
 stops at any command or option that it does not know.
 
-So far the recipe has run only on stand-in files for `gcd_outer` (its
-globally routed database and synthesized netlist), and the table reader
-on the top's SDC as read on its synthesized netlist. The top's flow
-configuration loads the partitions' timing views at SS and FF but not at
-TT, so the top's typical model will have no arcs for paths that end in a
-partition, such as those of the scan ports of chains 0 to 4. That view has
-not been written yet.
+Both partitions' views have been written from a clean build of their
+final databases (`HANDOFF_WORK` pointed at it). The port budgets read
+823 ps in func and 4 ns in shift at every port but the clock, as the
+partitions' SDC sets them, and the pin order of each agrees with its final
+LEF (551 pins of `gcd_row` and 249 of `gcd_outer`, all on M4 on the east
+edge). The top's views have not been written yet, since its final
+database was not built. The budget table reader was tried on the top's SDC
+as read on its synthesized netlist. The top's flow configuration loads the
+partitions' timing views at SS and FF but not at TT, so the top's typical
+model will have no arcs for paths that end in a partition, such as those
+of the scan ports of chains 0 to 4.
