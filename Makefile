@@ -10,8 +10,7 @@ STAMPS := $(WORK)/stamps
 THREADS_gcd_row := 8
 THREADS_gcd_outer := 4
 THREADS_garonne_gcd := 8
-# The routing ECO routes every net again after the partitions are done, so
-# it takes more threads, pinned as well.
+# The routing ECO and the late ECO take as many threads, pinned as well.
 THREADS_ECO := 8
 
 # The platform's own list is replaced on the command line. DFFHQx4 is barred
@@ -57,10 +56,9 @@ SRAM_CLOCK_INPUTS := flow/hooks/sram_clock_buffers.tcl
 ROUTE_INPUTS := $(wildcard flow/hooks/*route*.tcl)
 ECO_INPUTS := flow/hooks/eco.tcl
 # Levels whose routed database goes through the routing ECO before the
-# final stage. None yet: the stage clears every signal wire and routes all
-# nets again, a full detailed route, and its first full run is still to be
-# made on a final database (run record "Third pass").
-ECO_LEVELS :=
+# final stage: hold is repaired on extracted parasitics at the slow and fast
+# corners together, and only the new cells' nets are routed again.
+ECO_LEVELS := garonne_gcd
 FINAL_INPUTS := $(wildcard flow/hooks/*final*.tcl)
 
 ROW_RTL := $(call rtl_of,row)
@@ -174,6 +172,9 @@ $(eval $(call abstract,gcd_outer))
 $(eval $(call stages,garonne_gcd,$(TOP_RTL)))
 $(garonne_gcd_FLOORPLAN): $(gcd_row_ABSTRACT) $(gcd_outer_ABSTRACT)
 $(eval $(call abstract,garonne_gcd))
+
+# Late ECO on the routed row partition
+include flow/eco/eco.mk
 
 # Hand-off views for chip integration
 # One folder for each level in build/handoff: GDS (the top's with the

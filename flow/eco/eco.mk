@@ -9,6 +9,20 @@
 # variant's final stage then writes its GDS and reports.
 
 ECO_VARIANT := eco
+
+# Patched RTL: a copy of rtl/ with eco/*.patch applied
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_DIR := build/eco/rtl
+ECO_RTL_STAMP := $(STAMPS)/eco-rtl-$(call digest,$(ECO_PATCHES) $(TOP_RTL),patch)
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL_STAMP)
+
+$(ECO_RTL_STAMP): $(ECO_PATCHES)
+	rm -rf build/eco && mkdir -p build/eco
+	cp -r rtl $(ECO_RTL_DIR)
+	for patch in $(ECO_PATCHES); do patch -p1 -d build/eco < $$patch || exit 1; done
+	@mkdir -p $(@D) && touch $@
 ECO_RESULTS := $(WORK)/results/asap7/gcd_row/$(ECO_VARIANT)
 ECO_LOGS := $(WORK)/logs/asap7/gcd_row/$(ECO_VARIANT)
 ECO_ROW_VERILOG = $(sort $(wildcard $(CURDIR)/$(ECO_RTL_DIR)/*/*_pkg.sv)) \

@@ -201,14 +201,9 @@ while {[llength $queue] > 0} {
     }
   }
 }
-# Nets left without any connection go
-foreach name [dict keys $::eco_touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    dict unset ::eco_touched $name
-    odb::dbNet_destroy $net
-  }
-}
+# Nets left without any connection go once global routing is closed:
+# destroyed while it is open, they crashed its update (signal 11 in
+# updateDirtyRoutes).
 set removed_file [open [file join $::env(REPORTS_DIR) 5_4_eco_removed.txt] w]
 puts $removed_file [join [lsort $removed] \n]
 close $removed_file
@@ -361,9 +356,17 @@ foreach name [dict keys $::eco_touched] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 0} {
+    incr rerouted
+  }
 }
 global_route -end_incremental
+foreach name [dict keys $::eco_touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1
 set violations [detailed_route_num_drvs]
 

@@ -30,6 +30,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                         $(call PARTITION_RESULTS,gcd_row)/gcd_row_slow.lib $(call PARTITION_RESULTS,gcd_outer)/gcd_outer_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                         $(call PARTITION_RESULTS,gcd_row)/gcd_row_fast.lib $(call PARTITION_RESULTS,gcd_outer)/gcd_outer_fast.lib
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                       $(call PARTITION_RESULTS,gcd_row)/gcd_row_typ.lib $(call PARTITION_RESULTS,gcd_outer)/gcd_outer_typ.lib
 
 # Floorplan
 # Rows stop 3 um above and below each partition, so that the 5 um channels
@@ -39,6 +41,15 @@ export MACRO_ROWS_HALO_Y = 3
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/garonne_gcd/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/garonne_gcd/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/hooks/pdn_top.tcl
+
+# Clock tree
+# Sinks are clustered by at most 16 within 20 um, so that a leaf's BUFx12
+# drives its registers within the 60 ps clock slew at TT: the default
+# clusters left north-band leaves up to 73 um wide (187 to 354 ps). The
+# partitions' clock pins are balanced with the insertion delay that their
+# views carry (min and max clock tree path, from the routed databases).
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
 
 # Routing: signals M2 to M7, M8 and M9 for power
 export MAX_ROUTING_LAYER = M7

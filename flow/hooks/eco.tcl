@@ -6,17 +6,17 @@
 # writes the mended database back as 5_route.odb for the final stage:
 #
 # 1. Parasitics are extracted from the routed wires and read once for each
-#    corner, as sign-off reads them.
+#    corner, slow and fast, as sign-off reads them, so that hold repair sees
+#    both corners at once.
 # 2. Every cell of the routed database is locked. With fill taken out, hold
 #    is repaired with the flow's margin, and detailed placement legalizes the
-#    new delay cells alone: the first trial let it move routed cells, and
-#    detailed routing then met 413,000 violations.
-# 3. The nets of the new cells, and the nets named in the detailed router's
-#    remaining markers, lose their wires, and global routing, which was
-#    opened before the edits, gives them new guides. Then every signal net
-#    loses its wires and detailed routing routes them all from their
-#    guides; fill follows, and the cells get their old placement status
-#    back.
+#    new delay cells alone.
+# 3. Only the nets of the new cells, and the nets named in the detailed
+#    router's remaining markers, lose their wires; global routing, opened
+#    before the edits, gives them guides. The detailed router then routes the
+#    nets without wires first and keeps every other net's wires (it starts
+#    in its incremental mode when the database holds routing). Fill follows,
+#    and the cells get their old placement status back.
 #
 # What is left is printed and written to reports/5_4_eco.txt. The last line
 # of the log is "eco: done" only when the stage ran to its end.
@@ -111,22 +111,6 @@ if {!$repair && [dict size $marker_nets] == 0} {
     }
   }
   global_route -end_incremental
-
-  # The detailed router routes every net from its guide again: with the
-  # other nets' wires kept, the second trial met 304,000 violations in its
-  # first pass, since it routed those nets again over their old wires.
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "eco: wires of $cleared nets cleared"
 
   set_propagated_clock [all_clocks]
   detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1
