@@ -14,28 +14,28 @@ garonne_gcd,synth_cells,9725
 garonne_gcd,timed_endpoints,12152
 garonne_gcd,wire_length_um,399874
 gcd_outer,bench_codeword_cycles,920
-gcd_outer,cell_area_um2,3796.49
+gcd_outer,cell_area_um2,3810.42
 gcd_outer,core_area_um2,7586.92
 gcd_outer,die_area_um2,7779.24
 gcd_outer,excepted_endpoints,0
 gcd_outer,exceptions,2
-gcd_outer,hold_slack_ns,0.004437
+gcd_outer,hold_slack_ns,0.008287
 gcd_outer,period_ns,1.176
-gcd_outer,power_mw,10.731
-gcd_outer,setup_slack_ns,0.054676
+gcd_outer,power_mw,10.7567
+gcd_outer,setup_slack_ns,0.055374
 gcd_outer,synth_cells,23946
 gcd_outer,timed_endpoints,13142
-gcd_outer,wire_length_um,156491
+gcd_outer,wire_length_um,157518
 gcd_row,bench_codeword_cycles,920
-gcd_row,cell_area_um2,6589.08
+gcd_row,cell_area_um2,6582.59
 gcd_row,core_area_um2,13372.3
 gcd_row,die_area_um2,13624.2
 gcd_row,excepted_endpoints,0
 gcd_row,exceptions,2
-gcd_row,hold_slack_ns,0.006062
+gcd_row,hold_slack_ns,0.006325
 gcd_row,period_ns,1.176
-gcd_row,power_mw,19.8793
-gcd_row,setup_slack_ns,0.028073
+gcd_row,power_mw,19.8995
+gcd_row,setup_slack_ns,0.007951
 gcd_row,synth_cells,41977
 gcd_row,timed_endpoints,27088
-gcd_row,wire_length_um,265045
+gcd_row,wire_length_um,265080
