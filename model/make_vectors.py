@@ -25,12 +25,17 @@ SEEDS = {
     "overflow": 0x7007,
     "ring": 0x8008,
     "slots": 0x9009,
+    "saturation": 0xA00A,
+    "hard_decision_ties": 0xB00B,
 }
 
 # spread of the cell levels at +-1 in the workload channel
 WORKLOAD_SIGMA = 0.39
 
 TIE_WEIGHTS = (0x30, 0x40, 0x50, 0xE0)
+
+# WEIGHT23 of the second-place ties: w[2] = w[3] = 4
+SECOND_TIE_WEIGHTS = 0x0404
 
 # codewords of the slots set
 SLOT_CODEWORDS = 9
@@ -113,6 +118,28 @@ def difference(rng, level, size):
             return sorted(word)
 
 
+def difference_through(rng, level, fixed, size, avoid=(), tries=1000):
+    """As difference, with the word holding the fixed positions and none of the avoided ones.
+
+    Some fixed sets admit no such word, so the search gives up (None) after
+    a number of tries.
+    """
+    key_mask = (1 << (7 * level)) - 1
+    free = [p for p in range(rowcode.PARITY_POSITION) if p not in fixed and p not in avoid]
+    for _ in range(tries):
+        base = list(fixed) + rng.sample(free, size - level - len(fixed))
+        found = rowcode.error_set(level, rowcode.set_checks(base) & key_mask)
+        if found is None or len(found) != level or set(found) & (set(base) | set(avoid)):
+            continue
+        word = base + found
+        checks = rowcode.set_checks(word)
+        if any(rowcode.x_check(checks, m) for m in range(1, level)) or rowcode.parity(checks):
+            continue
+        if rowcode.label(checks, level):
+            return base[len(fixed):], found, rowcode.label(checks, level)
+    return None
+
+
 def scattered(weak_errors, strong_errors):
     """Errors at magnitude 0, which become least reliable, and at magnitude 3."""
     def make(rng):
@@ -175,12 +202,15 @@ class Page:
             bit = (self.truth[r] >> position) & 1
             channel.set_llr(self.reads, r, position, bit, mag, self.config.table)
 
-    def reports(self, r, config=None):
+    def reports(self, r, config=None, eco=False):
         """Row reports at the three levels, decoded against the true labels."""
         config = config or self.config
         hd, mag = engine.merge_row(self.reads, r, config.table)
         k1, k2, _ = self.labels[r]
-        return [row.decode_row(hd, mag, level, k1, k2, config.weights) for level in (1, 2, 3)]
+        return [row.decode_row(hd, mag, level, k1, k2, config.weights, eco) for level in (1, 2, 3)]
+
+    def both_reports(self, r):
+        return self.reports(r), self.reports(r, eco=True)
 
     def craft(self, rows, kind, make, accept, tries=2000):
         """Give each row an error pattern whose reports the predicate accepts."""
@@ -188,6 +218,17 @@ class Page:
             for _ in range(tries):
                 self.set_row(r, *make(self.rng))
                 if accept(self.reports(r), self.labels[r]):
+                    self.crafted[r] = kind
+                    break
+            else:
+                raise VectorError(f"no {kind} row found in {tries} tries")
+
+    def craft_both(self, rows, kind, make, accept, tries=2000):
+        """As craft, with a predicate on the reports of the frozen rule and of the ECO."""
+        for r in rows:
+            for _ in range(tries):
+                self.set_row(r, *make(self.rng))
+                if accept(*self.both_reports(r), self.labels[r]):
                     self.crafted[r] = kind
                     break
             else:
@@ -452,6 +493,127 @@ def make_ties(rng, nrng):
         f"status {status_text(results)}, after the ECO {status_text(eco_results)}")
 
 
+def evidence(page, r, level):
+    """Sums and metrics of the candidates that the two rules place in one row."""
+    frozen, eco = (reports[level - 1] for reports in page.both_reports(r))
+    patterns = sorted({t for t in (frozen.best_pattern, frozen.second_pattern, eco.best_pattern,
+                                   eco.second_pattern) if t is not None})
+    parts = []
+    for t in patterns:
+        candidate = frozen.candidates[t]
+        parts.append(f"pattern {t} label {candidate.label:02x} sum {sum(candidate.flip_weights)} "
+                     f"metric {candidate.metric} frozen, {eco.candidates[t].metric} ECO")
+    return (f"row {r} level {level}: {'; '.join(parts)}; best and second {frozen.best_pattern} and "
+            f"{frozen.second_pattern} frozen, {eco.best_pattern} and {eco.second_pattern} ECO")
+
+
+def raw_sum(report, pattern):
+    return sum(report.candidates[pattern].flip_weights)
+
+
+def make_saturation(rng, nrng):
+    low = TIE_WEIGHTS[0] | TIE_WEIGHTS[1] << 8
+    high = TIE_WEIGHTS[2] | TIE_WEIGHTS[3] << 8
+    writes = [(0, registers.WEIGHT01, low), (0, registers.WEIGHT23, high)]
+    config = registers.configuration({registers.WEIGHT01: low, registers.WEIGHT23: high})
+    pages = [Page(rng, config) for _ in range(2)]
+
+    # Both sums past 255, the truth's (pattern 0) the larger. The ECO
+    # saturates both to 255, keeps pattern 0 and erases the row; the frozen
+    # design keeps the wrong candidate, whose sum wraps lower, unerased. A
+    # wide compare without the clamp would keep the wrong one too.
+    def both_saturated(frozen, eco, labels):
+        f, e = frozen[2], eco[2]
+        if not (right(e, labels[2]) and e.best_pattern == 0 and e.second_valid):
+            return False
+        return (e.best_metric == e.second_metric == 255 and raw_sum(e, 0) > raw_sum(e, e.second_pattern) > 255
+                and wrong(f, labels[2], config.threshold(3)) and f.second_label == labels[2])
+
+    pages[0].craft_both(pages[0].free_rows(5), "saturated 3", paired(3, [3, 3, 3], [0, 0, 1, 1, 1]), both_saturated)
+
+    # The wrong candidate's sum alone passes 255 and wraps below the truth's.
+    def second_saturated(frozen, eco, labels):
+        f, e = frozen[2], eco[2]
+        if not (right(e, labels[2]) and e.best_pattern == 0 and e.second_valid):
+            return False
+        return (e.second_metric == 255 and raw_sum(e, e.second_pattern) > 255 >= raw_sum(e, 0)
+                and wrong(f, labels[2], config.threshold(3)) and f.second_label == labels[2])
+
+    pages[1].craft_both(pages[1].free_rows(5), "wrap 3", paired(3, [1, 1, 1], [0, 0, 3, 3, 1]), second_saturated)
+
+    codewords = [page.reads for page in pages]
+    results, eco_results = both(codewords, writes)
+    for n, (page, result, eco_result) in enumerate(zip(pages, results, eco_results)):
+        require(failed_levels(result) == [3] and result.rows != page.truth, f"codeword {n}: frozen not failed at level 3")
+        require(eco_result.rows == page.truth and not failed_levels(eco_result), f"codeword {n}: ECO not corrected")
+    first = [evidence(page, page.rows_of(kind)[0], 3) for page, kind in zip(pages, ("saturated 3", "wrap 3"))]
+    return codewords, writes, results, eco_results, (
+        f"weights {', '.join(hex(w) for w in TIE_WEIGHTS)}; five rows each; {first[0]} | {first[1]}; "
+        f"status {status_text(results)}, after the ECO {status_text(eco_results)}")
+
+
+def make_hard_decision_ties(rng, nrng):
+    writes = [(1, registers.WEIGHT23, SECOND_TIE_WEIGHTS)]
+    pages = [Page(rng), Page(rng, registers.configuration({registers.WEIGHT23: SECOND_TIE_WEIGHTS}))]
+    threshold = pages[1].config.threshold(3)
+
+    # Ten rows whose truth is pattern 0 and whose wrong candidate of another
+    # label comes later at the same metric. Eight are erased. The frozen
+    # design leaves two wrong labels unerased, so level 3 fails and the
+    # erased rows keep their wrong best. After the ECO the two are right and
+    # every row decodes, with the level-3 overflow bit set in both.
+    def best_tie(frozen, eco, labels):
+        f, e = frozen[2], eco[2]
+        return (not right(f, labels[2]) and f.second_label == labels[2] and f.best_metric == f.second_metric
+                and right(e, labels[2]) and e.best_pattern == 0 and e.best_flips == f.second_flips
+                and e.second_label == f.best_label and e.second_flips == f.best_flips)
+
+    pages[0].craft_both(pages[0].free_rows(10), "best tie 3", paired(3, [1, 1, 1], [0, 0, 0, 0, 1]), best_tie)
+
+    # Four rows with a wrong best and, two above it, the truth (pattern 0)
+    # tied with a later wrong candidate of a third label, under w[3] = 4.
+    # The rows are erased and corrected. The frozen design holds the wrong
+    # candidate as second and keeps the hard decision; after the ECO the
+    # second is the truth.
+    def second_tie_words(rng):
+        while True:
+            errors = rng.sample(range(rowcode.PARITY_POSITION), 3)
+            best_word = difference_through(rng, 3, errors, 8)
+            if best_word is None:
+                continue
+            best_flips, best_found, best_label = best_word
+            other_word = difference_through(rng, 3, errors, 8, best_flips + best_found)
+            if other_word is not None and other_word[2] != best_label:
+                break
+        other_flips, other_found, _ = other_word
+        others = {p: 0 for p in best_flips + other_flips}
+        others.update(zip(best_found, (1, 1, 3)))
+        others.update(zip(other_found, (1, 3, 3)))
+        return {p: 3 for p in errors}, others
+
+    def second_tie(frozen, eco, labels):
+        f, e = frozen[2], eco[2]
+        return (f.best_valid and f.best_label != labels[2] and f.reliability <= threshold
+                and f.second_pattern not in (None, 0) and f.second_label != labels[2]
+                and e.best_pattern == f.best_pattern and e.second_pattern == 0 and e.second_label == labels[2]
+                and e.second_metric == f.second_metric)
+
+    pages[1].craft_both(pages[1].free_rows(4), "second tie 3", second_tie_words, second_tie)
+
+    codewords = [page.reads for page in pages]
+    results, eco_results = both(codewords, writes)
+    require(failed_levels(results[0]) == failed_levels(eco_results[0]) == [3], "best ties: level-3 overflow missing")
+    require(results[0].rows != pages[0].truth and eco_results[0].rows == pages[0].truth, "best ties not as planned")
+    kept = pages[1].rows_of("second tie 3")
+    require(results[1].status & 0xFF == len(kept) and [r for r in range(128) if results[1].rows[r] != pages[1].truth[r]]
+            == kept, "second ties: frozen rows kept other than planned")
+    require(eco_results[1].rows == pages[1].truth and eco_results[1].status & 0xFFF == 0,
+            "second ties: ECO not corrected")
+    first = [evidence(page, page.rows_of(kind)[0], 3) for page, kind in zip(pages, ("best tie 3", "second tie 3"))]
+    return codewords, writes, results, eco_results, (
+        f"reset weights, then WEIGHT23 {SECOND_TIE_WEIGHTS:#06x}; {first[0]} | {first[1]}; status {status_text(results)}, after the ECO {status_text(eco_results)}")
+
+
 def make_overflow(rng, nrng):
     def weak_right(level):
         return lambda reports, labels: right(reports[level - 1], labels[level - 1]) \
@@ -636,6 +798,8 @@ SETS = {
     "overflow": make_overflow,
     "ring": make_ring,
     "slots": make_slots,
+    "saturation": make_saturation,
+    "hard_decision_ties": make_hard_decision_ties,
 }
 
 

@@ -160,6 +160,21 @@ def test_list_rule_second_is_best_other_label():
                 assert second is None
 
 
+def test_eco_keeps_hard_decision_ahead_at_equal_metric():
+    rng = random.Random(7)
+    for _ in range(500):
+        candidates = [candidate(t, rng.randrange(3), rng.choice([10, 255])) for t in sorted(rng.sample(range(16), 6))]
+        candidates[0].pattern = 0
+        best, second = row.select(candidates, eco=True)
+        order = sorted(candidates, key=lambda c: (c.metric, c.pattern))
+        assert best is order[0]
+        others = [c for c in order if c.label != best.label]
+        assert second is (others[0] if others else None)
+        hard = candidates[0]
+        assert best is hard or best.metric < hard.metric
+        assert second is None or hard.label == best.label or second is hard or second.metric < hard.metric
+
+
 def test_metric_wraps_and_eco_saturates():
     assert row.metric_sum([200, 100], eco=False) == 44
     assert row.metric_sum([200, 100], eco=True) == 255
@@ -432,7 +447,8 @@ def read_hex(path):
     return [int(line, 16) for line in path.read_text().split()]
 
 
-SETS = ["clean", "workload", "levels", "novalid", "uncorrectable", "ties", "overflow", "ring", "slots"]
+SETS = ["clean", "workload", "levels", "novalid", "uncorrectable", "ties", "overflow", "ring", "slots", "saturation",
+        "hard_decision_ties"]
 
 
 @pytest.mark.parametrize("name", SETS)
