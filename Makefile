@@ -304,3 +304,38 @@ ci-early-garonne_gcd: $(garonne_gcd_SYNTH)
 
 ci-floorplan: $(gcd_row_PLACE)
 	python3 scripts/check_floorplan.py gcd_row
+
+# Late ECO of the list selector
+# The frozen RTL and testbench stay as they are. The ECO's changes are
+# patches in eco/, applied to copies: build/eco holds the ECO's RTL and
+# bench, build/eco-frozen the frozen RTL with the ECO's bench.
+ECO_COPY := build/eco
+ECO_FROZEN_COPY := build/eco-frozen
+ECO_CASES := saturation hard_decision_ties
+ECO_TESTS := clean workload levels novalid uncorrectable ties overflow ring backpressure \
+  reset_core reset_ring reset_both $(ECO_CASES)
+
+.PHONY: eco-rtl eco-bench eco-cases-frozen
+eco-rtl:
+	rm -rf $(ECO_COPY) $(ECO_FROZEN_COPY)
+	mkdir -p $(ECO_COPY) $(ECO_FROZEN_COPY)
+	cp -r rtl tb $(ECO_COPY)/
+	cp -r rtl tb $(ECO_FROZEN_COPY)/
+	patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch < eco/list_selector.patch
+	patch -d $(ECO_COPY) -p1 --no-backup-if-mismatch < eco/testbench.patch
+	patch -d $(ECO_FROZEN_COPY) -p1 --no-backup-if-mismatch < eco/testbench.patch
+
+# Every bench test on the ECO's RTL, against the ECO's expectations
+eco-bench: eco-rtl
+	BENCH_ROOT=$(ECO_COPY) BENCH_BUILD=build/eco-bench BENCH_EXPECT=expect_eco.hex scripts/bench.sh $(ECO_TESTS)
+
+# The saturation and tie cases pass on the frozen RTL against the frozen
+# expectations and must fail there against the ECO's.
+eco-cases-frozen: eco-rtl
+	BENCH_ROOT=$(ECO_FROZEN_COPY) BENCH_BUILD=build/eco-frozen-bench scripts/bench.sh $(ECO_CASES)
+	BENCH_ROOT=$(ECO_FROZEN_COPY) BENCH_BUILD=build/eco-frozen-bench BENCH_EXPECT=expect_eco.hex \
+	  scripts/bench.sh $(ECO_CASES) > build/eco-frozen-bench/verdicts.txt || true
+	cat build/eco-frozen-bench/verdicts.txt
+	for test in $(ECO_CASES); do \
+	  grep -q "^$$test *FAIL" build/eco-frozen-bench/verdicts.txt || { echo "$$test does not fail on the frozen RTL"; exit 1; }; \
+	done

@@ -1,9 +1,16 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench with Verilator and runs the named tests (default: all)
+# BENCH_ROOT: folder with rtl/ and tb/ (default: the checkout); BENCH_BUILD: build folder;
+# BENCH_EXPECT: expectation file of each vector set (default expect.hex)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+root=${BENCH_ROOT:+$BENCH_ROOT/}
+build=${BENCH_BUILD:-build/bench}
+plusargs=()
+if [ -n "${BENCH_EXPECT:-}" ]; then
+  plusargs+=("+expect=$BENCH_EXPECT")
+fi
 period_ns=1.176
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
@@ -11,13 +18,14 @@ if [ ${#tests[@]} -eq 0 ]; then
 fi
 
 # packages first, gcd_pkg ahead of the ones that import it
-sources=(rtl/common/gcd_pkg.sv)
-for file in rtl/*/*_pkg.sv; do
-  [ "$file" = rtl/common/gcd_pkg.sv ] || sources+=("$file")
+sources=("${root}rtl/common/gcd_pkg.sv")
+for file in "${root}"rtl/*/*_pkg.sv; do
+  [ "$file" = "${root}rtl/common/gcd_pkg.sv" ] || sources+=("$file")
 done
-for file in rtl/common/*.sv rtl/models/*.sv tb/models/*.sv rtl/row/*.sv rtl/outer/*.sv rtl/top/*.sv tb/*.sv; do
+for file in "${root}"rtl/common/*.sv "${root}"rtl/models/*.sv "${root}"tb/models/*.sv "${root}"rtl/row/*.sv \
+    "${root}"rtl/outer/*.sv "${root}"rtl/top/*.sv "${root}"tb/*.sv; do
   case "$file" in
-    *_pkg.sv | tb/fourstate_tb.sv) ;;
+    *_pkg.sv | */fourstate_tb.sv) ;;
     *) sources+=("$file") ;;
   esac
 done
@@ -39,7 +47,7 @@ for test in "${tests[@]}"; do
   log="$build/logs/$test.log"
   start=$(date +%s.%N)
   status=0
-  timeout 600 "$build/obj/bench" +verilator+seed+1 "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+  timeout 600 "$build/obj/bench" +verilator+seed+1 "+test=$test" "+period_ns=$period_ns" ${plusargs[@]+"${plusargs[@]}"} > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1 || true)
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
