@@ -3,7 +3,7 @@ Garonne-GCD interface
 
 This page gives what is seen at the ports of the three levels and in the ring
 registers, fully enough to verify the block from. The decoding rules that
-produce the data are in the specification (``specification.rst``).
+produce the data are in the specification, section "Row decoding".
 
 Top-level ports
 ---------------
@@ -202,6 +202,37 @@ passes through the partition's input register, ``cw_valid`` is a one-cycle
 offer: a row is taken when ``cw_ready`` is high in the cycle after its
 offer, and a row not taken is offered again two cycles later. The order of
 the entries in ``cw_flip`` is free, and entries past ``cw_count`` are zero.
+
+Metric ties and large sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list selector holds a running best and second for each row as the 16
+candidates arrive in pattern order, and the row report (``rel_best``,
+``rel_second``, ``rel_reliability``) and the flip list on ``cw_flip`` come
+from the pair at the end of the row. A candidate's metric is the sum of up
+to seven 8-bit weights, so the sum can pass 255 (for example three
+positions at ``w = 0xE0`` give 672). The frozen design and the late ECO
+differ in two places, and nowhere else:
+
+=================================  ======================  ================================
+later candidate ``k``              frozen design           after the ECO
+=================================  ======================  ================================
+sum of its weights above 255       ``m_k`` = sum mod 256   ``m_k`` = 255
+best's label, ``m_k = m_best``     replaces best           dropped
+other label, ``m_k = m_best``      becomes best, the old   best stays, ``k`` becomes
+                                   best becomes second     second if second is invalid or
+                                                           ``m_second > m_k``
+other label, ``m_k = m_second``    replaces second         dropped
+=================================  ======================  ================================
+
+So at equal metric the frozen design holds the latest pattern, and after
+the ECO the earliest. Pattern 0, the hard decision, is the earliest, so a
+valid pattern-0 candidate is never displaced by a candidate of equal metric
+after the ECO. Candidates whose sums both pass 255 have equal metrics (255)
+after the ECO, so the earlier one is held, and when the two are best and
+second the row's reliability is 0.
+Note that several patterns often give the same candidate (same label and
+flips), so which of them is held is not seen at the ports.
 
 Inside a row partition the level-3 descriptor writes rank after fill and
 before egress on the LLR banks. A ``seq_start`` that arrives while a level

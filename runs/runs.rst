@@ -62,6 +62,8 @@ Records
 - ``2026-12-23-first-pass.rst``: clock trees and routing, the first pass.
 - ``2026-12-23-row-outline.rst``: the square row partition, the second
   layouts of ``gcd_outer`` and the top, and the routing ECO that was tried.
+- ``2026-12-23-eco-function.rst``: the late ECO's list selector function on
+  the top-level testbench, frozen and patched RTL (no flow run).
 
 Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
 pass, with the frozen RTL (run record "Third pass"): slack is the flow's
