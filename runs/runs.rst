@@ -64,6 +64,8 @@ Records
   layouts of ``gcd_outer`` and the top, and the routing ECO that was tried.
 - ``2026-12-23-lanes.rst``: the workload at three lanes, outside the row
   control's range; four lanes are the fewest that the RTL accepts.
+- ``2026-12-23-eco-function.rst``: the late ECO's list selector function on
+  the top-level testbench, frozen and patched RTL (no flow run).
 
 Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
 pass, with the frozen RTL (run record "Third pass"): slack is the flow's
