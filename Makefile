@@ -54,7 +54,14 @@ CTS_INPUTS := $(wildcard flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl)
 # Read by the levels that have a post_cts.tcl of their own
 SRAM_CLOCK_INPUTS := flow/hooks/sram_clock_buffers.tcl
 ROUTE_INPUTS := $(wildcard flow/hooks/*route*.tcl)
-ECO_INPUTS := flow/hooks/eco.tcl
+ECO_INPUTS := flow/hooks/eco.tcl flow/eco/route_nets.py flow/eco/finish.tcl
+# Routing layers of the routing ECO, as each level's flow sets them
+ECO_TOP_LAYER_garonne_gcd := M7
+ECO_CLOCK_LAYERS_garonne_gcd := M5-M7
+ECO_TOP_LAYER_gcd_row := M6
+ECO_CLOCK_LAYERS_gcd_row := M2-M6
+ECO_TOP_LAYER_gcd_outer := M6
+ECO_CLOCK_LAYERS_gcd_outer := M2-M6
 # Levels whose routed database goes through the routing ECO before the
 # final stage: hold is repaired on extracted parasitics at the slow and fast
 # corners together, and only the new cells' nets are routed again.
@@ -113,6 +120,7 @@ $$($(1)_GRT): $$($(1)_CTS)
 	@touch $$@
 
 $$($(1)_ROUTE): $$($(1)_GRT)
+	rm -f $(call results,$(1))/5_route_pre_eco.odb
 	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $$@
 
@@ -121,6 +129,12 @@ $$($(1)_ROUTE): $$($(1)_GRT)
 $$($(1)_ECO): $$($(1)_ROUTE)
 	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco.log | grep -qx 'eco: done'
+	ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-$$(ECO_TOP_LAYER_$(1)) ECO_CLOCK_LAYERS=$$(ECO_CLOCK_LAYERS_$(1)) \
+	  openroad -python -no_init -no_splash -exit flow/eco/route_nets.py $(call results,$(1))/5_4_eco_unrouted.odb \
+	  $(call results,$(1))/5_4_eco_nets.txt $(call results,$(1))/5_4_eco_routed.odb $(WORK)/reports/asap7/$(1)/base/5_4_eco_drc.rpt \
+	  > $(WORK)/logs/asap7/$(1)/base/5_4_eco_route.log 2>&1 || { tail -n 20 $(WORK)/logs/asap7/$(1)/base/5_4_eco_route.log; exit 1; }
+	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) ECO_SDC=5_route_pre_eco.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish run
+	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco_finish.log | grep -qx 'eco: done'
 	@touch $$@
 
 $$($(1)_FINAL): $$($(1)_ROUTED)
@@ -172,9 +186,6 @@ $(eval $(call abstract,gcd_outer))
 $(eval $(call stages,garonne_gcd,$(TOP_RTL)))
 $(garonne_gcd_FLOORPLAN): $(gcd_row_ABSTRACT) $(gcd_outer_ABSTRACT)
 $(eval $(call abstract,garonne_gcd))
-
-# Late ECO on the routed row partition
-include flow/eco/eco.mk
 
 # Hand-off views for chip integration
 # One folder for each level in build/handoff: GDS (the top's with the
@@ -369,3 +380,6 @@ eco-cases-frozen: eco-rtl
 	for test in $(ECO_CASES); do \
 	  grep -q "^$$test *FAIL" build/eco-frozen-bench/verdicts.txt || { echo "$$test does not fail on the frozen RTL"; exit 1; }; \
 	done
+
+# Late ECO on the routed row partition
+include flow/eco/eco.mk

@@ -42,7 +42,7 @@ def design(top, files, bench, macro_list):
         "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}]
         + ([{"port": "rr_clk", "period_ns": 10.0, "target_ns": 10.0}] if top == "garonne_gcd" else []),
         "reset": {"port": "rst_n", "active": "low", "sync": top != "garonne_gcd"},
-        **({"more_resets": [{"port": "rr_rst_n", "active": "low", "sync": True}]} if top == "garonne_gcd" else {}),
+        **({"more_resets": [{"port": "rr_rst_n", "active": "low", "sync": False}]} if top == "garonne_gcd" else {}),
         "bench": bench,
         "spec": "doc/specification.rst",
         "model": "model/gcdmodel/engine.py",
@@ -75,6 +75,17 @@ def main():
         rest = [path for path in everything if path not in files]
         partition_bench = dict(bench, files=rest + bench["files"], instance=instance)
         levels[f"designs/{top}.json"] = design(top, files, partition_bench, macros(*MODELS))
+
+    # The late ECO's row: the patched copy that make eco-rtl writes, tested
+    # by the patched top-level bench against the ECO's expectations
+    eco_root = "build/eco/"
+    row = levels["designs/gcd_row.json"]
+    eco_bench = dict(row["bench"],
+                     files=[eco_root + path for path in row["bench"]["files"]],
+                     plusargs=[f"{plusarg} +expect=expect_eco.hex" for plusarg in
+                               PLUSARGS + ["+test=saturation", "+test=hard_decision_ties"]])
+    eco = dict(row, files=[eco_root + path for path in row["files"]], bench=eco_bench)
+    levels["designs/gcd_row_eco.json"] = eco
 
     for name, content in levels.items():
         path = ROOT / name

@@ -10,21 +10,16 @@
 
 ECO_VARIANT := eco
 
-# Patched RTL: a copy of rtl/ with eco/*.patch applied
+# Patched RTL: build/eco/rtl from the Makefile's eco-rtl, redone when the
+# patches or the frozen RTL change
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_DIR := build/eco/rtl
+ECO_RTL_DIR := $(ECO_COPY)/rtl
 ECO_RTL_STAMP := $(STAMPS)/eco-rtl-$(call digest,$(ECO_PATCHES) $(TOP_RTL),patch)
 
-.PHONY: eco-rtl
-eco-rtl: $(ECO_RTL_STAMP)
-
 $(ECO_RTL_STAMP): $(ECO_PATCHES)
-	rm -rf build/eco && mkdir -p build/eco
-	cp -r rtl $(ECO_RTL_DIR)
-	for patch in $(ECO_PATCHES); do patch -p1 -d build/eco < $$patch || exit 1; done
+	$(MAKE) --no-print-directory eco-rtl
 	@mkdir -p $(@D) && touch $@
-ECO_RESULTS := $(WORK)/results/asap7/gcd_row/$(ECO_VARIANT)
-ECO_LOGS := $(WORK)/logs/asap7/gcd_row/$(ECO_VARIANT)
+
 ECO_ROW_VERILOG = $(sort $(wildcard $(CURDIR)/$(ECO_RTL_DIR)/*/*_pkg.sv)) \
   $(filter-out %_pkg.sv,$(sort $(wildcard $(CURDIR)/$(ECO_RTL_DIR)/common/*.sv $(CURDIR)/$(ECO_RTL_DIR)/row/*.sv)))
 ECO_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
@@ -34,7 +29,7 @@ eco_flow = $(call flow,gcd_row,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
 
 gcd_row_eco_SYNTH := $(STAMPS)/gcd_row_eco-synth-$(call digest,$(ECO_PATCHES) $(ROW_RTL) $(SYNTH_INPUTS) flow/gcd_row/config.mk constraints/gcd_row.sdc,$(SYNTH_DONT_USE))
 gcd_row_eco_PATCH := $(STAMPS)/gcd_row_eco-patch-$(call digest,flow/eco/cones.py flow/eco/cells.tcl,$(gcd_row_eco_SYNTH) $(gcd_row_FINAL))
-gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/row_eco.tcl,$(gcd_row_eco_PATCH))
+gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/finish.tcl,$(gcd_row_eco_PATCH))
 gcd_row_eco_FINAL := $(STAMPS)/gcd_row_eco-final-$(call digest,$(FINAL_INPUTS),$(gcd_row_eco_ROUTE))
 
 .PHONY: gcd_row_eco-synth gcd_row_eco-patch gcd_row_eco-route gcd_row_eco-final
@@ -59,9 +54,17 @@ $(gcd_row_eco_PATCH): $(gcd_row_eco_SYNTH) $(gcd_row_FINAL)
 	  --tcl $(ECO_RESULTS)/patch.tcl --summary $(ECO_RESULTS)/patch.txt
 	@touch $@
 
+# Edits and placement, then the touched nets' routing with every other wire
+# held, then fill and timing
 $(gcd_row_eco_ROUTE): $(gcd_row_eco_PATCH)
 	$(call eco_flow) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/row_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	tail -n 1 $(ECO_LOGS)/5_4_eco.log | grep -qx 'eco: done'
+	ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6 \
+	  openroad -python -no_init -no_splash -exit flow/eco/route_nets.py $(ECO_RESULTS)/5_4_eco_unrouted.odb \
+	  $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed.odb $(WORK)/reports/asap7/gcd_row/$(ECO_VARIANT)/5_4_eco_drc.rpt \
+	  > $(ECO_LOGS)/5_4_eco_route.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_route.log; exit 1; }
+	$(call eco_flow) NUM_CORES=$(THREADS_ECO) ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish run
+	tail -n 1 $(ECO_LOGS)/5_4_eco_finish.log | grep -qx 'eco: done'
 	@touch $@
 
 $(gcd_row_eco_FINAL): $(gcd_row_eco_ROUTE)

@@ -344,9 +344,10 @@ foreach inst [$block getInsts] {
 }
 
 # Routing of the touched nets alone
-# Their wires go, global routing gives them guides, and the detailed router
-# routes the nets without wires first and keeps every other net's wires.
-set rerouted 0
+# Their wires go, and global routing gives them guides. The detailed routing
+# of these nets, with every other wire held, is flow/eco/route_nets.py;
+# flow/eco/finish.tcl then fills and measures the result.
+set rerouted {}
 foreach name [dict keys $::eco_touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -357,7 +358,7 @@ foreach name [dict keys $::eco_touched] {
     odb::dbWire_destroy $wire
   }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 0} {
-    incr rerouted
+    lappend rerouted $name
   }
 }
 global_route -end_incremental
@@ -367,27 +368,21 @@ foreach name [dict keys $::eco_touched] {
     odb::dbNet_destroy $net
   }
 }
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1
-set violations [detailed_route_num_drvs]
 
-filler_placement $::env(FILL_CELLS)
 dict for {name old} $start_status {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && $old ne "LOCKED"} {
     $inst setPlacementStatus $old
   }
 }
-global_connect
-check_placement -verbose
 
-extract_for_timing
-set setup_after [worst_slack -max]
-set hold_after [worst_slack -min]
+set nets_file [open [file join $::env(RESULTS_DIR) 5_4_eco_nets.txt] w]
+puts $nets_file [join $rerouted \n]
+close $nets_file
 file delete [file join $::env(RESULTS_DIR) 5_4_eco.spef]
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 
-note "cells added $added, removed [llength $removed], start cells moved $moved, nets rerouted $rerouted"
-note "setup [format %.1f $setup_before] to [format %.1f $setup_after] ps, hold [format %.1f $hold_before] to [format %.1f $hold_after] ps, $violations routing violations"
+note "cells added $added, removed [llength $removed], start cells moved $moved, nets to route [llength $rerouted]"
+note "frozen setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
 close $report
 puts "eco: done"

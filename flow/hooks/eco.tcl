@@ -2,8 +2,9 @@
 # markers
 #
 # Runs between detailed routing and the final stage, in the flow's
-# environment. It reads 5_route.odb, keeps it as 5_route_pre_eco.odb, and
-# writes the mended database back as 5_route.odb for the final stage:
+# environment, as three steps. This one reads 5_route.odb, keeps it as
+# 5_route_pre_eco.odb, and writes 5_4_eco_unrouted.odb with the nets to
+# route in 5_4_eco_nets.txt:
 #
 # 1. Parasitics are extracted from the routed wires and read once for each
 #    corner, slow and fast, as sign-off reads them, so that hold repair sees
@@ -11,19 +12,22 @@
 # 2. Every cell of the routed database is locked. With fill taken out, hold
 #    is repaired with the flow's margin, and detailed placement legalizes the
 #    new delay cells alone.
-# 3. Only the nets of the new cells, and the nets named in the detailed
-#    router's remaining markers, lose their wires; global routing, opened
-#    before the edits, gives them guides. The detailed router then routes the
-#    nets without wires first and keeps every other net's wires (it starts
-#    in its incremental mode when the database holds routing). Fill follows,
-#    and the cells get their old placement status back.
+# 3. The nets of the new cells, and the nets named in the detailed router's
+#    remaining markers, lose their wires; global routing, opened before the
+#    edits, gives them guides.
 #
-# What is left is printed and written to reports/5_4_eco.txt. The last line
-# of the log is "eco: done" only when the stage ran to its end.
+# flow/eco/route_nets.py then routes those nets with every other wire held,
+# and flow/eco/finish.tcl fills, measures and writes 5_route.odb. The last
+# line of each step's log is "eco: done" only when it ran to its end.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-write_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
+# The routed database as detailed routing left it (the route stage removes
+# an older copy)
+if {![file exists $::env(RESULTS_DIR)/5_route_pre_eco.odb]} {
+  file copy $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_route_pre_eco.sdc
+}
+load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
 
 set block [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -64,7 +68,7 @@ if {[file exists $drc_report]} {
 puts "eco: [dict size $marker_nets] nets named in [file tail $drc_report]"
 
 set repair [expr {$hold_before < $margin}]
-set violations 0
+set names {}
 if {!$repair && [dict size $marker_nets] == 0} {
   puts "eco: nothing to mend"
 } else {
@@ -104,39 +108,31 @@ if {!$repair && [dict size $marker_nets] == 0} {
     }
   }
   puts "eco: $added cells added, [dict size $touched] nets with new guides"
+  set names {}
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    lappend names $name
   }
   global_route -end_incremental
 
-  set_propagated_clock [all_clocks]
-  detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1
-  set violations [detailed_route_num_drvs]
-
-  filler_placement $::env(FILL_CELLS)
   dict for {name old} $status {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" && $old ne "LOCKED"} {
       $inst setPlacementStatus $old
     }
   }
-  global_connect
-  check_placement -verbose
 }
 
-extract_for_timing
-set hold_after [worst_slack -min]
-set setup_after [worst_slack -max]
+set nets_file [open [file join $::env(RESULTS_DIR) 5_4_eco_nets.txt] w]
+puts -nonewline $nets_file [join $names \n]
+close $nets_file
 file delete [file join $::env(RESULTS_DIR) 5_4_eco.spef]
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 
-set summary "setup [format %.1f $setup_before] to [format %.1f $setup_after] ps, hold [format %.1f $hold_before] to [format %.1f $hold_after] ps, $violations routing violations"
 set handle [open [file join $::env(REPORTS_DIR) 5_4_eco.txt] w]
-puts $handle "eco: $summary"
+puts $handle "before the ECO: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps; [llength $names] nets to route"
 close $handle
-puts "eco: $summary"
 puts "eco: done"

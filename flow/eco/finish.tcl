@@ -1,0 +1,28 @@
+# Last step of an ECO: fill, supply connections and timing of the routed
+# result (5_4_eco_routed.odb, with the SDC named by ECO_SDC), written as
+# 5_route.odb
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_routed.odb $::env(ECO_SDC)
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
+write_spef $spef
+foreach corner [get_scenes] {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+set summary "after the ECO: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+file delete $spef
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+set report [open [file join $::env(REPORTS_DIR) 5_4_eco.txt] a]
+puts $report $summary
+close $report
+puts "eco: $summary"
+puts "eco: done"
