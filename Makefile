@@ -48,7 +48,11 @@ digest = $(shell (echo '$(2)'; cat $(sort $(1))) | sha1sum | cut -c1-16)
 PACKAGES := $(sort $(wildcard rtl/*/*_pkg.sv))
 rtl_of = $(PACKAGES) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv $(foreach dir,$(1),rtl/$(dir)/*.sv)))
 SYNTH_INPUTS := flow/common.mk $(wildcard flow/hooks/synth_*.tcl)
-FLOORPLAN_INPUTS := $(wildcard flow/hooks/scan_swap.tcl flow/hooks/macros.tcl flow/hooks/pins.tcl flow/hooks/pdn_*.tcl flow/hooks/set_rc.tcl)
+FLOORPLAN_INPUTS := $(wildcard flow/hooks/scan_swap.tcl flow/hooks/macros.tcl flow/hooks/pins.tcl flow/hooks/set_rc.tcl)
+# Each level's own power grid script
+PDN_INPUTS_gcd_row := flow/hooks/pdn_partition.tcl
+PDN_INPUTS_gcd_outer := flow/hooks/pdn_partition.tcl
+PDN_INPUTS_garonne_gcd := flow/hooks/pdn_top.tcl
 PLACE_INPUTS := $(wildcard flow/hooks/post_global_place.tcl flow/hooks/scan_stitch.tcl flow/hooks/check_placed.tcl)
 CTS_INPUTS := $(wildcard flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl)
 # Read by the levels that have a post_cts.tcl of their own
@@ -74,7 +78,7 @@ TOP_RTL := $(call rtl_of,row outer top)
 
 define stages
 $(1)_SYNTH := $(STAMPS)/$(1)-synth-$(call digest,$(2) $(SYNTH_INPUTS) flow/$(1)/config.mk constraints/$(1).sdc,$(SYNTH_DONT_USE))
-$(1)_FLOORPLAN := $(STAMPS)/$(1)-floorplan-$$(call digest,$(FLOORPLAN_INPUTS) $(wildcard flow/$(1)/*.mk) $(filter-out %route.tcl %cts.tcl,$(wildcard flow/$(1)/*.tcl)),$$($(1)_SYNTH))
+$(1)_FLOORPLAN := $(STAMPS)/$(1)-floorplan-$$(call digest,$(FLOORPLAN_INPUTS) $(PDN_INPUTS_$(1)) $(wildcard flow/$(1)/*.mk) $(filter-out %route.tcl %cts.tcl,$(wildcard flow/$(1)/*.tcl)),$$($(1)_SYNTH))
 $(1)_GLOBAL_PLACE := $(STAMPS)/$(1)-global_place-$$(call digest,$(PLACE_INPUTS),$$($(1)_FLOORPLAN))
 $(1)_PLACE := $(STAMPS)/$(1)-place-$$(call digest,,$$($(1)_GLOBAL_PLACE))
 $(1)_CTS := $(STAMPS)/$(1)-cts-$$(call digest,$(CTS_INPUTS) $(wildcard flow/$(1)/*cts.tcl) $(if $(wildcard flow/$(1)/post_cts.tcl),$(SRAM_CLOCK_INPUTS)),$$($(1)_PLACE))
@@ -383,3 +387,7 @@ eco-cases-frozen: eco-rtl
 
 # Late ECO on the routed row partition
 include flow/eco/eco.mk
+
+# A variable's value, for scripts
+print-%:
+	@echo '$($*)'
