@@ -1,7 +1,89 @@
 # Top after the tree: the common hook, then a clock buffer of its own for
-# each stash SRAM, and timing repair again for the changed clock pins
+# each stash SRAM, then the leaves that the common hook leaves wide, and
+# timing repair again for the changed clock pins
 source [file join $::env(FLOW_DIR) hooks post_cts.tcl]
 source [file join $::env(FLOW_DIR) hooks sram_clock_buffers.tcl]
+
+# Leaves behind the clock net repair's buffers
+# The tree's own repair drives some leaves of the north band from BUFx16f
+# and BUFx12f cells, which the common hook does not split (it takes leaves
+# of BUFx12 drivers), and a leaf's buffer can stand away from the part that
+# it keeps: after the common hook, leaves of 16 to 24 registers still
+# spanned 87 to 94 um with their buffer. Every leaf is cut to the limit here,
+# whatever buffer drives it, and a buffer farther than the limit from the
+# part that it keeps moves to that part's centre.
+proc split_leaves_of_any_buffer {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($limit_um * $dbu)}]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set added 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[[$inst getMaster] isBlock] || [string match BUF* [[$inst getMaster] getName]]} {
+        set leaf 0
+      } else {
+        lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] end-1 end]]
+      }
+    }
+    if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] == 0} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    if {[half_perimeter [concat $sinks [list [list "" $driver_x $driver_y]]]] <= $limit} {
+      continue
+    }
+    set parts [cut_sinks $sinks $limit]
+    set nearest 0
+    set best 1e18
+    for {set index 0} {$index < [llength $parts]} {incr index} {
+      lassign [sink_box [lindex $parts $index]] x1 y1 x2 y2
+      set distance [expr {abs(($x1 + $x2) / 2 - $driver_x) + abs(($y1 + $y2) / 2 - $driver_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    set trunk [[$driver findITerm A] getNet]
+    for {set index 0} {$index < [llength $parts]} {incr index} {
+      set part [lindex $parts $index]
+      lassign [sink_box $part] x1 y1 x2 y2
+      if {$index == $nearest} {
+        if {[half_perimeter [concat $part [list [list "" $driver_x $driver_y]]]] > $limit} {
+          $driver setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+          incr moved
+        }
+        continue
+      }
+      set buffer [odb::dbInst_create $block $master "clkbuf_leaf_split_${added}"]
+      set part_net [odb::dbNet_create $block "clknet_leaf_split_${added}"]
+      $part_net setSigType CLOCK
+      [$buffer findITerm A] connect $trunk
+      [$buffer findITerm Y] connect $part_net
+      foreach entry $part {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      $buffer setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "post_cts: $added clock buffers added and $moved leaf buffers moved for leaves over $limit_um um"
+}
+
+split_leaves_of_any_buffer 30
 
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 30
