@@ -66,6 +66,13 @@ ECO_TOP_LAYER_gcd_row := M6
 ECO_CLOCK_LAYERS_gcd_row := M2-M6
 ECO_TOP_LAYER_gcd_outer := M6
 ECO_CLOCK_LAYERS_gcd_outer := M2-M6
+ECO_PLATFORM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ECO_LEFS_gcd_row := $(ECO_PLATFORM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
+ECO_LEFS_gcd_outer := $(ECO_PLATFORM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+ECO_LEFS_garonne_gcd := $(ECO_PLATFORM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+  $(CURDIR)/$(call results,gcd_row)/gcd_row.lef $(CURDIR)/$(call results,gcd_outer)/gcd_outer.lef
 # Levels whose routed database goes through the routing ECO before the
 # final stage: hold is repaired on extracted parasitics at the slow and fast
 # corners together, and only the new cells' nets are routed again.
@@ -133,8 +140,9 @@ $$($(1)_ROUTE): $$($(1)_GRT)
 $$($(1)_ECO): $$($(1)_ROUTE)
 	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco.log | grep -qx 'eco: done'
-	ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-$$(ECO_TOP_LAYER_$(1)) ECO_CLOCK_LAYERS=$$(ECO_CLOCK_LAYERS_$(1)) \
+	ECO_LEFS='$$(ECO_LEFS_$(1))' ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-$$(ECO_TOP_LAYER_$(1)) ECO_CLOCK_LAYERS=$$(ECO_CLOCK_LAYERS_$(1)) \
 	  openroad -python -no_init -no_splash -exit flow/eco/route_nets.py $(call results,$(1))/5_4_eco_unrouted.odb \
+	  $(call results,$(1))/5_4_eco_unrouted.def \
 	  $(call results,$(1))/5_4_eco_nets.txt $(call results,$(1))/5_4_eco_routed.odb $(WORK)/reports/asap7/$(1)/base/5_4_eco_drc.rpt \
 	  > $(WORK)/logs/asap7/$(1)/base/5_4_eco_route.log 2>&1 || { tail -n 20 $(WORK)/logs/asap7/$(1)/base/5_4_eco_route.log; exit 1; }
 	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) ECO_SDC=5_route_pre_eco.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish run

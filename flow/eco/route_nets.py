@@ -1,17 +1,19 @@
 """Routing of an ECO's nets alone, with every other net's wires held
 
-    openroad -python -exit flow/eco/route_nets.py SOURCE.odb NETS.txt OUT.odb DRC.rpt
+    openroad -python -exit flow/eco/route_nets.py SOURCE.odb SOURCE.def NETS.txt OUT.odb DRC.rpt
 
 SOURCE holds the routed design after the ECO's edits, with the touched nets
-(named in NETS, one a line) left without wires. The detailed router, started
+(named in NETS, one a line) left without wires, as a database and as DEF. The detailed router, started
 on a routed database, does not take the other nets' wires as obstacles in
 its incremental passes (a first trial met 600,000 violations at 40% of its
-first pass), so here a scratch copy of the database turns every held net's
+first pass), so here a scratch copy of the design, read from the DEF (the
+router's pin access crashed on a copy read from the database, in
+dbITerm::setAccessPoint), turns every held net's
 wires into special wires, which the router keeps and routes around. The
 touched nets are routed globally and in detail there, and their wires are
 copied into a second copy of SOURCE, whose other wires stay as they were;
-OUT is that copy. Environment: ECO_THREADS, ECO_SIGNAL_LAYERS (M2-M6),
-ECO_CLOCK_LAYERS.
+OUT is that copy. Environment: ECO_LEFS (the technology LEF first), ECO_THREADS,
+ECO_SIGNAL_LAYERS (M2-M6), ECO_CLOCK_LAYERS.
 """
 import os
 import sys
@@ -148,8 +150,9 @@ def copy_wire(source, target, block):
             encoder.addRect(*decoder.getRect())
         elif opcode == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
-            twin = odb.dbITerm.getITerm(block, iterm.getId())
-            if twin is None or twin.getInst().getName() != iterm.getInst().getName():
+            inst = block.findInst(iterm.getInst().getName())
+            twin = inst.findITerm(iterm.getMTerm().getName()) if inst is not None else None
+            if twin is None:
                 sys.exit(f"route_nets: no twin of {iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
             encoder.addITerm(twin)
         elif opcode == odb.dbWireDecoder.BTERM:
@@ -160,10 +163,12 @@ def copy_wire(source, target, block):
     encoder.end()
 
 
-def main(source, nets_file, out, drc_report):
+def main(source, source_def, nets_file, out, drc_report):
     tech = openroad.Tech()
+    for lef in os.environ["ECO_LEFS"].split():
+        tech.readLef(lef)
     design = openroad.Design(tech)
-    design.readDb(source)
+    design.readDef(source_def)
     block = design.getBlock()
     touched = sorted({line.strip() for line in open(nets_file) if line.strip()})
     for name in touched:
@@ -171,7 +176,9 @@ def main(source, nets_file, out, drc_report):
             sys.exit(f"route_nets: no net {name}")
 
     if not touched:
-        odb.write_db(design.getDb(), out)
+        target_db = odb.dbDatabase.create()
+        odb.read_db(target_db, source)
+        odb.write_db(target_db, out)
         open(drc_report, "w").close()
         print("route_nets: no net to route")
         return
@@ -191,11 +198,17 @@ def main(source, nets_file, out, drc_report):
     design.evalTclString(f"set_thread_count {os.environ.get('ECO_THREADS', '4')}")
     design.evalTclString(f"set_routing_layers -signal {signal} -clock {clock}")
     design.evalTclString(f"set_global_routing_layer_adjustment {signal} 0.25")
+    # Global routing builds its guides on the router's pin access points,
+    # as the flow's global route stage does
+    design.evalTclString("pin_access")
     design.evalTclString("global_route")
     design.evalTclString(f"detailed_route -output_drc {drc_report} -verbose 1")
     count_file = drc_report + ".count"
     design.evalTclString(f"set handle [open {count_file} w]; puts $handle [detailed_route_num_drvs]; close $handle")
-    violations = int(open(count_file).read().strip())
+    count = open(count_file).read().strip()
+    if not count.isdigit():
+        sys.exit(f"route_nets: detailed routing did not run (count '{count}')")
+    violations = int(count)
 
     target_db = odb.dbDatabase.create()
     odb.read_db(target_db, source)
@@ -213,4 +226,4 @@ def main(source, nets_file, out, drc_report):
         sys.exit(f"route_nets: {violations} routing violations, see {drc_report}")
 
 
-main(*sys.argv[1:5])
+main(*sys.argv[1:6])

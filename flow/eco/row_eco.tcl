@@ -381,6 +381,7 @@ puts $nets_file [join $rerouted \n]
 close $nets_file
 file delete [file join $::env(RESULTS_DIR) 5_4_eco.spef]
 write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+write_def $::env(RESULTS_DIR)/5_4_eco_unrouted.def
 
 note "cells added $added, removed [llength $removed], start cells moved $moved, nets to route [llength $rerouted]"
 note "frozen setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"

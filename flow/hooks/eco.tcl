@@ -131,6 +131,7 @@ puts -nonewline $nets_file [join $names \n]
 close $nets_file
 file delete [file join $::env(RESULTS_DIR) 5_4_eco.spef]
 write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+write_def $::env(RESULTS_DIR)/5_4_eco_unrouted.def
 
 set handle [open [file join $::env(REPORTS_DIR) 5_4_eco.txt] w]
 puts $handle "before the ECO: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps; [llength $names] nets to route"
