@@ -19,6 +19,7 @@ import hashlib
 import re
 import sys
 import threading
+import traceback
 
 
 # Cell pin directions from LEF
@@ -509,6 +510,9 @@ def run():
         main()
     except SystemExit as stop:
         status.append(stop.code)
+    except BaseException:
+        traceback.print_exc()
+        status.append(1)
 
 
 threading.stack_size(512 * 1024 * 1024)

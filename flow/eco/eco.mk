@@ -9,6 +9,8 @@
 # variant's final stage then writes its GDS and reports.
 
 ECO_VARIANT := eco
+ECO_RESULTS := $(WORK)/results/asap7/gcd_row/$(ECO_VARIANT)
+ECO_LOGS := $(WORK)/logs/asap7/gcd_row/$(ECO_VARIANT)
 
 # Patched RTL: build/eco/rtl from the Makefile's eco-rtl, redone when the
 # patches or the frozen RTL change
@@ -22,9 +24,6 @@ $(ECO_RTL_STAMP): $(ECO_PATCHES)
 
 ECO_ROW_VERILOG = $(sort $(wildcard $(CURDIR)/$(ECO_RTL_DIR)/*/*_pkg.sv)) \
   $(filter-out %_pkg.sv,$(sort $(wildcard $(CURDIR)/$(ECO_RTL_DIR)/common/*.sv $(CURDIR)/$(ECO_RTL_DIR)/row/*.sv)))
-ECO_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
-
 eco_flow = $(call flow,gcd_row,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
 
 gcd_row_eco_SYNTH := $(STAMPS)/gcd_row_eco-synth-$(call digest,$(ECO_PATCHES) $(ROW_RTL) $(SYNTH_INPUTS) flow/gcd_row/config.mk constraints/gcd_row.sdc,$(SYNTH_DONT_USE))
@@ -48,7 +47,7 @@ $(gcd_row_eco_PATCH): $(gcd_row_eco_SYNTH) $(gcd_row_FINAL)
 	cp $(call results,gcd_row)/6_final.sdc $(ECO_RESULTS)/frozen.sdc
 	ECO_DATABASE=$(ECO_RESULTS)/frozen.odb ECO_CELLS=$(ECO_RESULTS)/frozen_cells.txt \
 	  openroad -no_init -no_splash -exit -threads 1 flow/eco/cells.tcl
-	python3 flow/eco/cones.py --lef $(ECO_LEFS) \
+	python3 flow/eco/cones.py --lef $(ECO_LEFS_gcd_row) \
 	  --frozen $(call results,gcd_row)/1_2_yosys.v --patched $(ECO_RESULTS)/1_2_yosys.v \
 	  --module gcd_list_sel --instance u_list_sel --database-cells $(ECO_RESULTS)/frozen_cells.txt \
 	  --tcl $(ECO_RESULTS)/patch.tcl --summary $(ECO_RESULTS)/patch.txt
