@@ -3,7 +3,8 @@
 # sta -no_splash -exit scripts/flat_timing.tcl, with FLAT_MODE (func or
 # shift), FLAT_CORNER (slow or fast), FLAT_RUNS (the folder that holds each
 # level's sign-off run: LEVEL/layout/final.v and LEVEL/parasitics/SS.spef or FF.spef)
-# and FLAT_REPORT (the report file).
+# and FLAT_REPORT (the report file); FLAT_PARTITIONS names the partition
+# instances (default u_row0 to u_row3 and u_outer).
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -48,6 +49,9 @@ read_spef -path u_outer $runs/gcd_outer/parasitics/$process.spef
 # While the SDC is read, all_registers leaves the partitions' registers out,
 # and the reference pins that it picks must be the top's.
 set partitions {u_row0 u_row1 u_row2 u_row3 u_outer}
+if {[info exists ::env(FLAT_PARTITIONS)]} {
+  set partitions $::env(FLAT_PARTITIONS)
+}
 set ::flat_left_out 0
 rename sta::all_registers flat_all_registers
 proc sta::all_registers {args} {
