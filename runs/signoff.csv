@@ -27,15 +27,15 @@ gcd_outer,synth_cells,23946
 gcd_outer,timed_endpoints,13142
 gcd_outer,wire_length_um,157518
 gcd_row,bench_codeword_cycles,920
-gcd_row,cell_area_um2,6582.59
+gcd_row,cell_area_um2,6586.15
 gcd_row,core_area_um2,13372.3
 gcd_row,die_area_um2,13624.2
 gcd_row,excepted_endpoints,0
 gcd_row,exceptions,2
-gcd_row,hold_slack_ns,0.006325
+gcd_row,hold_slack_ns,0.007295
 gcd_row,period_ns,1.176
-gcd_row,power_mw,19.8995
-gcd_row,setup_slack_ns,0.007951
+gcd_row,power_mw,19.9185
+gcd_row,setup_slack_ns,0.011968
 gcd_row,synth_cells,41977
 gcd_row,timed_endpoints,27088
-gcd_row,wire_length_um,265080
+gcd_row,wire_length_um,265308
