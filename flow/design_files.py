@@ -87,6 +87,14 @@ def main():
     eco = dict(row, files=[eco_root + path for path in row["files"]], bench=eco_bench)
     levels["designs/gcd_row_eco.json"] = eco
 
+    # The top with the ECO's row, for its sign-off on the ECO row's views
+    top = levels["design.json"]
+    eco_top_bench = dict(top["bench"],
+                         files=[eco_root + path for path in top["bench"]["files"]],
+                         plusargs=eco_bench["plusargs"])
+    levels["designs/garonne_gcd_eco.json"] = dict(
+        top, files=[eco_root + path for path in top["files"]], bench=eco_top_bench)
+
     for name, content in levels.items():
         path = ROOT / name
         path.parent.mkdir(exist_ok=True)

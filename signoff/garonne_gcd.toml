@@ -13,12 +13,14 @@ gds = "build/flow/results/asap7/garonne_gcd/base/6_final.gds"
 name = "gcd_row"
 lef = "build/flow/results/asap7/gcd_row/base/gcd_row.lef"
 gds = "build/flow/results/asap7/gcd_row/base/6_final.gds"
+report = "build/signoff-full/gcd_row/report.json"
 lib = { slow = "build/flow/results/asap7/gcd_row/base/gcd_row_slow.lib", typical = "build/flow/results/asap7/gcd_row/base/gcd_row_typ.lib", fast = "build/flow/results/asap7/gcd_row/base/gcd_row_fast.lib" }
 
 [[macro]]
 name = "gcd_outer"
 lef = "build/flow/results/asap7/gcd_outer/base/gcd_outer.lef"
 gds = "build/flow/results/asap7/gcd_outer/base/6_final.gds"
+report = "build/signoff-full/gcd_outer/report.json"
 lib = { slow = "build/flow/results/asap7/gcd_outer/base/gcd_outer_slow.lib", typical = "build/flow/results/asap7/gcd_outer/base/gcd_outer_typ.lib", fast = "build/flow/results/asap7/gcd_outer/base/gcd_outer_fast.lib" }
 
 # SRAMs: the stash at the top and those inside the partitions

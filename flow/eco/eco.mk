@@ -86,3 +86,28 @@ $(gcd_row_eco_ABSTRACT): $(gcd_row_eco_FINAL)
 	$(call eco_flow) ABSTRACT_SOURCE=6_final_abstract CORNERS=fast do-generate_abstract
 	python3 flow/abstract_lef.py $(ECO_RESULTS)/gcd_row.lef
 	@touch $@
+
+# The top with the ECO row in its four places: the top's routed database
+# through its final stage again, as variant eco, with the ECO row's GDS and
+# views in place of the frozen row's
+ECO_TOP_RESULTS := $(WORK)/results/asap7/garonne_gcd/$(ECO_VARIANT)
+garonne_gcd_eco_FINAL := $(STAMPS)/garonne_gcd_eco-final-$(call digest,$(FINAL_INPUTS),$(garonne_gcd_ROUTED) $(gcd_row_eco_ABSTRACT))
+
+.PHONY: garonne_gcd_eco-final
+garonne_gcd_eco-final: $(garonne_gcd_eco_FINAL)
+
+$(garonne_gcd_eco_FINAL): $(garonne_gcd_ROUTED) $(gcd_row_eco_ABSTRACT)
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(call results,garonne_gcd)/5_route.odb $(call results,garonne_gcd)/5_route.sdc $(ECO_TOP_RESULTS)/
+	$(call flow,garonne_gcd) FLOW_VARIANT=$(ECO_VARIANT) \
+	  'PARTITION_RESULTS=$$(WORK_HOME)/results/asap7/$$(1)/$$(if $$(filter gcd_row,$$(1)),$(ECO_VARIANT),base)' \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@touch $@
+
+# Sign-off of the ECO row, then of the top with it
+.PHONY: signoff-full-gcd_row_eco signoff-full-garonne_gcd_eco
+signoff-full-gcd_row_eco: $(gcd_row_eco_FINAL)
+	-signoff run signoff/gcd_row_eco.toml --record --out $(SIGNOFF_FULL)/gcd_row_eco
+
+signoff-full-garonne_gcd_eco: $(garonne_gcd_eco_FINAL) signoff-full-gcd_row_eco
+	-signoff run signoff/garonne_gcd_eco.toml --record --out $(SIGNOFF_FULL)/garonne_gcd_eco
