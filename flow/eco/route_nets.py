@@ -40,10 +40,29 @@ def segment(layer, start, end, width, start_ext, end_ext):
         return (layer, x1 - half, y1 - start_ext, x1 + half, y2 + end_ext)
     sys.exit(f"route_nets: diagonal segment {start} {end}")
 
+# The wire's patch rectangles in order. The decoder's getRect takes its
+# outputs by reference, which the Python binding cannot pass, so they are
+# read from the wire's data: a RECT opcode (14) holds the first offset, and
+# three operands (11) the others.
+WIRE_RECT = 14
+WIRE_OPERAND = 11
+
+
+def raw_rects(wire):
+    rects = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == WIRE_RECT:
+            values = [wire.getData(index + offset) for offset in range(4)]
+            if any(wire.getOpcode(index + offset) & 0x1F != WIRE_OPERAND for offset in (1, 2, 3)):
+                sys.exit(f"route_nets: unread rectangle in the wire of {wire.getNet().getName()}")
+            rects.append(values)
+    return rects
+
 
 def shapes(wire):
     """Rectangles and vias of a routed wire: ('box', layer, x1, y1, x2, y2) and ('via', via, x, y)."""
     found = []
+    rects = raw_rects(wire)
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     points = {}
@@ -83,7 +102,7 @@ def shapes(wire):
             width = layer.getWidth()
             previous = ((x, y), None)
         elif opcode == odb.dbWireDecoder.RECT:
-            dx1, dy1, dx2, dy2 = decoder.getRect()
+            dx1, dy1, dx2, dy2 = rects.pop(0)
             x, y = previous[0]
             found.append(("box", layer, x + dx1, y + dy1, x + dx2, y + dy2))
         opcode = decoder.next()
@@ -113,6 +132,7 @@ def copy_wire(source, target, block):
     wire = odb.dbWire.create(target)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
+    rects = raw_rects(source.getWire())
     decoder = odb.dbWireDecoder()
     decoder.begin(source.getWire())
     ids = {}
@@ -147,7 +167,7 @@ def copy_wire(source, target, block):
                 sys.exit(f"route_nets: no via {decoder.getVia().getName()} in the target block")
             ids[decoder.getJunctionId()] = encoder.addVia(via)
         elif opcode == odb.dbWireDecoder.RECT:
-            encoder.addRect(*decoder.getRect())
+            encoder.addRect(*rects.pop(0))
         elif opcode == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
             inst = block.findInst(iterm.getInst().getName())
@@ -209,6 +229,9 @@ def main(source, source_def, nets_file, out, drc_report):
     if not count.isdigit():
         sys.exit(f"route_nets: detailed routing did not run (count '{count}')")
     violations = int(count)
+
+    # The scratch copy is kept beside the result, for a look at the routes
+    odb.write_db(design.getDb(), out.replace(".odb", "_scratch.odb"))
 
     target_db = odb.dbDatabase.create()
     odb.read_db(target_db, source)
