@@ -376,6 +376,23 @@ dict for {name old} $start_status {
   }
 }
 
+# Global routing's update can drop the wires of nets beyond the touched
+# ones (a scan link of the top lost its wire so, and sign-off found it
+# without parasitics): every signal net left without wires is routed.
+proc nets_without_wires {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set rerouted [nets_without_wires]
+
 set nets_file [open [file join $::env(RESULTS_DIR) 5_4_eco_nets.txt] w]
 puts $nets_file [join $rerouted \n]
 close $nets_file

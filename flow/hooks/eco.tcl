@@ -126,6 +126,23 @@ if {!$repair && [dict size $marker_nets] == 0} {
   }
 }
 
+# Global routing's update can drop the wires of nets beyond the touched
+# ones (a scan link of the top lost its wire so, and sign-off found it
+# without parasitics): every signal net left without wires is routed.
+proc nets_without_wires {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set names [nets_without_wires]
+
 set nets_file [open [file join $::env(RESULTS_DIR) 5_4_eco_nets.txt] w]
 puts -nonewline $nets_file [join $names \n]
 close $nets_file
