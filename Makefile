@@ -58,7 +58,7 @@ CTS_INPUTS := $(wildcard flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl)
 # Read by the levels that have a post_cts.tcl of their own
 SRAM_CLOCK_INPUTS := flow/hooks/sram_clock_buffers.tcl
 ROUTE_INPUTS := $(wildcard flow/hooks/*route*.tcl)
-ECO_INPUTS := flow/hooks/eco.tcl flow/eco/route_nets.py flow/eco/finish.tcl
+ECO_INPUTS := flow/hooks/eco.tcl flow/eco/extract.tcl flow/eco/route_nets.py flow/eco/finish.tcl
 # Routing layers of the routing ECO, as each level's flow sets them
 ECO_TOP_LAYER_garonne_gcd := M7
 ECO_CLOCK_LAYERS_garonne_gcd := M5-M7
@@ -138,6 +138,10 @@ $$($(1)_ROUTE): $$($(1)_GRT)
 # The routing ECO writes 5_route.odb again; its log ends in "eco: done"
 # only when it ran to its end.
 $$($(1)_ECO): $$($(1)_ROUTE)
+	[ -f $(call results,$(1))/5_route_pre_eco.odb ] || { cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_pre_eco.odb && \
+	  cp $(call results,$(1))/5_route.sdc $(call results,$(1))/5_route_pre_eco.sdc; }
+	$$(call flow,$(1)) ECO_SOURCE=5_route_pre_eco.odb ECO_SDC=5_route_pre_eco.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco_extract.log | grep -qx 'eco: done'
 	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco.log | grep -qx 'eco: done'
 	ECO_LEFS='$$(ECO_LEFS_$(1))' ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-$$(ECO_TOP_LAYER_$(1)) ECO_CLOCK_LAYERS=$$(ECO_CLOCK_LAYERS_$(1)) \

@@ -8,9 +8,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# Extraction rewrites the wires, so it follows the database's write
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
+set spef [file join $::env(RESULTS_DIR) 5_4_eco_after.spef]
 write_spef $spef
 foreach corner [get_scenes] {
   read_spef -corner $corner $spef
@@ -19,8 +23,6 @@ set_propagated_clock [all_clocks]
 set summary "after the ECO: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 file delete $spef
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 set report [open [file join $::env(REPORTS_DIR) 5_4_eco.txt] a]
 puts $report $summary
 close $report

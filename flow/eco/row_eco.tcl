@@ -19,18 +19,16 @@ proc note {text} {
   flush $::report
 }
 
-proc extract_for_timing {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
-  write_spef $spef
+# Parasitics of the routed database, from the extraction step
+proc read_extracted {} {
   foreach corner [get_scenes] {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_4_eco.spef]
   }
+}
 }
 
 set_propagated_clock [all_clocks]
-extract_for_timing
+read_extracted
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 note "frozen: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
@@ -396,7 +394,6 @@ set rerouted [nets_without_wires]
 set nets_file [open [file join $::env(RESULTS_DIR) 5_4_eco_nets.txt] w]
 puts $nets_file [join $rerouted \n]
 close $nets_file
-file delete [file join $::env(RESULTS_DIR) 5_4_eco.spef]
 write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 write_def $::env(RESULTS_DIR)/5_4_eco_unrouted.def
 

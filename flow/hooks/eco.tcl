@@ -6,9 +6,9 @@
 # 5_route_pre_eco.odb, and writes 5_4_eco_unrouted.odb with the nets to
 # route in 5_4_eco_nets.txt:
 #
-# 1. Parasitics are extracted from the routed wires and read once for each
-#    corner, slow and fast, as sign-off reads them, so that hold repair sees
-#    both corners at once.
+# 1. Parasitics extracted from the routed wires (flow/eco/extract.tcl, a
+#    step of their own, since extraction rewrites the wires) are read once
+#    for each corner, slow and fast, so that hold repair sees both at once.
 # 2. Every cell of the routed database is locked. With fill taken out, hold
 #    is repaired with the flow's margin, and detailed placement legalizes the
 #    new delay cells alone.
@@ -21,29 +21,22 @@
 # line of each step's log is "eco: done" only when it ran to its end.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-# The routed database as detailed routing left it (the route stage removes
-# an older copy)
-if {![file exists $::env(RESULTS_DIR)/5_route_pre_eco.odb]} {
-  file copy $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
-  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_route_pre_eco.sdc
-}
+# The routed database as detailed routing left it, copied by the stage
 load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
 
 set block [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
 
-proc extract_for_timing {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) 5_4_eco.spef]
-  write_spef $spef
+# Parasitics of the routed database, from the extraction step
+proc read_extracted {} {
   foreach corner [get_scenes] {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_4_eco.spef]
   }
+}
 }
 
 set_propagated_clock [all_clocks]
-extract_for_timing
+read_extracted
 set hold_before [worst_slack -min]
 set setup_before [worst_slack -max]
 puts "eco: before, worst setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
@@ -146,7 +139,6 @@ set names [nets_without_wires]
 set nets_file [open [file join $::env(RESULTS_DIR) 5_4_eco_nets.txt] w]
 puts -nonewline $nets_file [join $names \n]
 close $nets_file
-file delete [file join $::env(RESULTS_DIR) 5_4_eco.spef]
 write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 write_def $::env(RESULTS_DIR)/5_4_eco_unrouted.def
 
