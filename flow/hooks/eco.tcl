@@ -33,7 +33,6 @@ proc read_extracted {} {
     read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_4_eco.spef]
   }
 }
-}
 
 set_propagated_clock [all_clocks]
 read_extracted
