@@ -144,7 +144,7 @@ $$($(1)_ECO): $$($(1)_ROUTE)
 	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco_extract.log | grep -qx 'eco: done'
 	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco.log | grep -qx 'eco: done'
-	ECO_LEFS='$$(ECO_LEFS_$(1))' ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-$$(ECO_TOP_LAYER_$(1)) ECO_CLOCK_LAYERS=$$(ECO_CLOCK_LAYERS_$(1)) \
+	ECO_LEFS='$$(ECO_LEFS_$(1))' ECO_NEW_CELLS=$(call results,$(1))/5_4_eco_cells.txt ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-$$(ECO_TOP_LAYER_$(1)) ECO_CLOCK_LAYERS=$$(ECO_CLOCK_LAYERS_$(1)) \
 	  openroad -python -no_init -no_splash -exit flow/eco/route_nets.py $(call results,$(1))/5_4_eco_unrouted.odb \
 	  $(call results,$(1))/5_4_eco_unrouted.def \
 	  $(call results,$(1))/5_4_eco_nets.txt $(call results,$(1))/5_4_eco_routed.odb $(WORK)/reports/asap7/$(1)/base/5_4_eco_drc.rpt \

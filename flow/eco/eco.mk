@@ -60,7 +60,7 @@ $(gcd_row_eco_ROUTE): $(gcd_row_eco_PATCH)
 	tail -n 1 $(ECO_LOGS)/5_4_eco_extract.log | grep -qx 'eco: done'
 	$(call eco_flow) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/row_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	tail -n 1 $(ECO_LOGS)/5_4_eco.log | grep -qx 'eco: done'
-	ECO_LEFS='$(ECO_LEFS_gcd_row)' ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6 \
+	ECO_LEFS='$(ECO_LEFS_gcd_row)' ECO_NEW_CELLS=$(ECO_RESULTS)/5_4_eco_cells.txt ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6 \
 	  openroad -python -no_init -no_splash -exit flow/eco/route_nets.py $(ECO_RESULTS)/5_4_eco_unrouted.odb \
 	  $(ECO_RESULTS)/5_4_eco_unrouted.def \
 	  $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed.odb $(WORK)/reports/asap7/gcd_row/$(ECO_VARIANT)/5_4_eco_drc.rpt \

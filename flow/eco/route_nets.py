@@ -12,7 +12,8 @@ dbITerm::setAccessPoint), turns every held net's
 wires into special wires, which the router keeps and routes around. The
 touched nets are routed globally and in detail there, and their wires are
 copied into a second copy of SOURCE, whose other wires stay as they were;
-OUT is that copy. Environment: ECO_LEFS (the technology LEF first), ECO_THREADS,
+OUT is that copy. Environment: ECO_LEFS (the technology LEF first), ECO_NEW_CELLS
+(a file of the new cells' names, whose covering nets are routed again), ECO_THREADS,
 ECO_SIGNAL_LAYERS (M2-M6), ECO_CLOCK_LAYERS.
 """
 import os
@@ -109,6 +110,47 @@ def shapes(wire):
     return found
 
 
+TILE = 5000
+LOW_LAYERS = ("M1", "M2", "M3")
+
+
+def new_cell_boxes(block, path):
+    """Outlines of the ECO's new cells, 0.1 um wider, by 5 um tile."""
+    tiles = {}
+    if not path:
+        return tiles
+    for name in open(path).read().split():
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"route_nets: no new cell {name}")
+        box = inst.getBBox()
+        rect = (box.xMin() - 100, box.yMin() - 100, box.xMax() + 100, box.yMax() + 100)
+        for tx in range(rect[0] // TILE, rect[2] // TILE + 1):
+            for ty in range(rect[1] // TILE, rect[3] // TILE + 1):
+                tiles.setdefault((tx, ty), []).append(rect)
+    return tiles
+
+
+def covers(found, tiles):
+    """Whether a shape on M1 to M3 overlaps a new cell."""
+    for shape in found:
+        if shape[0] == "box":
+            _, layer, x1, y1, x2, y2 = shape
+            if layer.getName() not in LOW_LAYERS:
+                continue
+        else:
+            _, via, x, y = shape
+            if via.getBottomLayer().getName() not in LOW_LAYERS:
+                continue
+            x1, y1, x2, y2 = x - 50, y - 50, x + 50, y + 50
+        for tx in range(x1 // TILE, x2 // TILE + 1):
+            for ty in range(y1 // TILE, y2 // TILE + 1):
+                for rx1, ry1, rx2, ry2 in tiles.get((tx, ty), ()):
+                    if x1 < rx2 and rx1 < x2 and y1 < ry2 and ry1 < y2:
+                        return True
+    return False
+
+
 def hold(net):
     """The net's wires become special wires of the same shapes."""
     wire = net.getWire()
@@ -203,15 +245,28 @@ def main(source, source_def, nets_file, out, drc_report):
         print("route_nets: no net to route")
         return
 
+    # Nets whose wires pass over a new cell on M1 to M3 are routed again
+    # too: held, they covered the new cells' pins, and a trial that held
+    # them met 6,182 violations (1,023 shorts on M2) in its first pass.
+    boxes = new_cell_boxes(block, os.environ.get("ECO_NEW_CELLS", ""))
     held = 0
+    released = []
     for net in block.getNets():
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             continue
         if net.getName() in touched or net.getWire() is None:
             continue
+        if boxes and covers(shapes(net.getWire()), boxes):
+            odb.dbWire.destroy(net.getWire())
+            released.append(net.getName())
+            continue
         hold(net)
         held += 1
-    print(f"route_nets: {held} nets held as special wires, {len(touched)} to route")
+    touched = sorted(set(touched) | set(released))
+    print(f"route_nets: {held} nets held as special wires, {len(released)} over new cells released, "
+          f"{len(touched)} to route")
+    with open(out.replace(".odb", "_nets.txt"), "w") as handle:
+        handle.write("\n".join(touched) + "\n")
 
     signal = os.environ.get("ECO_SIGNAL_LAYERS", "M2-M6")
     clock = os.environ.get("ECO_CLOCK_LAYERS", signal)

@@ -390,6 +390,14 @@ proc nets_without_wires {} {
 }
 set rerouted [nets_without_wires]
 
+set cells_file [open [file join $::env(RESULTS_DIR) 5_4_eco_cells.txt] w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]] && ![string match FILLER* [$inst getName]]} {
+    puts $cells_file [$inst getName]
+  }
+}
+close $cells_file
+
 set nets_file [open [file join $::env(RESULTS_DIR) 5_4_eco_nets.txt] w]
 puts $nets_file [join $rerouted \n]
 close $nets_file

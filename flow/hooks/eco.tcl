@@ -59,17 +59,17 @@ if {[file exists $drc_report]} {
 }
 puts "eco: [dict size $marker_nets] nets named in [file tail $drc_report]"
 
+# Cells present before the edits, with their placement status
+set status [dict create]
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [$inst getPlacementStatus]
+}
+
 set repair [expr {$hold_before < $margin}]
 set names {}
 if {!$repair && [dict size $marker_nets] == 0} {
   puts "eco: nothing to mend"
 } else {
-  # Cells present before the edits, with their placement status
-  set status [dict create]
-  foreach inst [$block getInsts] {
-    dict set status [$inst getName] [$inst getPlacementStatus]
-  }
-
   remove_fillers
   global_route -start_incremental
   foreach inst [$block getInsts] {
@@ -134,6 +134,14 @@ proc nets_without_wires {} {
   return $names
 }
 set names [nets_without_wires]
+
+set cells_file [open [file join $::env(RESULTS_DIR) 5_4_eco_cells.txt] w]
+foreach inst [$block getInsts] {
+  if {![dict exists $status [$inst getName]] && ![string match FILLER* [$inst getName]]} {
+    puts $cells_file [$inst getName]
+  }
+}
+close $cells_file
 
 set nets_file [open [file join $::env(RESULTS_DIR) 5_4_eco_nets.txt] w]
 puts -nonewline $nets_file [join $names \n]
