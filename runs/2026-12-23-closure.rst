@@ -126,3 +126,79 @@ wires, which it keeps; ``flow/eco/route_nets.py`` routes the touched nets
 there and copies their wires back into the edited database. On the top's
 fourth layout this routed the hold repair's 81 nets with no marker in a
 few minutes.
+
+Results
+-------
+
+Full sign-off runs (``signoff run signoff/LEVEL.toml --record``, folders
+``build/signoff-full/LEVEL``)::
+
+   SIGNOFF PASS gcd_row: 28 passed
+   SIGNOFF PASS gcd_outer: 28 passed
+   SIGNOFF FAIL garonne_gcd (not signed off): 22 passed; failed: routing,
+   drc, levels; open: ir, slack, clocks, electrical
+
+``levels`` failed only on its stale pending row (both partitions pass); the
+row is removed.
+
+========================  =======================  ===============================
+item                      before                   after
+========================  =======================  ===============================
+row M4 marker             1 (every layout)         0 (fifth layout)
+outer M4 marker           1 (every layout)         0 (fourth layout)
+row clock slew, TT        45.5 ps; 74.0 ps (4th)   25.1 ps
+row setup / hold          +28.1 / +6.1 ps          +12.0 / +7.3 ps
+outer setup / hold        +54.7 / +4.4 ps          +55.4 / +8.3 ps
+top clock slew, TT        187 ps on 72 pins        met
+top internal setup, SS    -0.7 ps                  met
+top output setup, SS      -47.2 ps (``hs_valid``)  -49.9 ps (``hs_valid``)
+top hold, FF              -20.3 ps, 37 endpoints   -12.7 ps, 13 endpoints
+top slew pins, SS         14 (371 ps)              22 (346 ps)
+top IR, VDD / VSS         2.82% / 2.92%            2.60% / 2.69%
+top routing markers       0                        7 (M3 corner spacing)
+========================  =======================  ===============================
+
+What the top's misses come from, as read in the database and the reports:
+
+- ``hs_valid``: the egress's reset register is kept now, but placement put
+  it at (130.5, 471.4) um, in the middle of the column and 350 um from the
+  egress, and the common clock hook gave it a leaf of its own whose buffer
+  hangs from a tree net 140 um away. Its clock arrives at 0.847 ns against a
+  mean of 0.777 ns at SS, which also fails port skew (70.3 ps, 58.8
+  allowed). The register needs a place beside its unit, as the freeze
+  section asks; placement did not put it there by itself.
+- Hold from ``hs_ready`` into the egress's skid register: the flow's own
+  view read +9.7 ps after its routing ECO, sign-off -12.7 ps at FF. The gap
+  is not explained yet.
+- The 7 M3 corner-spacing markers lie between the routing ECO's new nets
+  and held nets: the scratch router holds other nets as special wires and
+  does not keep that spacing to them.
+- IR: the four row partitions read 2.5 to 2.6% at their supply pins, the
+  top's own cells in the east strip at most 1.3%.
+
+Flat timing (``make flat-timing``, reports in ``build/flat``) now takes
+its port budgets from the top's own registers (``flat_timing: port budgets
+of clk refer to u_merge.claim_weight[7]$_DFF_P_/CLK``). Run on the current
+layouts, func at SS reads setup -49.8 ps (the ``hs_valid`` path above) and
+hold -4.5 ps. With ``FLAT_PARTITIONS=u_rowA``, a partition list that
+matches no instance, the script stops, as it must.
+
+Late ECO on the routed row
+--------------------------
+
+``make gcd_row_eco-patch`` synthesized the patched RTL as variant eco and
+compared it with the frozen netlist: 216 changed registers, 1,698 new cells
+from the patched netlist, 680 nets reused. The edit step placed them with
+every start cell locked (1,738 cells added with repair, 1,541 dead cells
+removed, no start cell moved, frozen setup +12.0 ps and hold +7.3 ps). Its
+first routing trial held every other wire and met 6,182 violations in its
+first pass (1,023 shorts on M2), since held wires covered the new cells'
+pins; with the 1,306 nets that pass over new cells released, the first
+pass read 998. That routing was still running when this record was
+written, so the ECO database, its sign-off (``signoff/gcd_row_eco.toml``)
+and the top's sign-off with the ECO row (``signoff/garonne_gcd_eco.toml``)
+have not run.
+
+Not run on the current layouts: the SLVT share, scan shift, four-state,
+floorplan and label-loop scripts (they passed on the third layouts), and
+the hand-off views of the top.

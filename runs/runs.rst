@@ -34,6 +34,11 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-23 route-f  gcd_row      detailed  --          --       --       --    0         1       41,977  13,624
 2026-12-23 grt-c    gcd_outer    grt       met         +51.3    0        met   0         --      23,946  7,779
 2026-12-23 grt-c    garonne_gcd  grt       met         met      0        met   0         --      top     91,728
+2026-12-23 route-g  gcd_row      detailed  --          --       --       --    0         0       41,977  13,624
+2026-12-23 route-h  gcd_row      detailed  --          --       --       --    0         0       41,977  13,624
+2026-12-23 route-d  gcd_outer    detailed  --          --       --       --    0         0       23,946  7,779
+2026-12-23 grt-d    garonne_gcd  grt       met         +8.0     0        met   0         --      top     91,728
+2026-12-23 route-d  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
 ==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -64,6 +69,9 @@ Records
   layouts of ``gcd_outer`` and the top, and the routing ECO that was tried.
 - ``2026-12-23-lanes.rst``: the workload at three lanes, outside the row
   control's range; four lanes are the fewest that the RTL accepts.
+- ``2026-12-23-closure.rst``: the partitions' M4 marker and the row's SRAM
+  clock leaf (both partitions signed off), the top's reset register, clock
+  tree and grid, and the ECO stages' routing with every other wire held.
 - ``2026-12-23-eco-function.rst``: the late ECO's list selector function on
   the top-level testbench, frozen and patched RTL (no flow run).
 

@@ -53,10 +53,10 @@ if {[info exists ::env(FLAT_PARTITIONS)]} {
   set partitions $::env(FLAT_PARTITIONS)
 }
 set ::flat_left_out 0
-rename sta::all_registers flat_all_registers
+rename sta::all_registers sta::flat_all_registers
 proc sta::all_registers {args} {
   set kept {}
-  foreach object [flat_all_registers {*}$args] {
+  foreach object [sta::flat_all_registers {*}$args] {
     set name [get_full_name $object]
     if {[lsearch -exact $::partitions [lindex [split $name /] 0]] >= 0} {
       incr ::flat_left_out
@@ -71,7 +71,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
 rename sta::all_registers {}
-rename flat_all_registers sta::all_registers
+rename sta::flat_all_registers sta::all_registers
 if {$::flat_left_out == 0} {
   error "flat_timing: no register of [join $partitions {, }] was left out of the port budgets' reference"
 }

@@ -19,38 +19,40 @@ the south edge, pins of the partition on the east edge, square at 56%
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.rst` and the run records in
-`runs/` (the latest: `runs/2026-12-23-third-pass.rst`). Third layouts
-(current): every level built by the flow with the frozen RTL, in one clean
-build folder (at commit `c9298a4`, `make` finds every stage of them up to
-date, the top with `ABSTRACT_STAGE=5_1_grt`: it was laid out on the
-partitions' globally routed views, and its final stage and sign-off read
-their final views); the sign-off runs are recorded in `runs/signoff.csv`. Slack is sign-off's with OCV and
-uncertainty. Nothing is signed off yet.
+`runs/` (the latest: `runs/2026-12-23-closure.rst`). Current layouts: the
+fifth of `gcd_row`, the fourth of `gcd_outer` and of the top, built by the
+flow in one clean build folder at commit `0337f39` and the commits before
+it that the record names; the top was laid out on the fourth row layout's
+views (same LEF), and its final stage and sign-off read the fifth's. The
+full sign-off runs are recorded in `runs/signoff.csv`. Slack is sign-off's
+with OCV and uncertainty. `gcd_row` and `gcd_outer` are signed off (SIGNOFF
+PASS); the top is not.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at most 1,024 cycles a codeword | 920 cycles | bench run `test=workload` (`FIGURE codeword_cycles`) |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +28.1 ps, gcd_outer +54.7 ps; top -0.7 ps at one port path and -47.2 ps at the `hs_valid` output (pending) | full sign-off runs of the third layouts |
-| hold | met at every corner | gcd_row +6.1 ps, gcd_outer +4.4 ps; top -20.3 ps at FF on 37 scan links in the read merge (pending) | same runs |
-| clock slew | 60 ps at TT | gcd_row 45.5 ps, gcd_outer 48.3 ps; top 187 ps on 72 of 2,171 pins (pending) | same runs |
-| slew, capacitance | Liberty and SDC limits | partitions: no pin over; top: 14 slew pins at SS, worst 371 ps (pending) | same runs |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +12.0 ps, gcd_outer +55.4 ps; top: internal paths met, -49.9 ps at the `hs_valid` output (pending) | full sign-off runs |
+| hold | met at every corner | gcd_row +7.3 ps, gcd_outer +8.3 ps; top -12.7 ps at FF on 13 inputs from `hs_ready` (pending) | same runs |
+| clock slew | 60 ps at TT | gcd_row 25.1 ps, gcd_outer 30.3 ps; top met | same runs |
+| port-register skew | 5% of the period or 30 ps | partitions met; top 70.3 ps at `u_egress.unit_rst_n` (pending) | same runs |
+| slew, capacitance | Liberty and SDC limits | partitions: no pin over; top: 22 slew pins at SS, worst 346 ps (pending) | same runs |
 | label loop | at most 5 cycles each way | 2 cycles forward, 2 back | bench monitor (`FIGURE label_forward_cycles`, `reliability_return_cycles`), `scripts/check_label_loop.py` |
 | gcd_row size | 44,000 cells in its limits (first estimate 22,000) | 41,977 cells synthesized, 47,133 placed | third layouts: flow synthesis of the frozen RTL as sign-off counts it, and the final netlist (run f) |
 | gcd_outer size | 38,000 cells in its limits (first estimate 19,000) | 23,946 synthesized, 26,103 placed | the same, run c |
-| top's own logic | 22,000 cells in its limits (first estimate 11,000) | 9,725 synthesized, 14,539 placed | the same, run c |
-| whole design | about 118,000 placed cells (first estimate) | 201,579 synthesized, 229,174 placed | the rows above, the row partition four times |
+| top's own logic | 22,000 cells in its limits (first estimate 11,000) | 9,716 synthesized | top full sign-off run (fourth layout) |
+| whole design | about 118,000 placed cells (first estimate) | 201,579 synthesized, 229,174 placed | the rows above, the row partition four times (third layouts) |
 | starting utilization | 56% in both partitions | 56.1% and 56.0% in the frozen outlines | `flow/*/outline.mk`, specification section "RTL freeze" |
-| die area | fixed at RTL freeze | 145 x 632.61 um = 91,728 um2 | specification section "RTL freeze" |
-| routing | no overflow, no DRC marker | no overflow; top 0 markers; one M4 spacing marker in each partition at the lowest data pin of its lower mirrored SRAM (pending) | run record "Third pass" |
-| DRC, LVS | clean | clean at every level | full sign-off runs |
-| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_row 0.99%, gcd_outer 0.47%; top 2.82% (VDD), 2.92% (VSS) at `u_row3` (pending; 1.86% on the second layouts) | full sign-off runs |
-| power | (figure only) | gcd_row 19.9 mW, gcd_outer 10.7 mW, top 102.0 mW (100 mW of it the SRAM macros' figure) on the bench workload | full sign-off runs |
-| SLVT share | at most 28% of cells per level | 0.56% row, 0.47% outer, 0.54% top, final netlists | `scripts/check_slvt.py` |
+| die area | fixed at RTL freeze | 145 x 632.61 um = 91,728 um2, at every level's goal | specification section "RTL freeze", sign-off goals |
+| routing | no overflow, no DRC marker | no overflow; partitions 0 markers; top 7 M3 corner-spacing markers on nets of its routing ECO (pending) | full sign-off runs |
+| DRC, LVS | clean | partitions clean; top LVS clean, DRC the same 7 markers (pending) | full sign-off runs |
+| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_row 0.99%, gcd_outer 0.47%; top 2.60% (VDD), 2.69% (VSS) at the row partitions' pins (pending) | full sign-off runs |
+| power | (figure only) | gcd_row 19.9 mW, gcd_outer 10.8 mW, top 102.0 mW (100 mW of it the SRAM macros' figure) on the bench workload | full sign-off runs |
+| SLVT share | at most 28% of cells per level | 0.56% row, 0.47% outer, 0.54% top (third layouts; not rerun on the current ones) | `scripts/check_slvt.py` |
 | channels | at most 10 um | 5 um, no cells | `scripts/check_floorplan.py` |
-| coverage | 90% of lines and branches | gcd_row 100% / 98.9%, gcd_outer 99.6% / 99.1%, top 99.3% / 98.1% | `signoff run` at each level, in CI |
-| mutants | sign-off's bars | 96.7% killed, 90% in control logic | top full sign-off run |
-| scan | every flop on a chain, chains shift | every level's final netlist shifts: 6,533 (row), 3,109 (outer), 31,412 flops at the top on 8 chains | `scripts/scan_shift.py` |
-| flat timing | as each level | partition paths +27.9 ps setup at SS; setup -161.7 ps at the `hs_valid` output, hold -96.9 ps at SS (from `scan_in[6]`) and -45.7 ps at FF; port budgets read against a mean clock arrival that includes the partitions' registers (pending) | `make flat-timing`, `runs/flat/third-pass` |
+| coverage | 90% of lines and branches | every level passes sign-off's coverage check | `signoff run` at each level, in CI |
+| mutants | sign-off's bars | pass at every level | full sign-off runs |
+| scan | every flop on a chain, chains shift | every level's third-layout netlist shifts (not rerun on the current ones) | `scripts/scan_shift.py` |
+| flat timing | as each level | see the run record "Closure" (pending) | `make flat-timing`, `runs/flat/` |
 
 The design is about twice its first estimate of 118,000 placed cells. The
 lanes are larger than planned (5,652 cells alone against 3,500), the flow
@@ -66,38 +68,41 @@ accepts (run record "Lane count: the workload at three lanes").
 ## Status
 
 RTL freeze is declared (specification, section "RTL freeze", from commit
-`d94ba1f`): outlines gcd_row 116 x 117.45 um and gcd_outer 84 x 92.61 um,
-die 91,728 um2. Not signed off.
+`d94ba1f`), with one post-freeze change with its report (every unit's
+reset register at the top kept through synthesis). Not signed off: the top
+misses; the late ECO is not routed yet.
 
 Closed: the specification, interface and design review table; the
 reference model and its vectors; the RTL at full size with all 16 SRAM
-macros; the top-level testbench (twelve runs, 920 cycles a codeword); the
-four-state run; coverage at every level, in CI; mutants; constraints for
-both modes; every level through GDS with a full sign-off run, and flat
-timing in both modes; the own checks (SLVT share, label loop, scan shift,
-floorplan) on the final databases. `gcd_row` and `gcd_outer` pass every
-check but one routing marker each.
+macros; the top-level testbench (fourteen runs with the ECO's saturation
+and tie cases, 920 cycles a codeword); the four-state run; coverage and
+mutants at every level; constraints for both modes; every level through
+GDS with a full sign-off run. `gcd_row` (fifth layout) and `gcd_outer`
+(fourth) give SIGNOFF PASS: the M4 marker of both (stacked SRAMs flush, so
+the upper's lowest pin stood 48 nm from the lower's wide obstruction) and
+the row's SRAM clock leaf are fixed. The top's clock slew, its setup
+inside, its macros, LVS and levels pass. The ECO stages now keep every
+untouched wire (run record "Closure": extraction had rewritten the
+database's wires, which was behind the routing markers by the hundred
+thousand), and the top's routing ECO repaired hold with it. The
+hand-off views build for the partitions (`make handoff`).
 
 Open (each in `signoff/pending`):
 
-- The top: hold at FF on scan links of the read merge (-20.3 ps, 37
-  endpoints), one port setup path (-0.7 ps), and the `hs_valid` output
-  (-47.2 ps): synthesis merged the egress's reset register with the
-  broadcast's outer-partition reset register (both sample the core
-  reset), so `hs_valid` is gated from a register in the middle of the
-  column. Clock slew (187 ps at TT on 72 pins), 14 slew pins, and IR drop
-  (2.8% against 2%; the top's grid and the partitions' own drop are the
-  same as in the second layouts, which read 1.86%; not yet explained).
-- One M4 spacing marker in each partition, at the lowest data pin of the
-  lower mirrored SRAM in its west stack; cause not found.
-- Flat timing: setup at the `hs_valid` output and hold misses, the worst
-  from the top's ports, whose budgets the script reads against the flat
-  design's mean clock arrival; it is to take the top's own registers'.
-- The routing ECO stage (`flow/hooks/eco.tcl`) exists but no level goes
-  through it yet: its trial on the second top layout showed that the
-  detailed router cannot keep the other nets' wires, so it routes every net
-  again.
-- The late ECO.
+- The top: the egress's kept reset register was placed in the middle of
+  the column, 350 um from its port, and clocked 70 ps late: setup -49.9 ps
+  at `hs_valid` and port skew; hold -12.7 ps at FF from `hs_ready` into the
+  egress; 22 slew pins; IR 2.6% at the partitions' pins; 7 M3
+  corner-spacing markers left by the routing ECO's scratch router.
+- Flat timing on the current layouts (the script now takes port budgets
+  from the top's own registers).
+- The late ECO: the patch, its cases (failing on the frozen RTL, passing on
+  the patched one), the cone patch of the routed row (216 registers, 1,738
+  cells added, 1,541 removed, no start cell moved) and its sign-off
+  configuration are in place; its routing was still running at this
+  commit, so no ECO database, sign-off, hand-off or release 1.0 exists yet.
+- `N_LANES` 3 is outside the row control's range, so "4 is the fewest
+  lanes that meet 1,024 cycles" rests on estimates (run record "Lane count").
 - The outer partition keeps row reliabilities only as erasure-candidate
   bits and stores no reliabilities in its SRAM, which the requirements'
   outer partition description lists; nothing would read them.
