@@ -178,9 +178,20 @@ What the top's misses come from, as read in the database and the reports:
 
 Flat timing (``make flat-timing``, reports in ``build/flat``) now takes
 its port budgets from the top's own registers (``flat_timing: port budgets
-of clk refer to u_merge.claim_weight[7]$_DFF_P_/CLK``). Run on the current
-layouts, func at SS reads setup -49.8 ps (the ``hs_valid`` path above) and
-hold -4.5 ps. With ``FLAT_PARTITIONS=u_rowA``, a partition list that
+of clk refer to u_merge.claim_weight[7]$_DFF_P_/CLK``). On the current
+layouts (reports in ``runs/flat/fourth-pass``):
+
+=====  ======  ==========  ==========  ======================================
+mode   corner  setup (ps)  hold (ps)   worst paths
+=====  ======  ==========  ==========  ======================================
+func   SS      -49.8       -4.5        setup at ``hs_valid``; hold from
+                                       ``hs_ready`` into the egress
+func   FF      +120.0      -12.7       hold from ``hs_ready``, as at the top
+shift  SS      +742.9      +17.1
+shift  FF      +926.9      +3.4
+=====  ======  ==========  ==========  ======================================
+
+The flat misses are the top's own; every path inside the partitions meets. With ``FLAT_PARTITIONS=u_rowA``, a partition list that
 matches no instance, the script stops, as it must.
 
 Late ECO on the routed row
@@ -193,9 +204,10 @@ every start cell locked (1,738 cells added with repair, 1,541 dead cells
 removed, no start cell moved, frozen setup +12.0 ps and hold +7.3 ps). Its
 first routing trial held every other wire and met 6,182 violations in its
 first pass (1,023 shorts on M2), since held wires covered the new cells'
-pins; with the 1,306 nets that pass over new cells released, the first
-pass read 998. That routing was still running when this record was
-written, so the ECO database, its sign-off (``signoff/gcd_row_eco.toml``)
+pins. With the 1,306 nets that pass over new cells released (3,909 nets
+to route), the passes read 6,508, 2,114, 2,116, 1,285, 1,169, 1,090 and
+970 violations: falling, but slowly, since every other wire is held. That
+routing was still running when this record was written, so the ECO database, its sign-off (``signoff/gcd_row_eco.toml``)
 and the top's sign-off with the ECO row (``signoff/garonne_gcd_eco.toml``)
 have not run.
 

@@ -52,7 +52,7 @@ PASS); the top is not.
 | coverage | 90% of lines and branches | every level passes sign-off's coverage check | `signoff run` at each level, in CI |
 | mutants | sign-off's bars | pass at every level | full sign-off runs |
 | scan | every flop on a chain, chains shift | every level's third-layout netlist shifts (not rerun on the current ones) | `scripts/scan_shift.py` |
-| flat timing | as each level | see the run record "Closure" (pending) | `make flat-timing`, `runs/flat/` |
+| flat timing | as each level | shift met; func: setup -49.8 ps at SS (`hs_valid`), hold -4.5 ps at SS and -12.7 ps at FF (from `hs_ready`), the top's own misses (pending) | `make flat-timing`, `runs/flat/fourth-pass` |
 
 The design is about twice its first estimate of 118,000 placed cells. The
 lanes are larger than planned (5,652 cells alone against 3,500), the flow
@@ -94,8 +94,8 @@ Open (each in `signoff/pending`):
   at `hs_valid` and port skew; hold -12.7 ps at FF from `hs_ready` into the
   egress; 22 slew pins; IR 2.6% at the partitions' pins; 7 M3
   corner-spacing markers left by the routing ECO's scratch router.
-- Flat timing on the current layouts (the script now takes port budgets
-  from the top's own registers).
+- Flat timing on the current layouts, with port budgets from the top's own
+  registers: the same egress misses as the top's run; shift passes.
 - The late ECO: the patch, its cases (failing on the frozen RTL, passing on
   the patched one), the cone patch of the routed row (216 registers, 1,738
   cells added, 1,541 removed, no start cell moved) and its sign-off
