@@ -211,6 +211,10 @@ routing was still running when this record was written, so the ECO database, its
 and the top's sign-off with the ECO row (``signoff/garonne_gcd_eco.toml``)
 have not run.
 
-Not run on the current layouts: the SLVT share, scan shift, four-state,
-floorplan and label-loop scripts (they passed on the third layouts), and
-the hand-off views of the top.
+On the current layouts' final netlists, ``scripts/check_slvt.py`` passes at
+every level (SLVT 280 of 47,038 cells in the row, 109 of 26,221 in the
+outer partition, 99 of 14,447 at the top), ``scripts/scan_shift.py`` passes
+at every level, and ``scripts/check_floorplan.py gcd_row`` passes. Not run
+on them: the four-state and label-loop runs (they passed on the third
+layouts and the RTL is unchanged for them but for the top's kept reset
+registers), and the hand-off views of the top.

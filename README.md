@@ -47,11 +47,11 @@ PASS); the top is not.
 | DRC, LVS | clean | partitions clean; top LVS clean, DRC the same 7 markers (pending) | full sign-off runs |
 | IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_row 0.99%, gcd_outer 0.47%; top 2.60% (VDD), 2.69% (VSS) at the row partitions' pins (pending) | full sign-off runs |
 | power | (figure only) | gcd_row 19.9 mW, gcd_outer 10.8 mW, top 102.0 mW (100 mW of it the SRAM macros' figure) on the bench workload | full sign-off runs |
-| SLVT share | at most 28% of cells per level | 0.56% row, 0.47% outer, 0.54% top (third layouts; not rerun on the current ones) | `scripts/check_slvt.py` |
+| SLVT share | at most 28% of cells per level | 0.60% row (280 of 47,038), 0.42% outer, 0.69% top, final netlists of the current layouts | `scripts/check_slvt.py` |
 | channels | at most 10 um | 5 um, no cells | `scripts/check_floorplan.py` |
 | coverage | 90% of lines and branches | every level passes sign-off's coverage check | `signoff run` at each level, in CI |
 | mutants | sign-off's bars | pass at every level | full sign-off runs |
-| scan | every flop on a chain, chains shift | every level's third-layout netlist shifts (not rerun on the current ones) | `scripts/scan_shift.py` |
+| scan | every flop on a chain, chains shift | every level's final netlist of the current layouts shifts | `scripts/scan_shift.py` |
 | flat timing | as each level | shift met; func: setup -49.8 ps at SS (`hs_valid`), hold -4.5 ps at SS and -12.7 ps at FF (from `hs_ready`), the top's own misses (pending) | `make flat-timing`, `runs/flat/fourth-pass` |
 
 The design is about twice its first estimate of 118,000 placed cells. The
