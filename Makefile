@@ -24,8 +24,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_R
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
 # A level's own global_route.tcl, where it has one, runs ahead of global
-# routing and counts only into that stage's stamp; its own post_cts.tcl
-# likewise replaces the common hook after the tree and counts only there.
+# routing and counts only into that stage's stamp; its own post_cts.tcl and
+# post_global_place.tcl likewise replace the common hooks and count only in
+# their stages.
 # The flow's stage targets have no order among them, so each call is serial
 # whatever -j this make runs with. MAKEFLAGS is cleared because the jobserver
 # it carries let two stages of one call run side by side.
@@ -33,7 +34,8 @@ flow = MAKEFLAGS= $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
   NUM_CORES=$(THREADS_$(1)) DONT_USE_CELLS='$(or $(2),$(DONT_USE))' \
   $(if $(wildcard flow/$(1)/global_route.tcl),PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(1)/global_route.tcl) \
-  $(if $(wildcard flow/$(1)/post_cts.tcl),POST_CTS_TCL=$(CURDIR)/flow/$(1)/post_cts.tcl)
+  $(if $(wildcard flow/$(1)/post_cts.tcl),POST_CTS_TCL=$(CURDIR)/flow/$(1)/post_cts.tcl) \
+  $(if $(wildcard flow/$(1)/post_global_place.tcl),POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/$(1)/post_global_place.tcl)
 results = $(WORK)/results/asap7/$(1)/base
 LEVELS := garonne_gcd gcd_row gcd_outer
 
@@ -85,8 +87,8 @@ TOP_RTL := $(call rtl_of,row outer top)
 
 define stages
 $(1)_SYNTH := $(STAMPS)/$(1)-synth-$(call digest,$(2) $(SYNTH_INPUTS) flow/$(1)/config.mk constraints/$(1).sdc,$(SYNTH_DONT_USE))
-$(1)_FLOORPLAN := $(STAMPS)/$(1)-floorplan-$$(call digest,$(FLOORPLAN_INPUTS) $(PDN_INPUTS_$(1)) $(wildcard flow/$(1)/*.mk) $(filter-out %route.tcl %cts.tcl,$(wildcard flow/$(1)/*.tcl)),$$($(1)_SYNTH))
-$(1)_GLOBAL_PLACE := $(STAMPS)/$(1)-global_place-$$(call digest,$(PLACE_INPUTS),$$($(1)_FLOORPLAN))
+$(1)_FLOORPLAN := $(STAMPS)/$(1)-floorplan-$$(call digest,$(FLOORPLAN_INPUTS) $(PDN_INPUTS_$(1)) $(wildcard flow/$(1)/*.mk) $(filter-out %route.tcl %cts.tcl %place.tcl,$(wildcard flow/$(1)/*.tcl)),$$($(1)_SYNTH))
+$(1)_GLOBAL_PLACE := $(STAMPS)/$(1)-global_place-$$(call digest,$(PLACE_INPUTS) $(wildcard flow/$(1)/*place.tcl),$$($(1)_FLOORPLAN))
 $(1)_PLACE := $(STAMPS)/$(1)-place-$$(call digest,,$$($(1)_GLOBAL_PLACE))
 $(1)_CTS := $(STAMPS)/$(1)-cts-$$(call digest,$(CTS_INPUTS) $(wildcard flow/$(1)/*cts.tcl) $(if $(wildcard flow/$(1)/post_cts.tcl),$(SRAM_CLOCK_INPUTS)),$$($(1)_PLACE))
 $(1)_GRT := $(STAMPS)/$(1)-grt-$$(call digest,$(ROUTE_INPUTS) $(wildcard flow/$(1)/*route.tcl),$$($(1)_CTS))

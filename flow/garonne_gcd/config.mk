@@ -51,6 +51,12 @@ export PDN_TCL = $(FLOW_DIR)/hooks/pdn_top.tcl
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
 
+# Repair
+# The spine's long nets (the rows' broadcast data, 200 to 310 um) read up to
+# 35% more slew after extraction than repair's estimate, and 22 pins missed
+# the limit at SS in the fourth layout with the common margin of 20%.
+export SLEW_MARGIN = 40
+
 # Routing: signals M2 to M7, M8 and M9 for power
 export MAX_ROUTING_LAYER = M7
 

@@ -85,6 +85,85 @@ proc split_leaves_of_any_buffer {limit_um} {
 
 split_leaves_of_any_buffer 30
 
+# Added buffers onto the nearest net of their depth
+# A buffer added above hangs from the net that drove its leaf's buffer, and
+# that net's pins can stand far from the part that it keeps: in the fourth
+# layout the egress's split leaf hung from a trunk 140 um away, and the
+# unbuffered stub made that buffer's delay 65 ps at FF (13 ps for its
+# siblings), which set the hold miss at hs_ready. Each added buffer moves to
+# the net whose driver is nearest to it among the nets of the same clock
+# source and the same number of buffers from it, so that it keeps its depth
+# in the tree.
+proc clock_origin {net} {
+  set depth 0
+  set delayed 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [list [$net getName] $depth $delayed]
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+      set delayed 1
+    }
+    set net [[$driver findITerm A] getNet]
+    incr depth
+  }
+}
+
+proc driver_distance {net x y} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      return [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    }
+  }
+  return 1e18
+}
+
+proc hang_added_buffers {gain_um} {
+  set block [ord::get_db_block]
+  set gain [expr {$gain_um * [$block getDbUnitsPerMicron]}]
+  set levels [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict lappend levels [clock_origin $net] $net
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_(split|leaf_split|sram)_} [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set trunk [$input getNet]
+    lassign [$input getAvgXY] found x y
+    set best $trunk
+    set best_distance [driver_distance $trunk $x $y]
+    set own_distance $best_distance
+    foreach net [dict get $levels [clock_origin $trunk]] {
+      set distance [driver_distance $net $x $y]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best ne $trunk && $own_distance - $best_distance > $gain} {
+      $input disconnect
+      $input connect $best
+      incr moved
+      puts "post_cts: [$inst getName] from [$trunk getName] ([format %.1f [expr {$own_distance / double([$block getDbUnitsPerMicron])}]] um) to [$best getName] ([format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um)"
+    }
+  }
+  puts "post_cts: $moved added clock buffers moved to a nearer net of their depth"
+}
+
+hang_added_buffers 30
+
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 30
 detailed_placement

@@ -9,9 +9,9 @@
 # 1. Parasitics extracted from the routed wires (flow/eco/extract.tcl, a
 #    step of their own, since extraction rewrites the wires) are read once
 #    for each corner, slow and fast, so that hold repair sees both at once.
-# 2. Every cell of the routed database is locked. With fill taken out, hold
-#    is repaired with the flow's margin, and detailed placement legalizes the
-#    new delay cells alone.
+# 2. Every cell of the routed database is locked. With fill taken out, pins
+#    over the slew or capacitance limit are repaired, then hold with the
+#    flow's margin, and detailed placement legalizes the new cells alone.
 # 3. The nets of the new cells, and the nets named in the detailed router's
 #    remaining markers, lose their wires; global routing, opened before the
 #    edits, gives them guides.
@@ -38,7 +38,10 @@ set_propagated_clock [all_clocks]
 read_extracted
 set hold_before [worst_slack -min]
 set setup_before [worst_slack -max]
-puts "eco: before, worst setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+puts "eco: before, worst setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps,\
+  $slew_before slew and $cap_before capacitance misses"
 
 # Nets named in the detailed router's remaining markers
 set marker_nets [dict create]
@@ -66,8 +69,9 @@ foreach inst [$block getInsts] {
 }
 
 set repair [expr {$hold_before < $margin}]
+set repair_drv [expr {$slew_before + $cap_before > 0}]
 set names {}
-if {!$repair && [dict size $marker_nets] == 0} {
+if {!$repair && !$repair_drv && [dict size $marker_nets] == 0} {
   puts "eco: nothing to mend"
 } else {
   remove_fillers
@@ -76,6 +80,10 @@ if {!$repair && [dict size $marker_nets] == 0} {
     if {[$inst getPlacementStatus] in {PLACED}} {
       $inst setPlacementStatus LOCKED
     }
+  }
+  # Slew and load on extracted parasitics, where the estimate fell short
+  if {$repair_drv} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   }
   if {$repair} {
     # Hold repair may use the kit's delay cells, as after the tree

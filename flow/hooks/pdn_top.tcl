@@ -17,8 +17,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # crosses its M6 straps, and at twice this pitch the drop inside u_row3
 # read 2.82% (the row alone, fed along its whole straps, 0.99%)
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+# M8 and M9 at the deck's widest (2 um) and four times the density: at
+# 1.6 um every 21.6 um they took half of the drop at the row partitions'
+# pins (2.60% of 2% allowed), from the bumps 25 um along each M9 strap and
+# across M8 to the straps between the bump columns.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.4 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
