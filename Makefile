@@ -151,7 +151,7 @@ $$($(1)_ECO): $$($(1)_ROUTE)
 	  $(call results,$(1))/5_4_eco_unrouted.def \
 	  $(call results,$(1))/5_4_eco_nets.txt $(call results,$(1))/5_4_eco_routed.odb $(WORK)/reports/asap7/$(1)/base/5_4_eco_drc.rpt \
 	  > $(WORK)/logs/asap7/$(1)/base/5_4_eco_route.log 2>&1 || { tail -n 20 $(WORK)/logs/asap7/$(1)/base/5_4_eco_route.log; exit 1; }
-	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) ECO_SDC=5_route_pre_eco.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish run
+	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish run
 	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco_finish.log | grep -qx 'eco: done'
 	@touch $$@
 

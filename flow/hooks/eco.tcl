@@ -22,7 +22,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # The routed database as detailed routing left it, copied by the stage
-load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
+load_design 5_route_pre_eco.odb 1_synth.sdc
 
 set block [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -34,7 +34,16 @@ proc read_extracted {} {
   }
 }
 
+# Port budgets count from the register nearest the mean clock arrival.
+# The flow's written SDC keeps the register chosen after the tree, on
+# estimated parasitics, while sign-off chooses on extracted ones: in the
+# fourth top layout the two differed by 22 ps at hs_ready, and hold read
+# +9.7 ps here against -12.7 ps at sign-off. So the level's own SDC is read
+# once the extracted parasitics are in, and they are read again after it.
 set_propagated_clock [all_clocks]
+read_extracted
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
 read_extracted
 set hold_before [worst_slack -min]
 set setup_before [worst_slack -max]
