@@ -91,8 +91,10 @@ if {!$repair && !$repair_drv && [dict size $marker_nets] == 0} {
     }
   }
   # Slew and load on extracted parasitics, where the estimate fell short
+  # Their margin is small, since no estimate stands behind them: with the
+  # placement's 40% at the top, 596 pins were repaired for one over the limit.
   if {$repair_drv} {
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
   }
   if {$repair} {
     # Hold repair may use the kit's delay cells, as after the tree
