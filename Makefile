@@ -10,8 +10,8 @@ STAMPS := $(WORK)/stamps
 THREADS_gcd_row := 8
 THREADS_gcd_outer := 4
 THREADS_garonne_gcd := 8
-# The routing ECO and the late ECO take as many threads, pinned as well.
-THREADS_ECO := 8
+# The routing ECO and the late ECO take 6 threads, pinned as well.
+THREADS_ECO := 6
 
 # The platform's own list is replaced on the command line. DFFHQx4 is barred
 # so that every flop maps to DFFHQN, which has a scan twin. SDFH stays free so

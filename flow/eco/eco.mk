@@ -53,8 +53,8 @@ $(gcd_row_eco_PATCH): $(gcd_row_eco_SYNTH) $(gcd_row_FINAL)
 	  --tcl $(ECO_RESULTS)/patch.tcl --summary $(ECO_RESULTS)/patch.txt
 	@touch $@
 
-# Edits and placement, then the touched nets' routing with every other wire
-# held, then fill and timing
+# Edits and placement, then the touched nets' routing with the wires beyond
+# the ECO's region held, then fill and timing
 $(gcd_row_eco_ROUTE): $(gcd_row_eco_PATCH)
 	$(call eco_flow) ECO_SOURCE=frozen.odb ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	tail -n 1 $(ECO_LOGS)/5_4_eco_extract.log | grep -qx 'eco: done'

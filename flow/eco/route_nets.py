@@ -1,19 +1,19 @@
-"""Routing of an ECO's nets alone, with every other net's wires held
+"""Routing of an ECO's nets, with the wires of the nets beyond its region held
 
     openroad -python -exit flow/eco/route_nets.py SOURCE.odb SOURCE.def NETS.txt OUT.odb DRC.rpt
 
 SOURCE holds the routed design after the ECO's edits, with the touched nets
-(named in NETS, one a line) left without wires, as a database and as DEF. The detailed router, started
-on a routed database, does not take the other nets' wires as obstacles in
-its incremental passes (a first trial met 600,000 violations at 40% of its
-first pass), so here a scratch copy of the design, read from the DEF (the
-router's pin access crashed on a copy read from the database, in
-dbITerm::setAccessPoint), turns every held net's
-wires into special wires, which the router keeps and routes around. The
-touched nets are routed globally and in detail there, and their wires are
-copied into a second copy of SOURCE, whose other wires stay as they were;
-OUT is that copy. Environment: ECO_LEFS (the technology LEF first), ECO_NEW_CELLS
-(a file of the new cells' names, whose covering nets are routed again), ECO_THREADS,
+(named in NETS, one a line) left without wires, as a database and as DEF.
+A scratch copy is read from the DEF (the router's pin access crashed on a
+copy read from the database, in dbITerm::setAccessPoint). In it the touched
+nets, and the nets whose wires cover a new cell, are routed from their
+guides. The other nets with a wire in the ECO's region keep it as a routed
+wire, which the router checks against every rule and may move, and the nets
+beyond the region are held as special wires, which it routes around. Every
+net whose wires changed is copied into a second copy of SOURCE, whose other
+wires stay as they were; OUT is that copy, and OUT_nets.txt names the nets
+that it routed again. Environment: ECO_LEFS (the technology LEF first),
+ECO_NEW_CELLS (a file of the new cells' names), ECO_THREADS,
 ECO_SIGNAL_LAYERS (M2-M6), ECO_CLOCK_LAYERS.
 """
 import os
@@ -110,6 +110,29 @@ def shapes(wire):
     return found
 
 
+# The ECO's region, as squares of 0.5 um: the new cells and the guides of
+# every net routed again, 1 um wider
+GRID = 500
+MARGIN = 1000
+
+
+def mark(squares, box, margin):
+    for gx in range((box.xMin() - margin) // GRID, (box.xMax() + margin - 1) // GRID + 1):
+        for gy in range((box.yMin() - margin) // GRID, (box.yMax() + margin - 1) // GRID + 1):
+            squares.add((gx, gy))
+
+
+def cell_squares(block, path, margin):
+    squares = set()
+    for name in open(path).read().split() if path else ():
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"route_nets: no new cell {name}")
+        mark(squares, inst.getBBox(), margin)
+    return squares
+
+
+# New cells by 5 um tile
 TILE = 5000
 LOW_LAYERS = ("M1", "M2", "M3")
 
@@ -151,6 +174,32 @@ def covers(found, tiles):
     return False
 
 
+def inside(found, squares):
+    """Whether a wire reaches into the squares."""
+    for shape in found:
+        if shape[0] == "box":
+            _, _, x1, y1, x2, y2 = shape
+        else:
+            _, _, x, y = shape
+            x1, y1, x2, y2 = x - 50, y - 50, x + 50, y + 50
+        for gx in range(x1 // GRID, (x2 - 1) // GRID + 1):
+            for gy in range(y1 // GRID, (y2 - 1) // GRID + 1):
+                if (gx, gy) in squares:
+                    return True
+    return False
+
+
+def geometry(found):
+    """A wire's shapes by layer and via name, for comparison across databases."""
+    named = []
+    for shape in found:
+        if shape[0] == "box":
+            named.append(("box", shape[1].getName()) + tuple(shape[2:]))
+        else:
+            named.append(("via", shape[1].getName(), shape[2], shape[3]))
+    return sorted(named)
+
+
 def hold(net):
     """The net's wires become special wires of the same shapes."""
     wire = net.getWire()
@@ -166,66 +215,105 @@ def hold(net):
     net.setSpecial()
 
 
+def target_rule(rule, layer, block):
+    """The target's layer rule of the same non-default rule as a source layer rule."""
+    name = rule.getNonDefaultRule().getName()
+    found = block.findNonDefaultRule(name) if rule.isBlockRule() else block.getTech().findNonDefaultRule(name)
+    if found is None or found.getLayerRule(layer) is None:
+        sys.exit(f"route_nets: no rule {name} on {layer.getName()} in the target")
+    return found.getLayerRule(layer)
+
+
 def copy_wire(source, target, block):
     """The source net's wire, encoded again on the target net."""
     tech = block.getTech()
     if target.getWire() is not None:
         odb.dbWire.destroy(target.getWire())
-    wire = odb.dbWire.create(target)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
     rects = raw_rects(source.getWire())
     decoder = odb.dbWireDecoder()
     decoder.begin(source.getWire())
-    ids = {}
+    # Decoded first, since a path's rule follows its opening opcode
+    steps = []
     opcode = decoder.next()
     while opcode != odb.dbWireDecoder.END_DECODE:
         if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
                       odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
-            layer = tech.findLayer(decoder.getLayer().getName())
-            wire_type = decoder.getWireType()
-            if opcode == odb.dbWireDecoder.PATH:
-                encoder.newPath(layer, wire_type)
-            elif opcode == odb.dbWireDecoder.JUNCTION:
-                encoder.newPath(ids[decoder.getJunctionValue()], wire_type)
-            elif opcode == odb.dbWireDecoder.SHORT:
-                encoder.newPathShort(ids[decoder.getJunctionValue()], layer, wire_type)
-            else:
-                encoder.newPathVirtualWire(ids[decoder.getJunctionValue()], layer, wire_type)
+            value = decoder.getJunctionValue() if opcode != odb.dbWireDecoder.PATH else None
+            steps.append([opcode, tech.findLayer(decoder.getLayer().getName()), decoder.getWireType(), value, None])
+        elif opcode == odb.dbWireDecoder.RULE:
+            if not steps or steps[-1][0] not in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION):
+                sys.exit(f"route_nets: rule out of place in the wire of {source.getName()}")
+            steps[-1][4] = target_rule(decoder.getRule(), steps[-1][1], block)
         elif opcode == odb.dbWireDecoder.POINT:
-            x, y = decoder.getPoint()
-            ids[decoder.getJunctionId()] = encoder.addPoint(x, y)
+            steps.append([opcode, decoder.getPoint(), decoder.getJunctionId()])
         elif opcode == odb.dbWireDecoder.POINT_EXT:
-            x, y, extension = decoder.getPoint_ext()
-            ids[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+            steps.append([opcode, decoder.getPoint_ext(), decoder.getJunctionId()])
         elif opcode == odb.dbWireDecoder.TECH_VIA:
             via = tech.findVia(decoder.getTechVia().getName())
             if via is None:
                 sys.exit(f"route_nets: no tech via {decoder.getTechVia().getName()}")
-            ids[decoder.getJunctionId()] = encoder.addTechVia(via)
+            steps.append([opcode, via, decoder.getJunctionId()])
         elif opcode == odb.dbWireDecoder.VIA:
             via = block.findVia(decoder.getVia().getName())
             if via is None:
                 sys.exit(f"route_nets: no via {decoder.getVia().getName()} in the target block")
-            ids[decoder.getJunctionId()] = encoder.addVia(via)
+            steps.append([opcode, via, decoder.getJunctionId()])
         elif opcode == odb.dbWireDecoder.RECT:
-            encoder.addRect(*rects.pop(0))
+            steps.append([opcode, rects.pop(0)])
         elif opcode == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
             inst = block.findInst(iterm.getInst().getName())
             twin = inst.findITerm(iterm.getMTerm().getName()) if inst is not None else None
             if twin is None:
                 sys.exit(f"route_nets: no twin of {iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
-            encoder.addITerm(twin)
+            steps.append([opcode, twin])
         elif opcode == odb.dbWireDecoder.BTERM:
-            encoder.addBTerm(block.findBTerm(decoder.getBTerm().getName()))
-        elif opcode == odb.dbWireDecoder.RULE:
-            sys.exit(f"route_nets: {source.getName()} has a non-default rule")
+            steps.append([opcode, block.findBTerm(decoder.getBTerm().getName())])
         opcode = decoder.next()
+
+    wire = odb.dbWire.create(target)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    ids = {}
+    for step in steps:
+        opcode = step[0]
+        if opcode == odb.dbWireDecoder.PATH:
+            _, layer, wire_type, _, rule = step
+            if rule is None:
+                encoder.newPath(layer, wire_type)
+            else:
+                encoder.newPath(layer, wire_type, rule)
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            _, layer, wire_type, value, rule = step
+            if rule is None:
+                encoder.newPath(ids[value], wire_type)
+            else:
+                encoder.newPath(ids[value], wire_type, rule)
+        elif opcode == odb.dbWireDecoder.SHORT:
+            encoder.newPathShort(ids[step[3]], step[1], step[2])
+        elif opcode == odb.dbWireDecoder.VWIRE:
+            encoder.newPathVirtualWire(ids[step[3]], step[1], step[2])
+        elif opcode == odb.dbWireDecoder.POINT:
+            ids[step[2]] = encoder.addPoint(*step[1])
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            ids[step[2]] = encoder.addPoint(*step[1])
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            ids[step[2]] = encoder.addTechVia(step[1])
+        elif opcode == odb.dbWireDecoder.VIA:
+            ids[step[2]] = encoder.addVia(step[1])
+        elif opcode == odb.dbWireDecoder.RECT:
+            encoder.addRect(*step[1])
+        elif opcode == odb.dbWireDecoder.ITERM:
+            encoder.addITerm(step[1])
+        elif opcode == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(step[1])
     encoder.end()
 
 
 def main(source, source_def, nets_file, out, drc_report):
+    target_db = odb.dbDatabase.create()
+    odb.read_db(target_db, source)
+    target = target_db.getChip().getBlock()
     tech = openroad.Tech()
     for lef in os.environ["ECO_LEFS"].split():
         tech.readLef(lef)
@@ -234,50 +322,79 @@ def main(source, source_def, nets_file, out, drc_report):
     block = design.getBlock()
     touched = sorted({line.strip() for line in open(nets_file) if line.strip()})
     for name in touched:
-        if block.findNet(name) is None:
+        if block.findNet(name) is None or target.findNet(name) is None:
             sys.exit(f"route_nets: no net {name}")
 
     if not touched:
-        target_db = odb.dbDatabase.create()
-        odb.read_db(target_db, source)
         odb.write_db(target_db, out)
         open(drc_report, "w").close()
         print("route_nets: no net to route")
         return
 
-    # Nets whose wires pass over a new cell on M1 to M3 are routed again
-    # too: held, they covered the new cells' pins, and a trial that held
-    # them met 6,182 violations (1,023 shorts on M2) in its first pass.
-    boxes = new_cell_boxes(block, os.environ.get("ECO_NEW_CELLS", ""))
-    held = 0
+    # Nets whose wires pass over a new cell on M1 to M3 are routed again:
+    # held, they covered the new cells' pins (6,182 violations, 1,023 shorts
+    # on M2, in the first pass). The other nets with a wire in the ECO's
+    # region stay routed nets, which the router may move where it needs the
+    # room; held as special wires too, they left 551 violations after eleven
+    # passes. Every net beyond the region is held as special wires.
+    cells = new_cell_boxes(target, os.environ.get("ECO_NEW_CELLS", ""))
     released = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if net.getName() not in touched and net.getWire() is not None and covers(shapes(net.getWire()), cells):
+            odb.dbWire.destroy(net.getWire())
+            released.append(net.getName())
+    touched = sorted(set(touched) | set(released))
+    squares = cell_squares(target, os.environ.get("ECO_NEW_CELLS", ""), MARGIN)
+    for name in touched:
+        for guide in target.findNet(name).getGuides():
+            mark(squares, guide.getBox(), MARGIN)
+    neighbours = []
+    held = 0
     for net in block.getNets():
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             continue
         if net.getName() in touched or net.getWire() is None:
             continue
-        if boxes and covers(shapes(net.getWire()), boxes):
-            odb.dbWire.destroy(net.getWire())
-            released.append(net.getName())
+        if inside(shapes(net.getWire()), squares):
+            neighbours.append(net.getName())
             continue
         hold(net)
         held += 1
-    touched = sorted(set(touched) | set(released))
-    print(f"route_nets: {held} nets held as special wires, {len(released)} over new cells released, "
-          f"{len(touched)} to route")
-    with open(out.replace(".odb", "_nets.txt"), "w") as handle:
-        handle.write("\n".join(touched) + "\n")
+    print(f"route_nets: {len(touched)} nets to route ({len(released)} of them over new cells), "
+          f"{len(neighbours)} routed nets in their region, {held} nets held as special wires")
+
+    # DEF carries no guides: the touched nets' come from the edit step's
+    # global routing, the neighbours' from the start database's
+    layers = design.getDb().getTech()
+    for name in touched + neighbours:
+        net = block.findNet(name)
+        for guide in target.findNet(name).getGuides():
+            via_layer = guide.getViaLayer()
+            odb.dbGuide.create(net, layers.findLayer(guide.getLayer().getName()),
+                               None if via_layer is None else layers.findLayer(via_layer.getName()),
+                               guide.getBox(), guide.isCongested())
 
     signal = os.environ.get("ECO_SIGNAL_LAYERS", "M2-M6")
     clock = os.environ.get("ECO_CLOCK_LAYERS", signal)
     design.evalTclString(f"set_thread_count {os.environ.get('ECO_THREADS', '4')}")
     design.evalTclString(f"set_routing_layers -signal {signal} -clock {clock}")
-    design.evalTclString(f"set_global_routing_layer_adjustment {signal} 0.25")
-    # Global routing builds its guides on the router's pin access points,
-    # as the flow's global route stage does
+
+    # A kept wire on a pin that has lost its access points beside the new
+    # cells stops the router once it rips that net up (DRT-1231, seen in the
+    # third pass on a scan input), so such nets lose their wires first.
     design.evalTclString("pin_access")
-    design.evalTclString("global_route")
-    design.evalTclString(f"detailed_route -output_drc {drc_report} -verbose 1")
+    blocked = []
+    for name in neighbours:
+        net = block.findNet(name)
+        if any(not iterm.getPrefAccessPoints() for iterm in net.getITerms()):
+            odb.dbWire.destroy(net.getWire())
+            blocked.append(name)
+    neighbours = sorted(set(neighbours) - set(blocked))
+    touched = sorted(set(touched) | set(blocked))
+    print(f"route_nets: {len(blocked)} routed nets on pins without access points routed again")
+    design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1")
     count_file = drc_report + ".count"
     design.evalTclString(f"set handle [open {count_file} w]; puts $handle [detailed_route_num_drvs]; close $handle")
     count = open(count_file).read().strip()
@@ -288,9 +405,6 @@ def main(source, source_def, nets_file, out, drc_report):
     # The scratch copy is kept beside the result, for a look at the routes
     odb.write_db(design.getDb(), out.replace(".odb", "_scratch.odb"))
 
-    target_db = odb.dbDatabase.create()
-    odb.read_db(target_db, source)
-    target = target_db.getChip().getBlock()
     for name in touched:
         net = block.findNet(name)
         if net.getWire() is None:
@@ -298,8 +412,18 @@ def main(source, source_def, nets_file, out, drc_report):
                 sys.exit(f"route_nets: {name} was not routed")
             continue
         copy_wire(net, target.findNet(name), target)
+    moved = []
+    for name in neighbours:
+        net = block.findNet(name)
+        if net.getWire() is None:
+            sys.exit(f"route_nets: {name} lost its wire")
+        if geometry(shapes(net.getWire())) != geometry(shapes(target.findNet(name).getWire())):
+            copy_wire(net, target.findNet(name), target)
+            moved.append(name)
     odb.write_db(target_db, out)
-    print(f"route_nets: {len(touched)} nets routed, {violations} violations")
+    with open(out.replace(".odb", "_nets.txt"), "w") as handle:
+        handle.write("\n".join(touched + moved) + "\n")
+    print(f"route_nets: {len(touched)} nets routed, {len(moved)} neighbours moved, {violations} violations")
     if violations:
         sys.exit(f"route_nets: {violations} routing violations, see {drc_report}")
 

@@ -342,8 +342,9 @@ foreach inst [$block getInsts] {
 
 # Routing of the touched nets alone
 # Their wires go, and global routing gives them guides. The detailed routing
-# of these nets, with every other wire held, is flow/eco/route_nets.py;
-# flow/eco/finish.tcl then fills and measures the result.
+# of these nets, with the wires beyond their region held, is
+# flow/eco/route_nets.py; flow/eco/finish.tcl then fills and measures the
+# result.
 set rerouted {}
 foreach name [dict keys $::eco_touched] {
   set net [$block findNet $name]

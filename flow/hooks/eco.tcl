@@ -16,9 +16,10 @@
 #    remaining markers, lose their wires; global routing, opened before the
 #    edits, gives them guides.
 #
-# flow/eco/route_nets.py then routes those nets with every other wire held,
-# and flow/eco/finish.tcl fills, measures and writes 5_route.odb. The last
-# line of each step's log is "eco: done" only when it ran to its end.
+# flow/eco/route_nets.py then routes those nets, with the wires beyond their
+# region held, and flow/eco/finish.tcl fills, measures and writes
+# 5_route.odb. The last line of each step's log is "eco: done" only when it
+# ran to its end.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # The routed database as detailed routing left it, copied by the stage
