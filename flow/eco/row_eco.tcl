@@ -10,6 +10,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design frozen.odb frozen.sdc
 
+# The flow's cell list, which a session of its own does not read: without it
+# the routing ECO's repair took an RVT delay cell as a wire buffer (381 ps
+# of slew, the top's worst setup path after the ECO)
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [open [file join $::env(REPORTS_DIR) 5_4_eco.txt] w]

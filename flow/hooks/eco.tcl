@@ -25,6 +25,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # The routed database as detailed routing left it, copied by the stage
 load_design 5_route_pre_eco.odb 1_synth.sdc
 
+# The flow's cell list, which a session of its own does not read: without it
+# the routing ECO's repair took an RVT delay cell as a wire buffer (381 ps
+# of slew, the top's worst setup path after the ECO)
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
 
