@@ -270,6 +270,31 @@ flat-timing:
 	  done; \
 	done
 
+# Clock arrival and skew from the same runs, at SS, TT and FF, in
+# build/clock-tree/LEVEL-CORNER.txt
+CLOCK_TREE := build/clock-tree
+CLOCK_TREE_CORNERS := SS TT FF
+
+clock_tree = for corner in $(CLOCK_TREE_CORNERS); do \
+	  CLOCK_TREE_DESIGN=$(2) CLOCK_TREE_RUN=$(SIGNOFF_FULL)/$(3) CLOCK_TREE_ROW_RUN=$(SIGNOFF_FULL)/$(4) \
+	  CLOCK_TREE_OUTER_RUN=$(SIGNOFF_FULL)/gcd_outer CLOCK_TREE_CORNER=$$corner \
+	  CLOCK_TREE_REPORT=$(CLOCK_TREE)/$(1)-$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_splash -exit scripts/clock_tree.tcl > $(CLOCK_TREE)/$(1)-$$corner.log 2>&1 || \
+	  { grep '^clock_tree:' $(CLOCK_TREE)/$(1)-$$corner.log; exit 1; }; \
+	done
+
+.PHONY: clock-tree clock-tree-eco
+clock-tree:
+	mkdir -p $(CLOCK_TREE)
+	$(call clock_tree,gcd_row,gcd_row,gcd_row,gcd_row)
+	$(call clock_tree,gcd_outer,gcd_outer,gcd_outer,gcd_row)
+	$(call clock_tree,garonne_gcd,garonne_gcd,garonne_gcd,gcd_row)
+
+clock-tree-eco:
+	mkdir -p $(CLOCK_TREE)
+	$(call clock_tree,gcd_row_eco,gcd_row,gcd_row_eco,gcd_row_eco)
+	$(call clock_tree,garonne_gcd_eco,garonne_gcd,garonne_gcd_eco,gcd_row_eco)
+
 # Full sign-off of each level, partitions first. Each run renews its
 # level's figures in runs/signoff.csv, which is then committed.
 .PHONY: signoff-full

@@ -74,6 +74,8 @@ Records
   tree and grid, and the ECO stages' routing with every other wire held.
 - ``2026-12-23-eco-function.rst``: the late ECO's list selector function on
   the top-level testbench, frozen and patched RTL (no flow run).
+- ``2026-12-24-clock-tree.rst``: clock arrival and skew of the current
+  layouts at every level and corner, the partitions' pins and the SRAMs.
 
 Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
 pass, with the frozen RTL (run record "Third pass"): slack is the flow's
