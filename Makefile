@@ -258,17 +258,25 @@ $(LEVELS:%=handoff-%): handoff-%:
 # fast corners
 SIGNOFF_FULL := build/signoff-full
 FLAT := build/flat
+FLAT_ECO := build/flat-eco
 
-.PHONY: flat-timing
-flat-timing:
-	mkdir -p $(FLAT)
+flat_timing = mkdir -p $(1) && \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_RUNS=$(SIGNOFF_FULL) FLAT_SDC=constraints/garonne_gcd.sdc \
-	    FLAT_REPORT=$(FLAT)/$$mode-$$corner.txt FLOW_HOME=$(FLOW_HOME) \
-	    sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$$mode-$$corner.log 2>&1 || exit 1; \
+	    FLAT_ROW_RUN=$(2) FLAT_TOP_RUN=$(3) FLAT_REPORT=$(1)/$$mode-$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $(1)/$$mode-$$corner.log 2>&1 || \
+	    { tail -n 3 $(1)/$$mode-$$corner.log; exit 1; }; \
 	  done; \
 	done
+
+.PHONY: flat-timing flat-timing-eco
+flat-timing:
+	$(call flat_timing,$(FLAT),gcd_row,garonne_gcd)
+
+# The late ECO's row in all four places, under the top's ECO run
+flat-timing-eco:
+	$(call flat_timing,$(FLAT_ECO),gcd_row_eco,garonne_gcd_eco)
 
 # Clock arrival and skew from the same runs, at SS, TT and FF, in
 # build/clock-tree/LEVEL-CORNER.txt

@@ -4,7 +4,10 @@
 # shift), FLAT_CORNER (slow or fast), FLAT_RUNS (the folder that holds each
 # level's sign-off run: LEVEL/layout/final.v and LEVEL/parasitics/SS.spef or FF.spef)
 # and FLAT_REPORT (the report file); FLAT_PARTITIONS names the partition
-# instances (default u_row0 to u_row3 and u_outer).
+# instances (default u_row0 to u_row3 and u_outer). FLAT_ROW_RUN and
+# FLAT_TOP_RUN name the row's and the top's run folders in FLAT_RUNS
+# (default gcd_row and garonne_gcd; gcd_row_eco and garonne_gcd_eco for the
+# late ECO).
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -32,14 +35,27 @@ foreach sram {fakeram_256x64 fakeram7_64x28 fakeram7_128x64} {
 }
 
 # Netlists and parasitics, each partition instance with its own copy
-foreach level {gcd_row gcd_outer garonne_gcd} {
-  read_verilog $runs/$level/layout/final.v
+set row_run gcd_row
+if {[info exists ::env(FLAT_ROW_RUN)]} {
+  set row_run $::env(FLAT_ROW_RUN)
+}
+set top_run garonne_gcd
+if {[info exists ::env(FLAT_TOP_RUN)]} {
+  set top_run $::env(FLAT_TOP_RUN)
+}
+foreach folder [list $row_run gcd_outer $top_run] {
+  foreach file [list layout/final.v parasitics/$process.spef] {
+    if {![file readable $runs/$folder/$file]} {
+      error "flat_timing: cannot read $runs/$folder/$file"
+    }
+  }
+  read_verilog $runs/$folder/layout/final.v
 }
 link_design garonne_gcd
 
-read_spef $runs/garonne_gcd/parasitics/$process.spef
+read_spef $runs/$top_run/parasitics/$process.spef
 foreach instance {u_row0 u_row1 u_row2 u_row3} {
-  read_spef -path $instance $runs/gcd_row/parasitics/$process.spef
+  read_spef -path $instance $runs/$row_run/parasitics/$process.spef
 }
 read_spef -path u_outer $runs/gcd_outer/parasitics/$process.spef
 
@@ -86,6 +102,7 @@ foreach key [array names ::clock_arrival::chosen] {
 # Results
 set out [open $report w]
 puts $out "flat timing: mode $mode, corner $corner"
+puts $out "runs: $runs/$top_run, $runs/$row_run (u_row0 to u_row3), $runs/gcd_outer"
 close $out
 report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report

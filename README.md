@@ -149,9 +149,11 @@ The flow, in `build/flow/`: `make LEVEL-STAGE` for each level (`gcd_row`,
 the content of its inputs changes, at a thread count pinned per level. `make handoff` builds every level and
 writes its hand-off views (next section). `make signoff-full` runs the full
 sign-off of every level and renews `runs/signoff.csv`, `make flat-timing`
-times the whole hierarchy in sta from those runs, `make clock-tree`
-writes each level's clock arrival and skew at SS, TT and FF into
-`build/clock-tree/`, and `make bumps` renews the top's IR feed points. `ABSTRACT_STAGE=5_1_grt` starts the top
+times the whole hierarchy in sta from those runs (`make flat-timing-eco`
+with the late ECO's row and top runs, into `build/flat-eco/`), `make
+clock-tree` writes each level's clock arrival and skew at SS, TT and FF
+into `build/clock-tree/` (`make clock-tree-eco` for the ECO's runs), and
+`make bumps` renews the top's IR feed points. `ABSTRACT_STAGE=5_1_grt` starts the top
 from the partitions' globally routed databases. Own checks:
 `scripts/check_slvt.py LEVEL`, `scripts/check_label_loop.py`,
 `scripts/scan_shift.py LEVEL`, `scripts/check_floorplan.py LEVEL`. Other
