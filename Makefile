@@ -435,6 +435,45 @@ eco-cases-frozen: eco-rtl
 # Late ECO on the routed row partition
 include flow/eco/eco.mk
 
+# Release: every level, the late ECO included, rebuilt to GDS and signed off,
+# then the project's own scripts
+# Every item runs whatever the others gave, with its output and exit status
+# in build/release. The sign-off recipes ignore the command's exit status, so
+# the summary reads each level's verdict from its report.json, and only one
+# written after this run's start counts.
+RELEASE := build/release
+RELEASE_MAKE = $(MAKE) -k --no-print-directory
+RELEASE_LEVELS := gcd_row gcd_outer garonne_gcd gcd_row_eco garonne_gcd_eco
+release_item = ( $(2) ) > $(RELEASE)/$(1).log 2>&1; echo $$? > $(RELEASE)/$(1).status
+
+RELEASE_ITEMS := build-signoff build-signoff-eco \
+  $(LEVELS:%=scan-%) scan-gcd_row_eco scan-garonne_gcd_eco fourstate \
+  $(LEVELS:%=slvt-%) slvt-gcd_row_eco $(LEVELS:%=floorplan-%) label-loop clock-tree clock-tree-eco
+
+.PHONY: signoff
+signoff:
+	rm -rf $(RELEASE)
+	mkdir -p $(RELEASE)
+	touch $(RELEASE)/start
+	$(call release_item,build-signoff,$(RELEASE_MAKE) signoff-full-garonne_gcd)
+	$(call release_item,build-signoff-eco,$(RELEASE_MAKE) signoff-full-garonne_gcd_eco)
+	$(foreach level,$(LEVELS),$(call release_item,scan-$(level),python3 scripts/scan_shift.py $(level));)
+	$(call release_item,scan-gcd_row_eco,python3 scripts/scan_shift.py gcd_row --netlist $(ECO_RESULTS)/6_final.v \
+	  --work build/checks/scan/gcd_row_eco)
+	$(call release_item,scan-garonne_gcd_eco,python3 scripts/scan_shift.py garonne_gcd --netlist $(ECO_TOP_RESULTS)/6_final.v \
+	  --partition gcd_row=$(ECO_RESULTS)/6_final.v --work build/checks/scan/garonne_gcd_eco)
+	$(call release_item,fourstate,scripts/fourstate.sh)
+	$(call release_item,flat-timing,$(RELEASE_MAKE) flat-timing)
+	$(call release_item,flat-timing-eco,$(RELEASE_MAKE) flat-timing-eco)
+	$(foreach level,$(LEVELS),$(call release_item,slvt-$(level),python3 scripts/check_slvt.py $(level));)
+	$(call release_item,slvt-gcd_row_eco,python3 scripts/check_slvt.py gcd_row --netlist $(ECO_RESULTS)/6_final.v)
+	$(foreach level,$(LEVELS),$(call release_item,floorplan-$(level),python3 scripts/check_floorplan.py $(level));)
+	$(call release_item,label-loop,scripts/bench.sh && python3 scripts/check_label_loop.py)
+	$(call release_item,clock-tree,$(RELEASE_MAKE) clock-tree)
+	$(call release_item,clock-tree-eco,$(RELEASE_MAKE) clock-tree-eco)
+	python3 scripts/release_summary.py $(RELEASE) $(RELEASE_ITEMS:%=--item %) \
+	  $(RELEASE_LEVELS:%=--signoff $(SIGNOFF_FULL)/%) --flat flat-timing=$(FLAT) --flat flat-timing-eco=$(FLAT_ECO)
+
 # A variable's value, for scripts
 print-%:
 	@echo '$($*)'
