@@ -66,6 +66,13 @@ The SRAM clock pins arrive 2 to 16 ps after the latest register.
 Top
 ---
 
+The report of the top at SS (``make clock-tree``, ``build/clock-tree/garonne_gcd-SS.txt``) opens::
+
+   clock tree of garonne_gcd at SS, func mode
+   run: build/signoff-full/garonne_gcd
+   gcd_row: build/signoff-full/gcd_row
+   gcd_outer: build/signoff-full/gcd_outer
+
 ``clk`` with the partitions flat, at SS:
 
 ===========  =========  =======  =======  =======  =====
