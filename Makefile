@@ -258,17 +258,50 @@ $(LEVELS:%=handoff-%): handoff-%:
 # fast corners
 SIGNOFF_FULL := build/signoff-full
 FLAT := build/flat
+FLAT_ECO := build/flat-eco
 
-.PHONY: flat-timing
-flat-timing:
-	mkdir -p $(FLAT)
+flat_timing = mkdir -p $(1) && \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_RUNS=$(SIGNOFF_FULL) FLAT_SDC=constraints/garonne_gcd.sdc \
-	    FLAT_REPORT=$(FLAT)/$$mode-$$corner.txt FLOW_HOME=$(FLOW_HOME) \
-	    sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$$mode-$$corner.log 2>&1 || exit 1; \
+	    FLAT_ROW_RUN=$(2) FLAT_TOP_RUN=$(3) FLAT_REPORT=$(1)/$$mode-$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $(1)/$$mode-$$corner.log 2>&1 || \
+	    { tail -n 3 $(1)/$$mode-$$corner.log; exit 1; }; \
 	  done; \
 	done
+
+.PHONY: flat-timing flat-timing-eco
+flat-timing:
+	$(call flat_timing,$(FLAT),gcd_row,garonne_gcd)
+
+# The late ECO's row in all four places, under the top's ECO run
+flat-timing-eco:
+	$(call flat_timing,$(FLAT_ECO),gcd_row_eco,garonne_gcd_eco)
+
+# Clock arrival and skew from the same runs, at SS, TT and FF, in
+# build/clock-tree/LEVEL-CORNER.txt
+CLOCK_TREE := build/clock-tree
+CLOCK_TREE_CORNERS := SS TT FF
+
+clock_tree = for corner in $(CLOCK_TREE_CORNERS); do \
+	  CLOCK_TREE_DESIGN=$(2) CLOCK_TREE_RUN=$(SIGNOFF_FULL)/$(3) CLOCK_TREE_ROW_RUN=$(SIGNOFF_FULL)/$(4) \
+	  CLOCK_TREE_OUTER_RUN=$(SIGNOFF_FULL)/gcd_outer CLOCK_TREE_CORNER=$$corner \
+	  CLOCK_TREE_REPORT=$(CLOCK_TREE)/$(1)-$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_splash -exit scripts/clock_tree.tcl > $(CLOCK_TREE)/$(1)-$$corner.log 2>&1 || \
+	  { grep '^clock_tree:' $(CLOCK_TREE)/$(1)-$$corner.log; exit 1; }; \
+	done
+
+.PHONY: clock-tree clock-tree-eco
+clock-tree:
+	mkdir -p $(CLOCK_TREE)
+	$(call clock_tree,gcd_row,gcd_row,gcd_row,gcd_row)
+	$(call clock_tree,gcd_outer,gcd_outer,gcd_outer,gcd_row)
+	$(call clock_tree,garonne_gcd,garonne_gcd,garonne_gcd,gcd_row)
+
+clock-tree-eco:
+	mkdir -p $(CLOCK_TREE)
+	$(call clock_tree,gcd_row_eco,gcd_row,gcd_row_eco,gcd_row_eco)
+	$(call clock_tree,garonne_gcd_eco,garonne_gcd,garonne_gcd_eco,gcd_row_eco)
 
 # Full sign-off of each level, partitions first. Each run renews its
 # level's figures in runs/signoff.csv, which is then committed.
@@ -401,6 +434,45 @@ eco-cases-frozen: eco-rtl
 
 # Late ECO on the routed row partition
 include flow/eco/eco.mk
+
+# Release: every level, the late ECO included, rebuilt to GDS and signed off,
+# then the project's own scripts
+# Every item runs whatever the others gave, with its output and exit status
+# in build/release. The sign-off recipes ignore the command's exit status, so
+# the summary reads each level's verdict from its report.json, and only one
+# written after this run's start counts.
+RELEASE := build/release
+RELEASE_MAKE = $(MAKE) -k --no-print-directory
+RELEASE_LEVELS := gcd_row gcd_outer garonne_gcd gcd_row_eco garonne_gcd_eco
+release_item = ( $(2) ) > $(RELEASE)/$(1).log 2>&1; echo $$? > $(RELEASE)/$(1).status
+
+RELEASE_ITEMS := build-signoff build-signoff-eco \
+  $(LEVELS:%=scan-%) scan-gcd_row_eco scan-garonne_gcd_eco fourstate \
+  $(LEVELS:%=slvt-%) slvt-gcd_row_eco $(LEVELS:%=floorplan-%) label-loop clock-tree clock-tree-eco
+
+.PHONY: signoff
+signoff:
+	rm -rf $(RELEASE)
+	mkdir -p $(RELEASE)
+	touch $(RELEASE)/start
+	$(call release_item,build-signoff,$(RELEASE_MAKE) signoff-full-garonne_gcd)
+	$(call release_item,build-signoff-eco,$(RELEASE_MAKE) signoff-full-garonne_gcd_eco)
+	$(foreach level,$(LEVELS),$(call release_item,scan-$(level),python3 scripts/scan_shift.py $(level));)
+	$(call release_item,scan-gcd_row_eco,python3 scripts/scan_shift.py gcd_row --netlist $(ECO_RESULTS)/6_final.v \
+	  --work build/checks/scan/gcd_row_eco)
+	$(call release_item,scan-garonne_gcd_eco,python3 scripts/scan_shift.py garonne_gcd --netlist $(ECO_TOP_RESULTS)/6_final.v \
+	  --partition gcd_row=$(ECO_RESULTS)/6_final.v --work build/checks/scan/garonne_gcd_eco)
+	$(call release_item,fourstate,scripts/fourstate.sh)
+	$(call release_item,flat-timing,$(RELEASE_MAKE) flat-timing)
+	$(call release_item,flat-timing-eco,$(RELEASE_MAKE) flat-timing-eco)
+	$(foreach level,$(LEVELS),$(call release_item,slvt-$(level),python3 scripts/check_slvt.py $(level));)
+	$(call release_item,slvt-gcd_row_eco,python3 scripts/check_slvt.py gcd_row --netlist $(ECO_RESULTS)/6_final.v)
+	$(foreach level,$(LEVELS),$(call release_item,floorplan-$(level),python3 scripts/check_floorplan.py $(level));)
+	$(call release_item,label-loop,scripts/bench.sh && python3 scripts/check_label_loop.py)
+	$(call release_item,clock-tree,$(RELEASE_MAKE) clock-tree)
+	$(call release_item,clock-tree-eco,$(RELEASE_MAKE) clock-tree-eco)
+	python3 scripts/release_summary.py $(RELEASE) $(RELEASE_ITEMS:%=--item %) \
+	  $(RELEASE_LEVELS:%=--signoff $(SIGNOFF_FULL)/%) --flat flat-timing=$(FLAT) --flat flat-timing-eco=$(FLAT_ECO)
 
 # A variable's value, for scripts
 print-%:
