@@ -17,6 +17,8 @@ ECO_NEW_CELLS (a file of the new cells' names), ECO_THREADS,
 ECO_SIGNAL_LAYERS (M2-M6), ECO_CLOCK_LAYERS.
 """
 import os
+import re
+import shutil
 import sys
 
 import odb
@@ -384,17 +386,50 @@ def main(source, source_def, nets_file, out, drc_report):
     # A kept wire on a pin that has lost its access points beside the new
     # cells stops the router once it rips that net up (DRT-1231, seen in the
     # third pass on a scan input), so such nets lose their wires first.
+    # Some such pins keep an access point here and still stop the router,
+    # so a run that stops on DRT-1231 starts again with those nets' wires
+    # gone too (ECO_NO_ACCESS names them), three times at most.
     design.evalTclString("pin_access")
     blocked = []
     for name in neighbours:
         net = block.findNet(name)
         if any(not iterm.getPrefAccessPoints() for iterm in net.getITerms()):
-            odb.dbWire.destroy(net.getWire())
             blocked.append(name)
+    no_access = out.replace(".odb", "_no_access.txt")
+    if os.environ.get("ECO_NO_ACCESS"):
+        blocked += [line.strip() for line in open(no_access) if line.strip() in neighbours]
+    for name in sorted(set(blocked)):
+        odb.dbWire.destroy(block.findNet(name).getWire())
     neighbours = sorted(set(neighbours) - set(blocked))
     touched = sorted(set(touched) | set(blocked))
-    print(f"route_nets: {len(blocked)} routed nets on pins without access points routed again")
-    design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1")
+    print(f"route_nets: {len(set(blocked))} routed nets on pins without access points routed again")
+
+    # The router's own lines are kept, since its error names the pin
+    route_log = drc_report + ".log"
+    message_file = drc_report + ".error"
+    design.evalTclString(f"set handle [open {message_file} w]\n"
+                         f"if {{[catch {{tee -file {route_log} "
+                         f"{{detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1}}}} message]}} "
+                         f"{{puts $handle $message}}\nclose $handle")
+    message = open(message_file).read()
+    pins = re.findall(r"Pin (\S+) does not have access point", open(route_log).read())
+    retry = int(os.environ.get("ECO_RETRY", "0"))
+    if pins and retry < 3:
+        with open(no_access, "a" if os.environ.get("ECO_NO_ACCESS") else "w") as handle:
+            for pin in pins:
+                inst_name, _, term_name = pin.rpartition("/")
+                inst = block.findInst(inst_name) or block.findInst(inst_name.replace("\\", ""))
+                if inst is None:
+                    sys.exit(f"route_nets: no instance of {pin}")
+                handle.write(inst.findITerm(term_name).getNet().getName() + "\n")
+        print(f"route_nets: DRT-1231 on {', '.join(pins)}; starting again")
+        sys.stdout.flush()
+        os.environ["ECO_NO_ACCESS"] = "1"
+        os.environ["ECO_RETRY"] = str(retry + 1)
+        openroad_exe = shutil.which("openroad")
+        os.execv(openroad_exe, [openroad_exe, "-python", "-no_init", "-no_splash", "-exit"] + sys.argv[:6])
+    if message.strip():
+        sys.exit(f"route_nets: detailed routing stopped: {message.strip()}")
     count_file = drc_report + ".count"
     design.evalTclString(f"set handle [open {count_file} w]; puts $handle [detailed_route_num_drvs]; close $handle")
     count = open(count_file).read().strip()
