@@ -39,6 +39,12 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-23 route-d  gcd_outer    detailed  --          --       --       --    0         0       23,946  7,779
 2026-12-23 grt-d    garonne_gcd  grt       met         +8.0     0        met   0         --      top     91,728
 2026-12-23 route-d  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
+2026-12-23 eco-a    gcd_row      eco       --          --       --       --    --        551     --      13,624
+2026-12-24 eco-b    gcd_row      eco       --          --       --       --    --        1,727   --      13,624
+2026-12-24 eco-c    gcd_row      eco       --          --       --       --    --        2,105   --      13,624
+2026-12-24 eco-d    gcd_row      eco       --          --       --       --    --        2,045   --      13,624
+2026-12-24 eco-e    gcd_row      eco       --          --       --       --    --        1,915   --      13,624
+2026-12-24 eco-f    gcd_row      eco       --          --       --       --    --        1,947   --      13,624
 ==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -74,9 +80,16 @@ Records
   tree and grid, and the ECO stages' routing with every other wire held.
 - ``2026-12-23-eco-function.rst``: the late ECO's list selector function on
   the top-level testbench, frozen and patched RTL (no flow run).
+- ``2026-12-24-late-eco.rst``: routing of the late ECO's nets on the row,
+  held and kept wires (no trial ended).
 
 Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
 pass, with the frozen RTL (run record "Third pass"): slack is the flow's
 clock slack at global route, in-to-register included, after its hold
 repair. The top's grt-c is from the partitions' globally routed views.
 
+The eco rows are the late ECO's routing trials on the row (run record
+"Late ECO: routing of the row partition's changed nets"). DRC is the
+router's count after its last finished pass. None of them ended: eco-a
+was stopped after eleven passes, and the others stopped on DRT-1231 in
+their third pass.
