@@ -69,6 +69,7 @@ region of the touched nets      2,603   22,195  22,423  2       6,078, 2,105    
 and nets over new cells         3,909   30,283  13,029  2       7,296, 2,045        13 to 14
 and pins without access points  4,108   30,084  13,029  2       7,562, 1,915        13 to 15
 and net6263 (restart)           4,109   30,083  13,029  2       7,562, 1,947        13 to 16
+and nets beside new cells       5,852   30,041  11,329  2       7,040, 1,665        14 to 17
 ==============================  ======  ======  ======  ======  ==================  ========
 
 Every trial with kept routed wires stopped in its third pass on DRT-1231.
@@ -95,20 +96,71 @@ routed with no marker and passes sign-off, reports 74 markers in the ECO's
 region (50 of them end-of-line keep-out), so part of these classes may
 come from reading back finished wires rather than from the ECO.
 
+Nets beside the new cells
+-------------------------
+
+The seventh trial (eco-g) tested the reading that the new cells take the
+pin access of the cells beside them. The routing step now also routes
+again every net on a pin of a standard cell within 1 um of a new cell. The
+edit step has read the flow's cell list since the top's routing ECO, and
+now adds 1,739 cells and leaves 2,578 nets without wires. The step's lines
+read::
+
+   cells added 1739, removed 1541, start cells moved 0, nets to route 2578
+   route_nets: 1753 nets on pins of 3050 cells within 1 um of a new cell routed again (82 of them clock nets)
+   route_nets: 5654 nets to route (1323 of them over new cells, 1753 beside them), 30239 routed nets in their region, 11329 nets held as special wires
+   route_nets: 198 routed nets on pins without access points routed again
+
+That makes 5,852 nets to route before any kept neighbour that the router
+moves is counted, so this method cannot meet the ECO's own target of at
+most 5,000 rerouted nets (``nets_rerouted``). The trial ran at 6 threads
+beside other routing runs (a load of about 21 on 15 cores). Reading the
+DEF and pin access took about 8 minutes, the first pass 14 and the second
+17. After the second pass the router read::
+
+   [INFO DRT-0199]   Number of violations = 1665.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+   CutSpcTbl            0      0      0      0     18      0     19      0      3
+   EOL                  0     63      0     33      0     18      0      3      0
+   Metal Spacing      126    198      0    119      0     28      0      6      0
+   Recheck              2     64      0     42      0      5      0      0      0
+   Short                0     77      3     37      0     31      0      3      0
+   eolKeepOut           0    546      0    112      0     97      0     12      0
+
+That is the lowest count after two passes of any trial with kept wires,
+but M1 Metal Spacing and M2 end-of-line keep-out stayed about where they
+were. The third pass reached 1,490 markers at 60% and then stopped on the
+pin that had stopped the fourth and fifth trials::
+
+   [ERROR DRT-1231] Pin g_lane\[2\].u_lane/out_label\[3\]$_DFF_P_/SI does not have access point
+
+The restart with ``net6263`` routed again had begun when the trial was
+stopped, 47 minutes into the routing step. Measured on the edited
+database, that scan flop lies 7.4 um from the nearest new cell, and the
+scan enable pin that stopped the sixth trial
+(``u_ctrl/u_record/g_key[5].key1_q[5]$_DFF_P_/SE``, net4028) lies 33 um
+north of the new cells. Only the first pin (the D input of
+``syndrome_lrb_w[6]``) sits beside a new cell, and its net is now routed
+again. So the neighbours' pin access is not the main cause. A kept wire's
+pin can lose its access point wherever the router tears that wire up, and
+the check after pin access does not find such pins in advance. Routing
+the whole region from guides, or finding why the router drops these
+pins' access points, is still to be tried.
+
 Results
 -------
 
-=====================  =============================  ==========================
+=====================  =============================  ==================================
 item                   frozen                         after the ECO
-=====================  =============================  ==========================
-cells added            --                             1,738
+=====================  =============================  ==================================
+cells added            --                             1,739
 cells removed          --                             1,541
 start cells moved      --                             0
-nets routed again      --                             4,108 to route, not done
+nets routed again      --                             5,852 to route (eco-g), not done
 setup (flow)           +12.0 ps                       not measured
 hold (flow)            +7.3 ps                        not measured
-router markers         0                              1,915 after two passes
-=====================  =============================  ==========================
+router markers         0                              1,665 after two passes (eco-g)
+=====================  =============================  ==================================
 
 Not run: a routing trial that ends, the ECO's fill and timing step, its
 final stage, GDS and views (``gcd_row_eco-final``,

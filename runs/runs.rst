@@ -45,6 +45,7 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-24 eco-d    gcd_row      eco       --          --       --       --    --        2,045   --      13,624
 2026-12-24 eco-e    gcd_row      eco       --          --       --       --    --        1,915   --      13,624
 2026-12-24 eco-f    gcd_row      eco       --          --       --       --    --        1,947   --      13,624
+2026-12-24 eco-g    gcd_row      eco       --          --       --       --    --        1,665   --      13,624
 ==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
