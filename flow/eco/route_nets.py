@@ -6,8 +6,8 @@ SOURCE holds the routed design after the ECO's edits, with the touched nets
 (named in NETS, one a line) left without wires, as a database and as DEF.
 A scratch copy is read from the DEF (the router's pin access crashed on a
 copy read from the database, in dbITerm::setAccessPoint). In it the touched
-nets, the nets whose wires cover a new cell and every net on a pin of a
-cell within 1 um of a new cell are routed from their guides. The other nets with a wire in the ECO's region keep it as a routed
+nets, and the nets whose wires cover a new cell, are routed from their
+guides. The other nets with a wire in the ECO's region keep it as a routed
 wire, which the router checks against every rule and may move, and the nets
 beyond the region are held as special wires, which it routes around. Every
 net whose wires changed is copied into a second copy of SOURCE, whose other
@@ -174,37 +174,6 @@ def covers(found, tiles):
                     if x1 < rx2 and rx1 < x2 and y1 < ry2 and ry1 < y2:
                         return True
     return False
-
-
-# Cells whose pin access the new cells can take
-NEAR = 1000
-
-
-def near_new_cells(block, path):
-    """Standard cells other than the new ones within 1 um of a new cell."""
-    names = set(open(path).read().split()) if path else set()
-    tiles = {}
-    for name in names:
-        box = block.findInst(name).getBBox()
-        rect = (box.xMin() - NEAR, box.yMin() - NEAR, box.xMax() + NEAR, box.yMax() + NEAR)
-        for tx in range(rect[0] // TILE, rect[2] // TILE + 1):
-            for ty in range(rect[1] // TILE, rect[3] // TILE + 1):
-                tiles.setdefault((tx, ty), []).append(rect)
-    found = []
-    for inst in block.getInsts():
-        if inst.getName() in names or inst.getMaster().isBlock():
-            continue
-        box = inst.getBBox()
-        x1, y1, x2, y2 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
-        hit = False
-        for tx in range(x1 // TILE, x2 // TILE + 1):
-            for ty in range(y1 // TILE, y2 // TILE + 1):
-                for rx1, ry1, rx2, ry2 in tiles.get((tx, ty), ()):
-                    if x1 < rx2 and rx1 < x2 and y1 < ry2 and ry1 < y2:
-                        hit = True
-        if hit:
-            found.append(inst)
-    return found
 
 
 def inside(found, squares):
@@ -379,28 +348,6 @@ def main(source, source_def, nets_file, out, drc_report):
             odb.dbWire.destroy(net.getWire())
             released.append(net.getName())
     touched = sorted(set(touched) | set(released))
-
-    # Every net on a pin of a cell beside the new cells is routed again too.
-    # Kept as routed wires, these nets stopped the router in its third pass
-    # with DRT-1231 on one pin after another: the new cells had taken the
-    # access that the kept wire relied on.
-    known = set(touched)
-    near_cells = near_new_cells(block, os.environ.get("ECO_NEW_CELLS", ""))
-    near = []
-    for inst in near_cells:
-        for iterm in inst.getITerms():
-            net = iterm.getNet()
-            if net is None or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-                continue
-            if net.getName() in known or net.getWire() is None:
-                continue
-            odb.dbWire.destroy(net.getWire())
-            known.add(net.getName())
-            near.append(net.getName())
-    clocks = sum(1 for name in near if block.findNet(name).getSigType() == "CLOCK")
-    print(f"route_nets: {len(near)} nets on pins of {len(near_cells)} cells within 1 um of a new cell "
-          f"routed again ({clocks} of them clock nets)")
-    touched = sorted(known)
     squares = cell_squares(target, os.environ.get("ECO_NEW_CELLS", ""), MARGIN)
     for name in touched:
         for guide in target.findNet(name).getGuides():
@@ -417,8 +364,7 @@ def main(source, source_def, nets_file, out, drc_report):
             continue
         hold(net)
         held += 1
-    print(f"route_nets: {len(touched)} nets to route ({len(released)} of them over new cells, "
-          f"{len(near)} beside them), "
+    print(f"route_nets: {len(touched)} nets to route ({len(released)} of them over new cells), "
           f"{len(neighbours)} routed nets in their region, {held} nets held as special wires")
 
     # DEF carries no guides: the touched nets' come from the edit step's
