@@ -147,6 +147,13 @@ the check after pin access does not find such pins in advance. Routing
 the whole region from guides, or finding why the router drops these
 pins' access points, is still to be tried.
 
+The release of the neighbours' nets was taken back out of
+``flow/eco/route_nets.py`` after this trial, since it did not stop the
+DRT-1231 halts and it routes more nets than the ECO's goal allows. The
+committed step is that of trial f (nearby wires kept, restart on DRT-1231),
+which routed the top's fifth routing ECO to no marker (run record "Top,
+fifth layout").
+
 Results
 -------
 

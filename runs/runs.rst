@@ -39,6 +39,9 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-23 route-d  gcd_outer    detailed  --          --       --       --    0         0       23,946  7,779
 2026-12-23 grt-d    garonne_gcd  grt       met         +8.0     0        met   0         --      top     91,728
 2026-12-23 route-d  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
+2026-12-24 grt-e    garonne_gcd  grt       met         +3.6     0        met   0         --      top     91,728
+2026-12-24 route-e  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
+2026-12-24 eco-e    garonne_gcd  eco       --          +2.7     0        +4.3  --        0       top     91,728
 2026-12-23 eco-a    gcd_row      eco       --          --       --       --    --        551     --      13,624
 2026-12-24 eco-b    gcd_row      eco       --          --       --       --    --        1,727   --      13,624
 2026-12-24 eco-c    gcd_row      eco       --          --       --       --    --        2,105   --      13,624
@@ -66,6 +69,11 @@ in detailed placement. From grt-e on, slack and hold are the flow's at
 global route (hold against its 10 ps margin) and DRC the router's count
 after its last pass.
 
+Run eco-e of the top is its routing ECO: slack and hold are the flow's on
+extracted parasitics after it, with the port budgets' reference register
+chosen on them, and DRC the router's count. Its full sign-off run read the
+same +2.7 ps setup and +4.3 ps hold (``runs/signoff.csv``).
+
 Records
 -------
 
@@ -83,6 +91,9 @@ Records
   the top-level testbench, frozen and patched RTL (no flow run).
 - ``2026-12-24-clock-tree.rst``: clock arrival and skew of the current
   layouts at every level and corner, the partitions' pins and the SRAMs.
+- ``2026-12-24-top-fifth.rst``: the top's fifth layout, the egress reset
+  path, the added clock buffers, the port reference register in the
+  routing ECO, the grid's M8 and M9, and its full sign-off.
 - ``2026-12-24-late-eco.rst``: routing of the late ECO's nets on the row,
   held and kept wires (no trial ended).
 

@@ -19,40 +19,40 @@ the south edge, pins of the partition on the east edge, square at 56%
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.rst` and the run records in
-`runs/` (the latest: `runs/2026-12-23-closure.rst`). Current layouts: the
-fifth of `gcd_row`, the fourth of `gcd_outer` and of the top, built by the
-flow in one clean build folder at commit `0337f39` and the commits before
-it that the record names; the top was laid out on the fourth row layout's
-views (same LEF), and its final stage and sign-off read the fifth's. The
-full sign-off runs are recorded in `runs/signoff.csv`. Slack is sign-off's
-with OCV and uncertainty. `gcd_row` and `gcd_outer` are signed off (SIGNOFF
-PASS); the top is not.
+`runs/` (the latest: `runs/2026-12-24-top-fifth.rst`). Current layouts: the
+fifth of `gcd_row` and the fourth of `gcd_outer` (flow at commit `0337f39`,
+run record "Closure"), and the fifth of the top, built in the same build
+folder on those partitions' final views by the flow at commit `4ea9846`
+(its routing ECO at `1cea124`, as the record says). The full sign-off runs
+are recorded in `runs/signoff.csv`. Slack is sign-off's with OCV and
+uncertainty. `gcd_row` and `gcd_outer` are signed off (SIGNOFF PASS); the
+top is not.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at most 1,024 cycles a codeword | 920 cycles | bench run `test=workload` (`FIGURE codeword_cycles`) |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +12.0 ps, gcd_outer +55.4 ps; top: internal paths met, -49.9 ps at the `hs_valid` output (pending) | full sign-off runs |
-| hold | met at every corner | gcd_row +7.3 ps, gcd_outer +8.3 ps; top -12.7 ps at FF on 13 inputs from `hs_ready` (pending) | same runs |
-| clock slew | 60 ps at TT | gcd_row 25.1 ps, gcd_outer 30.3 ps; top met | same runs |
-| port-register skew | 5% of the period or 30 ps | partitions met; top 70.3 ps at `u_egress.unit_rst_n` (pending) | same runs |
-| slew, capacitance | Liberty and SDC limits | partitions: no pin over; top: 22 slew pins at SS, worst 346 ps (pending) | same runs |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +12.0 ps, gcd_outer +55.4 ps, top +2.7 ps | full sign-off runs |
+| hold | met at every corner | gcd_row +7.3 ps, gcd_outer +8.3 ps, top +4.3 ps (FF) | same runs |
+| clock slew | 60 ps at TT | gcd_row 25.1 ps, gcd_outer 30.3 ps, top 28.9 ps | same runs |
+| port-register skew | 5% of the period or 30 ps | partitions met; top 79.5 ps at SS, 47 of 175 port registers over, the read merge's (pending) | same runs |
+| slew, capacitance | Liberty and SDC limits | no pin over at any level | same runs |
 | label loop | at most 5 cycles each way | 2 cycles forward, 2 back | bench monitor (`FIGURE label_forward_cycles`, `reliability_return_cycles`), `scripts/check_label_loop.py` |
 | gcd_row size | 44,000 cells in its limits (first estimate 22,000) | 41,977 cells synthesized, 47,133 placed | third layouts: flow synthesis of the frozen RTL as sign-off counts it, and the final netlist (run f) |
 | gcd_outer size | 38,000 cells in its limits (first estimate 19,000) | 23,946 synthesized, 26,103 placed | the same, run c |
-| top's own logic | 22,000 cells in its limits (first estimate 11,000) | 9,716 synthesized | top full sign-off run (fourth layout) |
+| top's own logic | 22,000 cells in its limits (first estimate 11,000) | 9,716 synthesized, 14,382 placed | top full sign-off run (fifth layout) |
 | whole design | about 118,000 placed cells (first estimate) | 201,579 synthesized, 229,174 placed | the rows above, the row partition four times (third layouts) |
 | starting utilization | 56% in both partitions | 56.1% and 56.0% in the frozen outlines | `flow/*/outline.mk`, specification section "RTL freeze" |
 | die area | fixed at RTL freeze | 145 x 632.61 um = 91,728 um2, at every level's goal | specification section "RTL freeze", sign-off goals |
-| routing | no overflow, no DRC marker | no overflow; partitions 0 markers; top 7 M3 corner-spacing markers on nets of its routing ECO (pending) | full sign-off runs |
-| DRC, LVS | clean | partitions clean; top LVS clean, DRC the same 7 markers (pending) | full sign-off runs |
-| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_row 0.99%, gcd_outer 0.47%; top 2.60% (VDD), 2.69% (VSS) at the row partitions' pins (pending) | full sign-off runs |
-| power | (figure only) | gcd_row 19.9 mW, gcd_outer 10.8 mW, top 102.0 mW (100 mW of it the SRAM macros' figure) on the bench workload | full sign-off runs |
-| SLVT share | at most 28% of cells per level | 0.60% row (280 of 47,038), 0.42% outer, 0.69% top, final netlists of the current layouts | `scripts/check_slvt.py` |
+| routing | no overflow, no DRC marker | no overflow; partitions 0 markers; top 36 corner-spacing markers (M3 and M2), each on a net of its routing ECO (pending) | full sign-off runs |
+| DRC, LVS | clean | partitions clean; top LVS clean, DRC the same markers (28 M3.S.6, 5 M2.S.6, pending) | full sign-off runs |
+| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_row 0.99%, gcd_outer 0.47%, top 0.98% (VDD) and 0.97% (VSS) | full sign-off runs |
+| power | (figure only) | gcd_row 19.9 mW, gcd_outer 10.8 mW, top 101.9 mW (100 mW of it the SRAM macros' figure) on the bench workload | full sign-off runs |
+| SLVT share | at most 28% of cells per level | 0.60% row (280 of 47,038), 0.42% outer, 0.83% top (119 of 14,382), final netlists of the current layouts | `scripts/check_slvt.py` |
 | channels | at most 10 um | 5 um, no cells | `scripts/check_floorplan.py` |
 | coverage | 90% of lines and branches | every level passes sign-off's coverage check | `signoff run` at each level, in CI |
 | mutants | sign-off's bars | pass at every level | full sign-off runs |
 | scan | every flop on a chain, chains shift | every level's final netlist of the current layouts shifts | `scripts/scan_shift.py` |
-| flat timing | as each level | shift met; func: setup -49.8 ps at SS (`hs_valid`), hold -4.5 ps at SS and -12.7 ps at FF (from `hs_ready`), the top's own misses (pending) | `make flat-timing`, `runs/flat/fourth-pass` |
+| flat timing | as each level | met in both modes at SS and FF: func setup +2.7 ps and hold +22.3 ps at SS, hold +2.6 ps at FF | `make flat-timing`, `runs/flat/fifth-pass` |
 
 The design is about twice its first estimate of 118,000 placed cells. The
 lanes are larger than planned (5,652 cells alone against 3,500), the flow
@@ -70,7 +70,8 @@ accepts (run record "Lane count: the workload at three lanes").
 RTL freeze is declared (specification, section "RTL freeze", from commit
 `d94ba1f`), with one post-freeze change with its report (every unit's
 reset register at the top kept through synthesis). Not signed off: the top
-misses; the late ECO is not routed yet.
+misses port skew and has routing-ECO markers; the late ECO is not routed
+yet, so release 1.0 has not been made.
 
 Closed: the specification, interface and design review table; the
 reference model and its vectors; the RTL at full size with all 16 SRAM
@@ -80,27 +81,35 @@ mutants at every level; constraints for both modes; every level through
 GDS with a full sign-off run. `gcd_row` (fifth layout) and `gcd_outer`
 (fourth) give SIGNOFF PASS: the M4 marker of both (stacked SRAMs flush, so
 the upper's lowest pin stood 48 nm from the lower's wide obstruction) and
-the row's SRAM clock leaf are fixed. The top's clock slew, its setup
-inside, its macros, LVS and levels pass. The ECO stages now keep every
-untouched wire (run record "Closure": extraction had rewritten the
-database's wires, which was behind the routing markers by the hundred
-thousand), and the top's routing ECO repaired hold with it. The
-hand-off views build for the partitions (`make handoff`).
+the row's SRAM clock leaf are fixed. The top's fifth layout passes setup
+(+2.7 ps) and hold (+4.3 ps) in both modes at every corner, slew and load,
+clock slew, IR drop (0.98%, with M8 and M9 at four times the density),
+macros, LVS and levels: the egress's reset register now stands beside the
+gate of `hs_valid` with that gate on its own net, the routing ECO picks the
+port budgets' reference register on extracted parasitics as sign-off does,
+and it repairs slew on them with the flow's cell list (run record "Top,
+fifth layout"). Flat timing passes in both modes at SS and FF. The
+hand-off views build for every level (`make handoff`), the top's from its
+fifth layout. `make signoff` is the release command (below).
 
 Open (each in `signoff/pending`):
 
-- The top: the egress's kept reset register was placed in the middle of
-  the column, 350 um from its port, and clocked 70 ps late: setup -49.9 ps
-  at `hs_valid` and port skew; hold -12.7 ps at FF from `hs_ready` into the
-  egress; 22 slew pins; IR 2.6% at the partitions' pins; 7 M3
-  corner-spacing markers left by the routing ECO's scratch router.
-- Flat timing on the current layouts, with port budgets from the top's own
-  registers: the same egress misses as the top's run; shift passes.
+- The top's port skew: 79.5 ps at SS against 58.8 ps, 47 of 175 port
+  registers over, the worst in the read merge, whose leaves hang under one
+  net that the top's clock hook loaded with buffers that it moved from
+  farther nets (17 loads over 118 um).
+- The top's 36 corner-spacing markers (33 at DRC): each lies between a net
+  that the routing ECO routed or moved and one that it did not, since its
+  detailed routing runs in a scratch copy and does not keep that spacing
+  to wires outside the run.
 - The late ECO: the patch, its cases (failing on the frozen RTL, passing on
-  the patched one), the cone patch of the routed row (216 registers, 1,738
+  the patched one), the cone patch of the routed row (216 registers, 1,739
   cells added, 1,541 removed, no start cell moved) and its sign-off
-  configuration are in place; its routing was still running at this
-  commit, so no ECO database, sign-off, hand-off or release 1.0 exists yet.
+  configuration are in place, but its routing has not converged in seven
+  trials (run record "Late ECO: routing of the row partition's changed
+  nets"): held wires left 551 markers after eleven passes, and every trial
+  that keeps nearby wires routable stopped on DRT-1231 in its third pass. So no ECO database, ECO sign-off, top
+  with the ECO row, flat timing with it or release 1.0 exists yet.
 - `N_LANES` 3 is outside the row control's range, so "4 is the fewest
   lanes that meet 1,024 cycles" rests on estimates (run record "Lane count").
 - The outer partition keeps row reliabilities only as erasure-candidate
@@ -145,7 +154,7 @@ at every level with mutants at the top, `signoff run --early` at every level,
 The flow, in `build/flow/`: `make LEVEL-STAGE` for each level (`gcd_row`,
 `gcd_outer`, `garonne_gcd`) and stage (`synth`, `floorplan`,
 `global_place`, `place`, `cts`, `grt`, `route`, `eco` for the levels in
-`ECO_LEVELS` (none yet), `final`), each redone when
+`ECO_LEVELS` (the top), `final`), each redone when
 the content of its inputs changes, at a thread count pinned per level. `make handoff` builds every level and
 writes its hand-off views (next section). `make signoff-full` runs the full
 sign-off of every level and renews `runs/signoff.csv`, `make flat-timing`
@@ -213,9 +222,8 @@ final databases (`HANDOFF_WORK` pointed at it). The port budgets read
 823 ps in func and 4 ns in shift at every port but the clock, as the
 partitions' SDC sets them, and the pin order of each agrees with its final
 LEF (551 pins of `gcd_row` and 249 of `gcd_outer`, all on M4 on the east
-edge). The top's views have not been written yet, since its final
-database was not built. The budget table reader was tried on the top's SDC
-as read on its synthesized netlist. The top's flow configuration loads the
-partitions' timing views at SS and FF but not at TT, so the top's typical
-model will have no arcs for paths that end in a partition, such as those
-of the scan ports of chains 0 to 4.
+edge). The top's views were written from its fifth layout in the build
+folder of that layout (`make handoff-garonne_gcd`): 189 signal and clock
+ports in each budget table and in the pin order, with 590 ps outside the
+block at the `hs_` ports, as the top's SDC sets them. They were not read
+back by another tool.
