@@ -79,6 +79,8 @@ ECO_LEFS_garonne_gcd := $(ECO_PLATFORM_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fa
 # final stage: hold is repaired on extracted parasitics at the slow and fast
 # corners together, and only the new cells' nets are routed again.
 ECO_LEVELS := garonne_gcd
+# Levels whose routing ECO routes every signal net again (see flow/hooks/eco.tcl)
+ECO_REROUTE_ALL_garonne_gcd := 1
 FINAL_INPUTS := $(wildcard flow/hooks/*final*.tcl)
 
 ROW_RTL := $(call rtl_of,row)
@@ -144,7 +146,7 @@ $$($(1)_ECO): $$($(1)_ROUTE)
 	  cp $(call results,$(1))/5_route.sdc $(call results,$(1))/5_route_pre_eco.sdc; }
 	$$(call flow,$(1)) ECO_SOURCE=5_route_pre_eco.odb ECO_SDC=5_route_pre_eco.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco_extract.log | grep -qx 'eco: done'
-	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),0) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco.log | grep -qx 'eco: done'
 	ECO_LEFS='$$(ECO_LEFS_$(1))' ECO_NEW_CELLS=$(call results,$(1))/5_4_eco_cells.txt ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-$$(ECO_TOP_LAYER_$(1)) ECO_CLOCK_LAYERS=$$(ECO_CLOCK_LAYERS_$(1)) \
 	  openroad -python -no_init -no_splash -exit flow/eco/route_nets.py $(call results,$(1))/5_4_eco_unrouted.odb \

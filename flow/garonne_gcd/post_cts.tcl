@@ -125,9 +125,10 @@ proc driver_distance {net x y} {
   return 1e18
 }
 
-proc hang_added_buffers {gain_um} {
+proc hang_added_buffers {gain_um reach_um} {
   set block [ord::get_db_block]
   set gain [expr {$gain_um * [$block getDbUnitsPerMicron]}]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
   set levels [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -152,7 +153,7 @@ proc hang_added_buffers {gain_um} {
         set best_distance $distance
       }
     }
-    if {$best ne $trunk && $own_distance - $best_distance > $gain} {
+    if {$best ne $trunk && $own_distance - $best_distance > $gain && $best_distance <= $reach} {
       $input disconnect
       $input connect $best
       incr moved
@@ -162,7 +163,11 @@ proc hang_added_buffers {gain_um} {
   puts "post_cts: $moved added clock buffers moved to a nearer net of their depth"
 }
 
-hang_added_buffers 30
+# A move must also end within 30 um of the new driver. In the fifth layout
+# moves of 70 to 120 um loaded clknet_3_4_1_clk_regs with 8 buffers (17
+# loads over 118 um), and every leaf under it arrived late: port skew
+# 79.5 ps at SS, 47 of 175 port registers over.
+hang_added_buffers 30 30
 
 estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 30

@@ -111,6 +111,19 @@ if {!$repair && !$repair_drv && [dict size $marker_nets] == 0} {
 
   # Nets of every new cell, and the marker nets, get new guides
   set touched $marker_nets
+
+  # With ECO_REROUTE_ALL every signal net is routed again from new guides.
+  # The scratch router does not keep corner-to-corner spacing to the wires
+  # that it holds, and the top's fifth routing ECO left 36 such markers, each
+  # between a net that it routed and a held one. A level whose wires nothing
+  # freezes can take the whole detailed route again instead.
+  if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
   set added 0
   foreach inst [$block getInsts] {
     if {[dict exists $status [$inst getName]]} {
