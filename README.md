@@ -102,6 +102,9 @@ Open (each in `signoff/pending`):
   that the routing ECO routed or moved and one that it did not, since its
   detailed routing runs in a scratch copy and does not keep that spacing
   to wires outside the run.
+- A sixth top layout with a fix for each of the two items above (commit
+  `00499b5`: short clock-buffer moves only, and the top's routing ECO
+  routes every signal net again) had not finished at this commit.
 - The late ECO: the patch, its cases (failing on the frozen RTL, passing on
   the patched one), the cone patch of the routed row (216 registers, 1,739
   cells added, 1,541 removed, no start cell moved) and its sign-off
