@@ -112,6 +112,122 @@ def shapes(wire):
     return found
 
 
+def nodes(wire):
+    """Via centres, on both of their layers, and segment ends of a routed wire: (layer name, x, y)."""
+    found = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    points = {}
+    layer = None
+    point = None
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                      odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            point = points[decoder.getJunctionValue()] if opcode == odb.dbWireDecoder.JUNCTION else None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = tuple(decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2])
+            found.add((layer.getName(),) + point)
+            points[decoder.getJunctionId()] = point
+        elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            for end in (via.getBottomLayer(), via.getTopLayer()):
+                found.add((end.getName(),) + point)
+            points[decoder.getJunctionId()] = point
+            layer = via.getTopLayer() if layer.getName() == via.getBottomLayer().getName() else via.getBottomLayer()
+        opcode = decoder.next()
+    return found
+
+
+def pin_boxes(iterm):
+    """An instance pin's shapes in the block, as (layer name, x1, y1, x2, y2)."""
+    transform = iterm.getInst().getTransform()
+    boxes = []
+    for mpin in iterm.getMTerm().getMPins():
+        for box in mpin.getGeometry():
+            if box.getTechLayer() is None:
+                continue
+            low = odb.Point(box.xMin(), box.yMin())
+            high = odb.Point(box.xMax(), box.yMax())
+            transform.apply(low)
+            transform.apply(high)
+            boxes.append((box.getTechLayer().getName(), min(low.x(), high.x()), min(low.y(), high.y()),
+                          max(low.x(), high.x()), max(low.y(), high.y())))
+    return boxes
+
+
+def pin_key(mpin):
+    return (mpin.getMTerm().getMaster().getName(), mpin.getMTerm().getName(), mpin.getId())
+
+
+def access_classes(block):
+    """Every access point of each master pin and pin access index.
+
+    The binding gives an instance pin only its preferred access points, and
+    the rest only as the block's list. There the points of one master pin
+    come in one run of ids, index after index, and the preferred points of
+    each index's instances mark its part of the run. Returns, by (pin key,
+    index), the points from its first to its last preferred point (sure) and
+    those up to the neighbouring indices' preferred points (possible), each
+    as (layer name, x, y) from the instance's lower left corner, which is
+    where odb counts them from in every orientation."""
+    runs = {}
+    for point in block.getAccessPoints():
+        if point.getMPin() is None:
+            continue
+        x, y = point.getPoint()
+        runs.setdefault(pin_key(point.getMPin()), []).append((point.getId(), (point.getLayer().getName(), x, y)))
+    marks = {}
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            for point in iterm.getPrefAccessPoints():
+                key = (pin_key(point.getMPin()), inst.getPinAccessIdx())
+                first, last = marks.get(key, (point.getId(), point.getId()))
+                marks[key] = (min(first, point.getId()), max(last, point.getId()))
+    indices = {}
+    for (key, index), span in marks.items():
+        indices.setdefault(key, []).append((index, span))
+    classes = {}
+    for key, spans in indices.items():
+        spans.sort()
+        for number, (index, (first, last)) in enumerate(spans):
+            if number > 0 and spans[number - 1][1][1] >= first:
+                sys.exit(f"route_nets: access points of {key} out of index order")
+            low = spans[number - 1][1][1] if number > 0 else -1
+            high = spans[number + 1][1][0] if number + 1 < len(spans) else float("inf")
+            run = runs.get(key, [])
+            classes[(key, index)] = ({place for id_, place in run if first <= id_ <= last},
+                                     {place for id_, place in run if low < id_ < high})
+    return classes
+
+
+def contacts(net):
+    """Where a net's wire meets its instance pins: (iterm, layer name, x, y)."""
+    found = []
+    points = nodes(net.getWire())
+    for iterm in net.getITerms():
+        boxes = pin_boxes(iterm)
+        for layer, x, y in points:
+            if any(name == layer and x1 <= x <= x2 and y1 <= y <= y2 for name, x1, y1, x2, y2 in boxes):
+                found.append((iterm, layer, x, y))
+    return found
+
+
+def contact_access(contact, classes):
+    """'on', 'off' or 'unsure': whether a contact lies on an access point of its pin."""
+    iterm, layer, x, y = contact
+    inst = iterm.getInst()
+    left, bottom = inst.getLocation()
+    place = (layer, x - left, y - bottom)
+    keys = [(pin_key(mpin), inst.getPinAccessIdx()) for mpin in iterm.getMTerm().getMPins()]
+    if any(place in classes.get(key, (set(), set()))[0] for key in keys):
+        return "on"
+    if any(place in classes.get(key, (set(), set()))[1] for key in keys):
+        return "unsure"
+    return "off"
+
+
 # The ECO's region, as squares of 0.5 um: the new cells and the guides of
 # every net routed again, 1 um wider
 GRID = 500
@@ -395,6 +511,28 @@ def main(source, source_def, nets_file, out, drc_report):
         net = block.findNet(name)
         if any(not iterm.getPrefAccessPoints() for iterm in net.getITerms()):
             blocked.append(name)
+    print(f"route_nets: {len(blocked)} routed nets on pins without access points routed again")
+
+    # A kept wire meets its pins where the frozen run's pin access put an
+    # access point. This run's pin access can put none there, wherever an
+    # instance's class or its neighbours changed, and a repair pass that
+    # takes the pin into a worker through that wire then finds no access
+    # point of the pin in the worker's box (DRT-1231, on pins up to 33 um
+    # from the new cells). Such nets lose their wires too.
+    classes = access_classes(block) if neighbours else {}
+    stray = []
+    tally = {"on": 0, "off": 0, "unsure": 0}
+    for name in sorted(set(neighbours) - set(blocked)):
+        found = [contact_access(contact, classes) for contact in contacts(block.findNet(name))]
+        for state in found:
+            tally[state] += 1
+        if "off" in found:
+            stray.append(name)
+    blocked += stray
+    print(f"route_nets: kept wires meet their pins at {sum(tally.values())} places, {tally['on']} on an access point, "
+          f"{tally['off']} off every one, {tally['unsure']} unsure")
+    print(f"route_nets: {len(stray)} routed nets meet a pin off its access points, routed again")
+
     no_access = out.replace(".odb", "_no_access.txt")
     if os.environ.get("ECO_NO_ACCESS"):
         blocked += [line.strip() for line in open(no_access) if line.strip() in neighbours]
@@ -402,14 +540,14 @@ def main(source, source_def, nets_file, out, drc_report):
         odb.dbWire.destroy(block.findNet(name).getWire())
     neighbours = sorted(set(neighbours) - set(blocked))
     touched = sorted(set(touched) | set(blocked))
-    print(f"route_nets: {len(set(blocked))} routed nets on pins without access points routed again")
+    print(f"route_nets: {len(touched)} nets to route, {len(neighbours)} routed nets kept in their region")
 
     # The router's own lines are kept, since its error names the pin
     route_log = drc_report + ".log"
     message_file = drc_report + ".error"
     design.evalTclString(f"set handle [open {message_file} w]\n"
                          f"if {{[catch {{tee -file {route_log} "
-                         f"{{detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1}}}} message]}} "
+                         f"{{detailed_route -output_drc {drc_report} -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1}}}} message]}} "
                          f"{{puts $handle $message}}\nclose $handle")
     message = open(message_file).read()
     pins = re.findall(r"Pin (\S+) does not have access point", open(route_log).read())
@@ -463,4 +601,5 @@ def main(source, source_def, nets_file, out, drc_report):
         sys.exit(f"route_nets: {violations} routing violations, see {drc_report}")
 
 
-main(*sys.argv[1:6])
+if __name__ == "__main__":
+    main(*sys.argv[1:6])
