@@ -70,6 +70,7 @@ and nets over new cells         3,909   30,283  13,029  2       7,296, 2,045    
 and pins without access points  4,108   30,084  13,029  2       7,562, 1,915        13 to 15
 and net6263 (restart)           4,109   30,083  13,029  2       7,562, 1,947        13 to 16
 and nets beside new cells       5,852   30,041  11,329  2       7,040, 1,665        14 to 17
+pin contacts off access points  4,111   29,880  13,231  46      7,290 ... 5         0 to 19
 ==============================  ======  ======  ======  ======  ==================  ========
 
 Every trial with kept routed wires stopped in its third pass on DRT-1231.
@@ -153,6 +154,112 @@ DRT-1231 halts and it routes more nets than the ECO's goal allows. The
 committed step is that of trial f (nearby wires kept, restart on DRT-1231),
 which routed the top's fifth routing ECO to no marker (run record "Top,
 fifth layout").
+
+Kept wires that meet a pin off its access points
+------------------------------------------------
+
+The eighth trial (eco-h) tested how a pin far from the change can lose its
+access point. In a repair pass the router (``FlexDRWorker`` in
+``FlexDR_init.cpp``) makes a pin a term of a worker wherever a via or a
+segment end of the net's kept wire lies on the pin's shape inside the
+worker's box. It then needs one of the pin's access points, from the current
+pin access of the instance's class, inside the same box, and stops with
+DRT-1231 when there is none. A kept wire that meets its pin anywhere but on
+an access point can therefore stop the router, however far the pin is from
+the new cells. We expected such contacts where the scratch copy's pin access
+differs from the frozen run's.
+
+The routing step now finds, after pin access, where each kept wire meets
+its instance pins (via centres, and segment ends, on a pin shape of the same
+layer), and routes again every net with such a place off every access point
+of the pin. The Python binding of odb returns an instance pin's preferred
+access points only. The others of its class come back as opaque pointers
+(``getAccessPoints``, ``getPinAccess``), so the step reads them from the
+block's list. In a scratch copy, the points of one master pin come in one
+run of ids, class after class, and the preferred points of each class's
+instances mark its part of the run. A contact on a point between a class's
+first and last preferred point counts as on, one on no point up to the
+neighbouring classes' preferred points as off, and the rest as unsure,
+which keeps its wire. The restart on DRT-1231 stays as a fallback, and the
+router now writes its marker report after every pass
+(``-drc_report_iter_step 1``).
+
+We checked the reading on the frozen database, which holds the frozen run's
+10,014 access points. Counted from the instance's lower left corner, 165,772
+of its 165,793 contacts lie on an access point of their master pin (61,337
+on the pin's preferred one), in R0, MX and MY alike. Counted from the
+instance's origin, every contact on a flipped cell misses (83,062 in
+all). The 21 that
+lie on no access point are all on M2, on the M2 bars of scan flops
+(``SDFHx1``), in 20 nets. Among them are the three pins that stopped trials
+b to g (``syndrome_lrb_w[6]/D``, ``out_label[3]/SI`` and
+``g_key[5].key1_q[5]/SE``). For example, ``issue_lrb_weight[6]`` enters the
+D pin's bar from the west and its segment ends at x = 96.900 um, on the bar
+and 21 nm short of the access point at 96.921 um, where a short second
+segment ends. So these contacts come from the frozen router itself. The
+ECO's pin access does not cause them, which is why they lie far from the new
+cells. A scratch copy read from the frozen DEF without any edit found the
+same 21, and 343 more on the M4 pins of the three SRAMs, where the frozen
+run had access points and a pin access on DEF has none.
+
+On the ECO, the step read::
+
+   route_nets: 3901 nets to route (1323 of them over new cells), 30090 routed nets in their region, 13231 nets held as special wires
+   route_nets: 201 routed nets on pins without access points routed again
+   route_nets: kept wires meet their pins at 111989 places, 44849 on an access point, 9 off every one, 67131 unsure
+   route_nets: 9 routed nets meet a pin off its access points, routed again
+   route_nets: 4111 nets to route, 29880 routed nets kept in their region
+
+That is 9 more nets and 4,111 in all, under the ECO's goal of 5,000, before
+any kept neighbour that the router moves is counted. The trial ran at 6
+threads beside the main build (a load of 18 to 24 on 15 cores). Reading the
+DEF, pin access and the check took about 19 minutes. For the first time
+with kept wires, the router went past its third pass, and no pass stopped
+on DRT-1231. Its markers after each pass (numbered as the router numbers
+its iterations, from 0) were::
+
+   7290, 1744, 1531, 329, 243, 164, 147, 141, 112, 75, 66, 66, 21, 20, 20, 20,
+   5, 8, 8, 3 (passes 19 to 31), 2 (passes 32 to 40), 6, 6, 5, 5, 5
+
+The first passes took 11, 12, 8 and 6 minutes, later ones from a few
+seconds to 19 minutes. The trial was stopped in pass 46, 2 hours 21 minutes
+into the routing step, since the count had stayed between 2 and 6 for 27
+passes. The report after pass 45 reads::
+
+   violation type: Metal Spacing
+       srcs: net:VSS net:net8996
+       bbox = (92.6850, 18.3430) - (92.7000, 18.3440) on Layer M3
+   violation type: Metal Spacing
+       srcs: net:u_lrb/_2828_ net:u_lrb/net3272
+       bbox = (29.5870, 88.6950) - (29.5880, 88.7040) on Layer M2
+
+and three end-of-line keep-out markers between the same two ``u_lrb``
+nets. ``net8996`` is one of the ECO's own nets, and the marker against the
+VSS grid has stood since pass 10. The ``u_lrb`` pair sits 56 um west of the
+nearest new cell, on the A1 and A2 pins of ``u_lrb/_6999_``, and has stood
+since the first pass. In the frozen database the two nets end there in
+M2 pieces that overlap by 1 nm in x and stand 18 nm apart in y (x = 29.565
+to 29.588 um and 29.587 to 29.605 um), and the frozen row passes sign-off
+DRC. The marker may be one of those that the router reports on finished
+wires when it reads them back. We did not check whether either net was
+held or kept in the scratch copy, nor how its wires differ there from the
+frozen ones.
+
+==========================  ==============================  ==============================
+item                        eco-g                           eco-h
+==========================  ==============================  ==============================
+nets to route               5,852                           4,111
+nets added by the check     --                              9 (201 without access points)
+passes                      2, stopped on DRT-1231          46, stopped by hand
+markers                     1,665 after pass 1              2 after passes 32 to 40, 5 at 45
+==========================  ==============================  ==============================
+
+Not checked in this trial: which nine nets the check added (the step does
+not name them), how many of the 67,131 unsure contacts lie off their class's
+points, whether the router's check on the frozen database reports the
+``u_lrb`` marker, and everything after the routing step (no routed database
+was written, since the step writes it only when the router ends). The
+fallback restart did not run.
 
 Results
 -------

@@ -49,6 +49,7 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-24 eco-e    gcd_row      eco       --          --       --       --    --        1,915   --      13,624
 2026-12-24 eco-f    gcd_row      eco       --          --       --       --    --        1,947   --      13,624
 2026-12-24 eco-g    gcd_row      eco       --          --       --       --    --        1,665   --      13,624
+2026-12-24 eco-h    gcd_row      eco       --          --       --       --    --        5       --      13,624
 ==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -106,4 +107,6 @@ The eco rows are the late ECO's routing trials on the row (run record
 "Late ECO: routing of the row partition's changed nets"). DRC is the
 router's count after its last finished pass. None of them ended: eco-a
 was stopped after eleven passes, and the others stopped on DRT-1231 in
-their third pass.
+their third pass. Run eco-h, with the nets whose kept wires meet a pin
+off its access points routed again, passed the third pass and was stopped
+in pass 46 at 2 to 6 markers.
