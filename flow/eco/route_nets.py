@@ -513,12 +513,13 @@ def main(source, source_def, nets_file, out, drc_report):
             blocked.append(name)
     print(f"route_nets: {len(blocked)} routed nets on pins without access points routed again")
 
-    # A kept wire meets its pins where the frozen run's pin access put an
-    # access point. This run's pin access can put none there, wherever an
-    # instance's class or its neighbours changed, and a repair pass that
-    # takes the pin into a worker through that wire then finds no access
-    # point of the pin in the worker's box (DRT-1231, on pins up to 33 um
-    # from the new cells). Such nets lose their wires too.
+    # A repair pass takes a pin into a worker wherever a via or segment end
+    # of a kept wire lies on it, and stops (DRT-1231) when none of the pin's
+    # access points lies in that worker's box. The frozen router left such
+    # ends off the access points on the M2 bars of scan flops (21 on the
+    # row, every pin that stopped a late ECO trial among them), and pin
+    # access on DEF drops some of the frozen run's points on SRAM pins, so
+    # nets that meet a pin off all of its points lose their wires too.
     classes = access_classes(block) if neighbours else {}
     stray = []
     tally = {"on": 0, "off": 0, "unsure": 0}
