@@ -42,6 +42,9 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-24 grt-e    garonne_gcd  grt       met         +3.6     0        met   0         --      top     91,728
 2026-12-24 route-e  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
 2026-12-24 eco-e    garonne_gcd  eco       --          +2.7     0        +4.3  --        0       top     91,728
+2026-12-24 grt-f    garonne_gcd  grt       met         +3.9     0        met   0         --      top     91,728
+2026-12-24 route-f  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
+2026-12-24 eco-f    garonne_gcd  eco       --          +14.3    0        +5.7  --        0       top     91,728
 2026-12-23 eco-a    gcd_row      eco       --          --       --       --    --        551     --      13,624
 2026-12-24 eco-b    gcd_row      eco       --          --       --       --    --        1,727   --      13,624
 2026-12-24 eco-c    gcd_row      eco       --          --       --       --    --        2,105   --      13,624
@@ -75,6 +78,11 @@ extracted parasitics after it, with the port budgets' reference register
 chosen on them, and DRC the router's count. Its full sign-off run read the
 same +2.7 ps setup and +4.3 ps hold (``runs/signoff.csv``).
 
+Runs grt-f to eco-f are the top's sixth layout, in a new build folder
+after the machine was replaced. Its routing ECO routed every signal net
+again. The full sign-off run read +7.1 ps setup and +5.7 ps hold, below
+the flow's +14.3 ps setup after the ECO (run record "Top, sixth layout").
+
 Records
 -------
 
@@ -95,6 +103,9 @@ Records
 - ``2026-12-24-top-fifth.rst``: the top's fifth layout, the egress reset
   path, the added clock buffers, the port reference register in the
   routing ECO, the grid's M8 and M9, and its full sign-off.
+- ``2026-12-24-top-sixth.rst``: the top's sixth layout, short clock-buffer
+  moves, the routing ECO over every net, its full sign-off, and the cause
+  of the remaining port skew.
 - ``2026-12-24-late-eco.rst``: routing of the late ECO's nets on the row,
   held and kept wires (no trial ended).
 
