@@ -83,6 +83,59 @@ proc split_leaves_of_any_buffer {limit_um} {
   puts "post_cts: $added clock buffers added and $moved leaf buffers moved for leaves over $limit_um um"
 }
 
+# Repeaters of the tree's own net repair on a leaf
+# Where a leaf's buffer stands far from its registers, the tree's repair
+# puts a repeater (wire*) between them, and those registers sit one stage
+# deeper than their neighbours. In the sixth layout clkbuf_4_11__f_clk_regs
+# stood 141 um from its 23 read merge registers behind wire6627, and those
+# were the port skew's 23 misses (68.3 ps at SS). The leaf's buffer moves to
+# the repeater's place and drives the registers itself.
+proc collapse_leaf_repeaters {} {
+  set block [ord::get_db_block]
+  set collapsed 0
+  foreach inst [$block getInsts] {
+    if {![string match wire* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads != 1 || $driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    lassign [$inst getLocation] x y
+    odb::dbInst_destroy $inst
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    $driver setLocation $x $y
+    puts "post_cts: [$driver getName] moved to its repeater's place, [llength $sinks] sinks on [$input getName]"
+    incr collapsed
+  }
+  puts "post_cts: $collapsed leaf repeaters taken out"
+}
+
+collapse_leaf_repeaters
+
 split_leaves_of_any_buffer 30
 
 # Added buffers onto the nearest net of their depth
