@@ -106,6 +106,8 @@ Records
 - ``2026-12-24-top-sixth.rst``: the top's sixth layout, short clock-buffer
   moves, the routing ECO over every net, its full sign-off, and the cause
   of the remaining port skew.
+- ``2026-12-24-top-seventh-partial.rst``: the top's seventh layout, clock
+  repeaters taken out, clocks and slack of sign-off only.
 - ``2026-12-24-late-eco.rst``: routing of the late ECO's nets on the row,
   held and kept wires (no trial ended).
 

@@ -97,8 +97,11 @@ Open (each in `signoff/pending`):
   one repeater (`wire6627`) that the tree's net repair put on a leaf whose
   buffer stands 141 um away, so they sit one stage deeper than their
   neighbours. A seventh top layout, whose clock hook takes such repeaters
-  out and moves the leaf's buffer to the repeater's place, was running at
-  this commit and has no result here.
+  out and moves the leaf's buffer to the repeater's place (commit
+  `088d21d`), passed port skew at every corner in a partial sign-off run
+  (50.5 ps at SS, none over) but missed hold at FF by 2.4 ps on one
+  endpoint, and has had no full sign-off yet (run record "Top, seventh
+  layout").
 - The late ECO: the patch, its cases (failing on the frozen RTL, passing on
   the patched one), the cone patch of the routed row (216 registers, 1,739
   cells added, 1,541 removed, no start cell moved) and its sign-off
