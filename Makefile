@@ -87,6 +87,27 @@ ROW_RTL := $(call rtl_of,row)
 OUTER_RTL := $(call rtl_of,outer)
 TOP_RTL := $(call rtl_of,row outer top)
 
+# One pass of the routing ECO, from the routed database SOURCE (without
+# .odb) of level 1, its logs named after STEM. It writes 5_route.odb
+# again; each step's log ends in "eco: done" only when it ran to its end.
+eco_pass = $(call flow,$(1)) ECO_SOURCE=$(2).odb ECO_SDC=$(2).sdc RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=$(3)_extract run && \
+	tail -n 1 $(WORK)/logs/asap7/$(1)/base/$(3)_extract.log | grep -qx 'eco: done' && \
+	$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) ECO_SOURCE=$(2).odb ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),0) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=$(3) run && \
+	tail -n 1 $(WORK)/logs/asap7/$(1)/base/$(3).log | grep -qx 'eco: done' && \
+	{ ECO_LEFS='$(ECO_LEFS_$(1))' ECO_NEW_CELLS=$(call results,$(1))/5_4_eco_cells.txt ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-$(ECO_TOP_LAYER_$(1)) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS_$(1)) \
+	  openroad -python -no_init -no_splash -exit flow/eco/route_nets.py $(call results,$(1))/5_4_eco_unrouted.odb \
+	  $(call results,$(1))/5_4_eco_unrouted.def \
+	  $(call results,$(1))/5_4_eco_nets.txt $(call results,$(1))/5_4_eco_routed.odb $(WORK)/reports/asap7/$(1)/base/$(3)_drc.rpt \
+	  > $(WORK)/logs/asap7/$(1)/base/$(3)_route.log 2>&1 || { tail -n 20 $(WORK)/logs/asap7/$(1)/base/$(3)_route.log; exit 1; }; } && \
+	$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=$(3)_finish run && \
+	tail -n 1 $(WORK)/logs/asap7/$(1)/base/$(3)_finish.log | grep -qx 'eco: done'
+
+# Exit status 0 when the last pass left setup or hold under 0 ps at some
+# corner, 1 when both are met; a missing or unread figure stops the make.
+eco_missed = awk '/^after the ECO: setup -?[0-9.]+ ps, hold -?[0-9.]+ ps$$/ { setup = $$5; hold = $$8; seen = 1 } \
+	END { if (!seen) { print "eco: no figures in " FILENAME; exit 2 } exit !(setup + 0 < 0 || hold + 0 < 0) }' \
+	$(WORK)/reports/asap7/$(1)/base/5_4_eco.txt
+
 define stages
 $(1)_SYNTH := $(STAMPS)/$(1)-synth-$(call digest,$(2) $(SYNTH_INPUTS) flow/$(1)/config.mk constraints/$(1).sdc,$(SYNTH_DONT_USE))
 $(1)_FLOORPLAN := $(STAMPS)/$(1)-floorplan-$$(call digest,$(FLOORPLAN_INPUTS) $(PDN_INPUTS_$(1)) $(wildcard flow/$(1)/*.mk) $(filter-out %route.tcl %cts.tcl %place.tcl,$(wildcard flow/$(1)/*.tcl)),$$($(1)_SYNTH))
@@ -139,22 +160,27 @@ $$($(1)_ROUTE): $$($(1)_GRT)
 	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $$@
 
-# The routing ECO writes 5_route.odb again; its log ends in "eco: done"
-# only when it ran to its end.
+# The routing ECO. With ECO_REROUTE_ALL every net is routed again, so the
+# hold that it repaired on the routed database's parasitics moves: in the
+# seventh top layout one hold path went from +13.2 ps to -2.4 ps at FF (the
+# routed database had taken a 15.7 fF detour on it, and the new route 8.8
+# fF), the only change over 8.3 ps among 3,137 endpoints. A pass that leaves
+# setup or hold under 0 ps is followed by one more, from its own result and
+# on its own parasitics; a miss after the second pass stops the make.
 $$($(1)_ECO): $$($(1)_ROUTE)
 	[ -f $(call results,$(1))/5_route_pre_eco.odb ] || { cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_pre_eco.odb && \
 	  cp $(call results,$(1))/5_route.sdc $(call results,$(1))/5_route_pre_eco.sdc; }
-	$$(call flow,$(1)) ECO_SOURCE=5_route_pre_eco.odb ECO_SDC=5_route_pre_eco.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
-	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco_extract.log | grep -qx 'eco: done'
-	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),0) RUN_SCRIPT=$(CURDIR)/flow/hooks/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco.log | grep -qx 'eco: done'
-	ECO_LEFS='$$(ECO_LEFS_$(1))' ECO_NEW_CELLS=$(call results,$(1))/5_4_eco_cells.txt ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-$$(ECO_TOP_LAYER_$(1)) ECO_CLOCK_LAYERS=$$(ECO_CLOCK_LAYERS_$(1)) \
-	  openroad -python -no_init -no_splash -exit flow/eco/route_nets.py $(call results,$(1))/5_4_eco_unrouted.odb \
-	  $(call results,$(1))/5_4_eco_unrouted.def \
-	  $(call results,$(1))/5_4_eco_nets.txt $(call results,$(1))/5_4_eco_routed.odb $(WORK)/reports/asap7/$(1)/base/5_4_eco_drc.rpt \
-	  > $(WORK)/logs/asap7/$(1)/base/5_4_eco_route.log 2>&1 || { tail -n 20 $(WORK)/logs/asap7/$(1)/base/5_4_eco_route.log; exit 1; }
-	$$(call flow,$(1)) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish run
-	tail -n 1 $(WORK)/logs/asap7/$(1)/base/5_4_eco_finish.log | grep -qx 'eco: done'
+	rm -f $(call results,$(1))/5_route_eco1.odb $(call results,$(1))/5_route_eco1.sdc
+	$$(call eco_pass,$(1),5_route_pre_eco,5_4_eco)
+	set -e; status=0; $$(call eco_missed,$(1)) || status=$$$$?; \
+	if [ $$$$status -eq 0 ]; then \
+	  cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_eco1.odb; \
+	  cp $(call results,$(1))/5_route.sdc $(call results,$(1))/5_route_eco1.sdc; \
+	  cp $(WORK)/reports/asap7/$(1)/base/5_4_eco.txt $(WORK)/reports/asap7/$(1)/base/5_4_eco1.txt; \
+	  $$(call eco_pass,$(1),5_route_eco1,5_4_eco2); \
+	  status=0; $$(call eco_missed,$(1)) || status=$$$$?; \
+	  if [ $$$$status -ne 1 ]; then echo "eco: setup or hold still under 0 ps after the second pass"; exit 1; fi; \
+	elif [ $$$$status -ne 1 ]; then exit 1; fi
 	@touch $$@
 
 $$($(1)_FINAL): $$($(1)_ROUTED)

@@ -14,7 +14,9 @@ net whose wires changed is copied into a second copy of SOURCE, whose other
 wires stay as they were; OUT is that copy, and OUT_nets.txt names the nets
 that it routed again. Environment: ECO_LEFS (the technology LEF first),
 ECO_NEW_CELLS (a file of the new cells' names), ECO_THREADS,
-ECO_SIGNAL_LAYERS (M2-M6), ECO_CLOCK_LAYERS.
+ECO_SIGNAL_LAYERS (M2-M6), ECO_CLOCK_LAYERS, ECO_END_ITER (the router's
+last pass, 64 unless set) and ECO_MARKERS_LEFT (how many markers may stay
+for a marker round; 0 unless set, and the script fails above it).
 """
 import os
 import re
@@ -548,7 +550,7 @@ def main(source, source_def, nets_file, out, drc_report):
     message_file = drc_report + ".error"
     design.evalTclString(f"set handle [open {message_file} w]\n"
                          f"if {{[catch {{tee -file {route_log} "
-                         f"{{detailed_route -output_drc {drc_report} -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1}}}} message]}} "
+                         f"{{detailed_route -output_drc {drc_report} -droute_end_iter {os.environ.get('ECO_END_ITER', '64')} -drc_report_iter_step 1 -verbose 1}}}} message]}} "
                          f"{{puts $handle $message}}\nclose $handle")
     message = open(message_file).read()
     pins = re.findall(r"Pin (\S+) does not have access point", open(route_log).read())
@@ -598,8 +600,12 @@ def main(source, source_def, nets_file, out, drc_report):
     with open(out.replace(".odb", "_nets.txt"), "w") as handle:
         handle.write("\n".join(touched + moved) + "\n")
     print(f"route_nets: {len(touched)} nets routed, {len(moved)} neighbours moved, {violations} violations")
-    if violations:
+    # A first round may leave a few markers to the marker round
+    # (flow/eco/rip_markers.tcl and this script again on their nets)
+    if violations > int(os.environ.get("ECO_MARKERS_LEFT", "0")):
         sys.exit(f"route_nets: {violations} routing violations, see {drc_report}")
+    if violations:
+        print(f"route_nets: {violations} routing violations left to the marker round, see {drc_report}")
 
 
 if __name__ == "__main__":

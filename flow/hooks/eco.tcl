@@ -22,8 +22,9 @@
 # ran to its end.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-# The routed database as detailed routing left it, copied by the stage
-load_design 5_route_pre_eco.odb 1_synth.sdc
+# The routed database as detailed routing left it, copied by the stage, or
+# the result of the ECO's first pass
+load_design $::env(ECO_SOURCE) 1_synth.sdc
 
 # The flow's cell list, which a session of its own does not read: without it
 # the routing ECO's repair took an RVT delay cell as a wire buffer (381 ps
