@@ -1,18 +1,18 @@
 name,figure,value
 garonne_gcd,bench_codeword_cycles,920
-garonne_gcd,cell_area_um2,2033.69
+garonne_gcd,cell_area_um2,2035.92
 garonne_gcd,core_area_um2,90883.5
 garonne_gcd,die_area_um2,91728.4
 garonne_gcd,excepted_endpoints,500
 garonne_gcd,exceptions,10
-garonne_gcd,hold_slack_ns,0.005715
+garonne_gcd,hold_slack_ns,0.010158
 garonne_gcd,max_delays_ns,11.176
 garonne_gcd,period_ns,1.176
-garonne_gcd,power_mw,101.838
-garonne_gcd,setup_slack_ns,0.007058
+garonne_gcd,power_mw,101.815
+garonne_gcd,setup_slack_ns,0.013504
 garonne_gcd,synth_cells,9716
 garonne_gcd,timed_endpoints,12178
-garonne_gcd,wire_length_um,396814
+garonne_gcd,wire_length_um,396955
 gcd_outer,bench_codeword_cycles,920
 gcd_outer,cell_area_um2,3810.42
 gcd_outer,core_area_um2,7586.92
