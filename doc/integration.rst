@@ -69,7 +69,8 @@ Margins and open risks
 ----------------------
 
 The figures below come from the full sign-off runs of the current layouts
-(top, sixth layout; ``gcd_row``, fifth; ``gcd_outer``, fourth) and from flat
+(top, seventh layout; ``gcd_row``, fifth; ``gcd_outer``, fourth; all three
+SIGNOFF PASS) and from flat
 timing of the whole hierarchy on those runs. Paths into and out of the SRAM
 macros are timed on the macros' abstract views, some of them typical only,
 so those figures are estimates.
@@ -77,11 +78,11 @@ so those figures are estimates.
 =====  ======  =============  ============  =========================
 mode   corner  top setup      top hold      flat (setup, hold)
 =====  ======  =============  ============  =========================
-func   SS      +7.1 ps        +16.2 ps      +6.7 ps, +16.2 ps
-func   TT      +175.1 ps      +15.6 ps      not run
-func   FF      +250.5 ps      +5.7 ps       +252.8 ps, +3.4 ps
-shift  SS      +630.0 ps      +16.2 ps      +847.1 ps, +14.3 ps
-shift  FF      +883.2 ps      +5.7 ps       +979.2 ps, +9.2 ps
+func   SS      +13.5 ps       +20.0 ps      +12.0 ps, +20.0 ps
+func   TT      +190.1 ps      +17.5 ps      not run
+func   FF      +265.5 ps      +10.2 ps      +265.6 ps, +3.4 ps
+shift  SS      +631.4 ps      +20.0 ps      +847.6 ps, +18.4 ps
+shift  FF      +881.0 ps      +10.2 ps      +979.9 ps, +9.2 ps
 =====  ======  =============  ============  =========================
 
 Inside the partitions the worst slack is +12.0 ps setup and +7.3 ps hold
@@ -91,15 +92,15 @@ partition reads a few ps worse in flat timing than alone, which the flow's
 
 Port budgets count from the mean clock arrival at the top's registers:
 0.621 ns at SS, 0.465 ns at TT and 0.376 ns at FF from the ``clk`` pin.
-The port registers spread around that mean by up to 68.3 ps at SS and 60.9 ps
-at TT, above the 58.8 ps that the specification allows. The 23 over are
-read merge input registers, which arrive late. The slacks above already
-include each register's own arrival. The skew matters where the chip's
-timing takes one latency for the whole block, as a budget from the mean
-does: at a late register an input's hold window reaches up to 70 ps past
-that figure.
+The port registers spread around that mean by up to 51.3 ps at SS, 49.7 ps
+at TT and 47.7 ps at FF, under the 58.8 ps that the specification allows;
+the latest is a read merge input register (``u_merge.word_data_q[29]``, 51
+ps after the mean at SS). The slacks above already include each register's
+own arrival. The skew matters where the chip's timing takes one latency for
+the whole block, as a budget from the mean does: at the latest register an
+input's hold window reaches about 51 ps past that figure.
 
-The static drop is 0.93% on VDD and 0.92% on VSS at the top, 0.99% inside
+The static drop is 0.92% on VDD and 0.80% on VSS at the top, 0.99% inside
 ``gcd_row`` and 0.47% inside ``gcd_outer``, against 2% and 1%, with the
 feed at the bump sites that the top's sign-off configuration names (two
 columns, one 16 um pad every 25 um). A different bump map changes these
@@ -107,7 +108,8 @@ figures.
 
 Open items that matter to integration:
 
-- The block is not signed off. The top misses port skew, as above.
+- The frozen block is signed off at every level; the late ECO is not (below),
+  so release 1.0 has not been made.
 - The late ECO of the list selector is not in the layout yet. The views
   are those of the frozen design, whose list selector wraps the candidate
   metric and orders equal metrics as the interface description says for

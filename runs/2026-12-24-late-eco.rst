@@ -241,9 +241,9 @@ since the first pass. In the frozen database the two nets end there in
 M2 pieces that overlap by 1 nm in x and stand 18 nm apart in y (x = 29.565
 to 29.588 um and 29.587 to 29.605 um), and the frozen row passes sign-off
 DRC. The marker may be one of those that the router reports on finished
-wires when it reads them back. We did not check whether either net was
-held or kept in the scratch copy, nor how its wires differ there from the
-frozen ones.
+wires when it reads them back. Not checked: whether either net was held or
+kept in the scratch copy, and how its wires differ there from the frozen
+ones.
 
 ==========================  ==============================  ==============================
 item                        eco-g                           eco-h
@@ -261,6 +261,55 @@ points, whether the router's check on the frozen database reports the
 was written, since the step writes it only when the router ends). The
 fallback restart did not run.
 
+A marker round (trial eco-i)
+----------------------------
+
+Trial eco-h stood at the same 2 markers from its 32nd pass to its 40th and
+at 5 to 6 after. Trial eco-i (commit ``30c323d``, ``make
+gcd_row_eco-route`` in the main build folder) routes in two rounds: the
+first ends after pass 32 (``ECO_END_ITER=32``) and may leave up to 10
+markers (``ECO_MARKERS_LEFT=10``); ``flow/eco/rip_markers.tcl`` then
+takes the wires off every signal net named in those markers, and
+``flow/eco/route_nets.py`` routes those nets again with no new cells, in
+a region of their own guides. ``rip_markers.tcl`` was seen to fail on a
+marker report that names a net missing from the database and on a marker
+that names no signal net, and to name the three nets of eco-h's last
+report on its edited database.
+
+The first round repeated eco-h pass for pass, at the same 6 threads
+(1,744, 1,531, 329 ... 3 from pass 19, 2 at pass 32), in 2 h 11 min, and
+wrote its database::
+
+   route_nets: 4111 nets routed, 482 neighbours moved, 2 violations
+   route_nets: 2 routing violations left to the marker round, see .../5_4_eco_drc.rpt
+   rip_markers: 2 markers, 3 nets to route again: net8996, u_lrb/_2828_, u_lrb/net3272
+
+The marker round read::
+
+   route_nets: 3 nets to route (0 of them over new cells), 1140 routed nets in their region, 46079 nets held as special wires
+   route_nets: 58 routed nets on pins without access points routed again
+   route_nets: 61 nets to route, 1082 routed nets kept in their region
+
+and went 626, 348, 331, 190, 157, 128, 109, 100, 85, 85, 84, 84 markers
+over twelve passes, at 4 to 7 minutes a pass, and was stopped. In the
+twelfth pass's report, 60 of the 84 markers have an ECO net among their
+two nets, and the classes are 49 end-of-line keep-out, 16 shorts, 12
+metal spacing, 5 end-of-line spacing and 2 cut spacing. Every marker names
+two signal nets.
+
+Reading: the marker round's region is small, so nearly all of the first
+round's new wires near the three nets are held as special wires, which
+the scratch router routes around but does not check end-of-line and
+spacing rules against (the top's fifth routing ECO showed the same class
+against held wires); and pin access on the new DEF copy again drops the
+access points of 58 pins beside the new cells, whose nets then have to be
+routed in among held wires. Not checked: which of the 84 markers lie
+against a held wire and which between two routed nets.
+
+Next attempt, not run: route the marker nets in a region as large as the
+first round's, with the first round's routed nets kept as routed nets
+rather than held, so that the router may move every wire it meets.
+
 Results
 -------
 
@@ -270,10 +319,10 @@ item                   frozen                         after the ECO
 cells added            --                             1,739
 cells removed          --                             1,541
 start cells moved      --                             0
-nets routed again      --                             5,852 to route (eco-g), not done
+nets routed again      --                             4,593 in the first round (eco-i: 4,111 routed, 482 kept nets moved), marker round not finished
 setup (flow)           +12.0 ps                       not measured
 hold (flow)            +7.3 ps                        not measured
-router markers         0                              1,665 after two passes (eco-g)
+router markers         0                              2 after the first round, 84 in the marker round when stopped (eco-i)
 =====================  =============================  ==================================
 
 Not run: a routing trial that ends, the ECO's fill and timing step, its

@@ -45,6 +45,9 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-24 grt-f    garonne_gcd  grt       met         +3.9     0        met   0         --      top     91,728
 2026-12-24 route-f  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
 2026-12-24 eco-f    garonne_gcd  eco       --          +14.3    0        +5.7  --        0       top     91,728
+2026-12-24 route-g  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
+2026-12-24 eco-g    garonne_gcd  eco       --          +15.1    0        -2.4  --        0       top     91,728
+2026-12-24 eco-g2   garonne_gcd  eco       --          +18.1    0        +10.2 --        0       top     91,728
 2026-12-23 eco-a    gcd_row      eco       --          --       --       --    --        551     --      13,624
 2026-12-24 eco-b    gcd_row      eco       --          --       --       --    --        1,727   --      13,624
 2026-12-24 eco-c    gcd_row      eco       --          --       --       --    --        2,105   --      13,624
@@ -53,6 +56,7 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-24 eco-f    gcd_row      eco       --          --       --       --    --        1,947   --      13,624
 2026-12-24 eco-g    gcd_row      eco       --          --       --       --    --        1,665   --      13,624
 2026-12-24 eco-h    gcd_row      eco       --          --       --       --    --        5       --      13,624
+2026-12-24 eco-i    gcd_row      eco       --          --       --       --    --        84      --      13,624
 ==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -83,6 +87,13 @@ after the machine was replaced. Its routing ECO routed every signal net
 again. The full sign-off run read +7.1 ps setup and +5.7 ps hold, below
 the flow's +14.3 ps setup after the ECO (run record "Top, sixth layout").
 
+Runs route-g to eco-g2 are the top's seventh layout (clock repeaters taken
+out). eco-g is the routing ECO's first pass and eco-g2 its second, which
+the stage runs when the first leaves setup or hold under 0 ps; the full
+sign-off run after eco-g2 read +13.5 ps setup and +10.2 ps hold and gives
+SIGNOFF PASS (run record "Top, seventh layout: a second routing ECO
+pass").
+
 Records
 -------
 
@@ -108,8 +119,11 @@ Records
   of the remaining port skew.
 - ``2026-12-24-top-seventh-partial.rst``: the top's seventh layout, clock
   repeaters taken out, clocks and slack of sign-off only.
+- ``2026-12-24-top-seventh.rst``: the cause of the seventh layout's hold
+  miss, the routing ECO's second pass, and the full sign-off (SIGNOFF
+  PASS).
 - ``2026-12-24-late-eco.rst``: routing of the late ECO's nets on the row,
-  held and kept wires (no trial ended).
+  held and kept wires, and the marker round (no trial ended clean).
 
 Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
 pass, with the frozen RTL (run record "Third pass"): slack is the flow's
@@ -122,4 +136,6 @@ router's count after its last finished pass. None of them ended: eco-a
 was stopped after eleven passes, and the others stopped on DRT-1231 in
 their third pass. Run eco-h, with the nets whose kept wires meet a pin
 off its access points routed again, passed the third pass and was stopped
-in pass 46 at 2 to 6 markers.
+in pass 46 at 2 to 6 markers. Run eco-i ended its first round after pass
+32 at eco-h's 2 markers, and its marker round (61 nets) was stopped after
+twelve passes at 84; its DRC figure is the marker round's.

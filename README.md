@@ -19,40 +19,42 @@ the south edge, pins of the partition on the east edge, square at 56%
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.rst` and the run records in
-`runs/` (the latest: `runs/2026-12-24-top-sixth.rst`). Every level was
+`runs/` (the latest: `runs/2026-12-24-top-seventh.rst`). Every level was
 built again from committed files in an empty build folder at commit
-`322e3ac` (flow as at `00499b5`): the fifth layout of `gcd_row`, the
-fourth of `gcd_outer` (both the same as before, run record "Closure") and
-the sixth of the top, on those partitions' final views. The full sign-off
-runs are recorded in `runs/signoff.csv`. Slack is sign-off's with OCV and
-uncertainty. `gcd_row` and `gcd_outer` are signed off (SIGNOFF PASS); the
-top is not.
+`322e3ac` (flow as at `00499b5`): the fifth layout of `gcd_row` and the
+fourth of `gcd_outer` (both the same as before, run record "Closure"). The
+top's seventh layout was built from its tree stage at commit `088d21d` and
+through its routing ECO, in two passes, and final stage at commit
+`30c323d`, on those partitions' final views. The full sign-off runs are
+recorded in `runs/signoff.csv` (commit `66cff4b`). Slack is sign-off's with
+OCV and uncertainty. `gcd_row`, `gcd_outer` and `garonne_gcd` are signed
+off (SIGNOFF PASS); the late ECO is not (Status, below).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at most 1,024 cycles a codeword | 920 cycles | bench run `test=workload` (`FIGURE codeword_cycles`) |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +12.0 ps, gcd_outer +55.4 ps, top +7.1 ps | full sign-off runs |
-| hold | met at every corner | gcd_row +7.3 ps, gcd_outer +8.3 ps, top +5.7 ps (FF) | same runs |
-| clock slew | 60 ps at TT | gcd_row 25.1 ps, gcd_outer 30.3 ps, top 28.4 ps | same runs |
-| port-register skew | 5% of the period or 30 ps | partitions met; top 68.3 ps at SS and 60.9 ps at TT, 23 of 175 port registers over, the read merge's (pending); FF met | same runs |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +12.0 ps, gcd_outer +55.4 ps, top +13.5 ps | full sign-off runs |
+| hold | met at every corner | gcd_row +7.3 ps, gcd_outer +8.3 ps, top +10.2 ps (FF) | same runs |
+| clock slew | 60 ps at TT | gcd_row 25.1 ps, gcd_outer 30.3 ps, top 29.5 ps | same runs |
+| port-register skew | 5% of the period or 30 ps | partitions met; top 51.3 ps at SS, 49.7 ps at TT, 47.7 ps at FF, none of 175 port registers over | same runs |
 | slew, capacitance | Liberty and SDC limits | no pin over at any level | same runs |
 | label loop | at most 5 cycles each way | 2 cycles forward, 2 back | bench monitor (`FIGURE label_forward_cycles`, `reliability_return_cycles`), `scripts/check_label_loop.py` |
 | gcd_row size | 44,000 cells in its limits (first estimate 22,000) | 41,977 cells synthesized, 47,133 placed | third layouts: flow synthesis of the frozen RTL as sign-off counts it, and the final netlist (run f) |
 | gcd_outer size | 38,000 cells in its limits (first estimate 19,000) | 23,946 synthesized, 26,103 placed | the same, run c |
-| top's own logic | 22,000 cells in its limits (first estimate 11,000) | 9,716 synthesized, 14,336 placed | top full sign-off run (sixth layout) |
+| top's own logic | 22,000 cells in its limits (first estimate 11,000) | 9,716 synthesized, 14,355 placed | top full sign-off run (seventh layout) |
 | whole design | about 118,000 placed cells (first estimate) | 201,579 synthesized, 229,174 placed | the rows above, the row partition four times (third layouts) |
 | starting utilization | 56% in both partitions | 56.1% and 56.0% in the frozen outlines | `flow/*/outline.mk`, specification section "RTL freeze" |
 | die area | fixed at RTL freeze | 145 x 632.61 um = 91,728 um2, at every level's goal | specification section "RTL freeze", sign-off goals |
 | routing | no overflow, no DRC marker | no overflow, no marker at any level | full sign-off runs |
 | DRC, LVS | clean | clean at every level | full sign-off runs |
-| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_row 0.99%, gcd_outer 0.47%, top 0.93% (VDD) and 0.92% (VSS) | full sign-off runs |
-| power | (figure only) | gcd_row 19.9 mW, gcd_outer 10.8 mW, top 101.8 mW (100 mW of it the SRAM macros' figure) on the bench workload | full sign-off runs |
-| SLVT share | at most 28% of cells per level | 0.60% row (280 of 47,038), 0.42% outer, 0.80% top (114 of 14,336), final netlists of the current layouts | `scripts/check_slvt.py` |
+| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_row 0.99%, gcd_outer 0.47%, top 0.92% (VDD) and 0.80% (VSS) | full sign-off runs |
+| power | (figure only) | gcd_row 19.9 mW, gcd_outer 10.8 mW, top 101.8 mW (98 mW of it the SRAM macros' figure) on the bench workload | full sign-off runs |
+| SLVT share | at most 28% of cells per level | 0.60% row (280 of 47,038), 0.42% outer, 0.77% top (111 of 14,355), final netlists of the current layouts | `scripts/check_slvt.py` |
 | channels | at most 10 um | 5 um, no cells | `scripts/check_floorplan.py` |
 | coverage | 90% of lines and branches | every level passes sign-off's coverage check | `signoff run` at each level, in CI |
 | mutants | sign-off's bars | pass at every level | full sign-off runs |
 | scan | every flop on a chain, chains shift | every level's final netlist of the current layouts shifts | `scripts/scan_shift.py` |
-| flat timing | as each level | met in both modes at SS and FF: func setup +6.7 ps and hold +16.2 ps at SS, hold +3.4 ps at FF | `make flat-timing`, `runs/flat/sixth-pass` |
+| flat timing | as each level | met in both modes at SS and FF: func setup +12.0 ps and hold +20.0 ps at SS, hold +3.4 ps at FF | `make flat-timing`, `runs/flat/seventh-pass` |
 
 The design is about twice its first estimate of 118,000 placed cells. The
 lanes are larger than planned (5,652 cells alone against 3,500), the flow
@@ -69,8 +71,9 @@ accepts (run record "Lane count: the workload at three lanes").
 
 RTL freeze is declared (specification, section "RTL freeze", from commit
 `d94ba1f`), with one post-freeze change with its report (every unit's
-reset register at the top kept through synthesis). Not signed off: the top
-misses port skew at SS and TT; the late ECO is not routed yet, so release
+reset register at the top kept through synthesis). The frozen design is
+signed off at all three levels (SIGNOFF PASS). The late ECO is not routed
+yet, so the ECO row and the top with it are not signed off and release
 1.0 has not been made.
 
 Closed: the specification, interface and design review table; the
@@ -79,39 +82,34 @@ macros; the top-level testbench (fourteen runs with the ECO's saturation
 and tie cases, 920 cycles a codeword); the four-state run; coverage and
 mutants at every level; constraints for both modes; every level through
 GDS with a full sign-off run, rebuilt from committed files in an empty
-build folder. `gcd_row` (fifth layout) and `gcd_outer` (fourth) give
-SIGNOFF PASS. The top's sixth layout passes setup (+7.1 ps) and hold
-(+5.7 ps) in both modes at every corner, slew and load, clock slew, IR
-drop (0.93%), routing and DRC with no marker (its routing ECO now routes
-every signal net again), macros, LVS and levels (run record "Top, sixth
-layout"). Flat timing passes in both modes at SS and FF, and scan shift,
-SLVT and floorplan checks pass on every level's final netlist. The
-hand-off views build for every level (`make handoff`); the top's were last
-written from its fifth layout. `make signoff` is the release command
-(below).
+build folder. `gcd_row` (fifth layout), `gcd_outer` (fourth) and the top
+(seventh layout) give SIGNOFF PASS. The top passes setup (+13.5 ps) and
+hold (+10.2 ps) in both modes at every corner, port skew at every corner
+(51.3 ps at SS, no port register over), slew and load, clock slew, IR drop
+(0.92%), routing and DRC with no marker, macros, LVS and levels (run
+records "Top, seventh layout: clock repeaters taken out" and "Top, seventh
+layout: a second routing ECO pass"). Its routing ECO routes every signal
+net again, and runs a second pass when the first leaves a setup or hold
+miss. Flat timing passes in both modes at SS and FF, and scan shift, SLVT
+and floorplan checks pass on every level's final netlist. The hand-off
+views build for every level (`make handoff`); the top's were written from
+its seventh layout. `make signoff` is the release command (below).
 
 Open (each in `signoff/pending`):
 
-- The top's port skew: 68.3 ps at SS and 60.9 ps at TT against 58.8 ps,
-  23 of 175 port registers over, all of them read merge registers behind
-  one repeater (`wire6627`) that the tree's net repair put on a leaf whose
-  buffer stands 141 um away, so they sit one stage deeper than their
-  neighbours. A seventh top layout, whose clock hook takes such repeaters
-  out and moves the leaf's buffer to the repeater's place (commit
-  `088d21d`), passed port skew at every corner in a partial sign-off run
-  (50.5 ps at SS, none over) but missed hold at FF by 2.4 ps on one
-  endpoint, and has had no full sign-off yet (run record "Top, seventh
-  layout").
 - The late ECO: the patch, its cases (failing on the frozen RTL, passing on
   the patched one), the cone patch of the routed row (216 registers, 1,739
   cells added, 1,541 removed, no start cell moved) and its sign-off
-  configuration are in place, but its routing has not converged in eight
+  configuration are in place, but its routing has not converged in nine
   trials (run record "Late ECO: routing of the row partition's changed
-  nets"). The last one (eco-h) routes again every kept net whose wire
-  meets a pin off its access points, which removed the DRT-1231 stops of
-  the earlier trials, and reached 2 markers, but stood at 2 to 6 for 13
-  passes and was stopped in pass 46. So no ECO database, ECO sign-off, top
-  with the ECO row, flat timing with it or release 1.0 exists yet.
+  nets"). Trial eco-h routes again every kept net whose wire meets a pin
+  off its access points, which removed the DRT-1231 stops of the earlier
+  trials, and reached 2 markers, but stood at 2 to 6 for 13 passes. Trial
+  eco-i stopped at those 2 markers after pass 32 and routed their 3 nets
+  again in a marker round of their own, which stalled at 84 markers (60 of
+  them with an ECO net; which of them lie against held wires was not
+  read). So no ECO database, ECO sign-off, top with
+  the ECO row, flat timing with it or release 1.0 exists yet.
 - `N_LANES` 3 is outside the row control's range, so "4 is the fewest
   lanes that meet 1,024 cycles" rests on estimates (run record "Lane count").
 - The outer partition keeps row reliabilities only as erasure-candidate
@@ -224,8 +222,8 @@ final databases (`HANDOFF_WORK` pointed at it). The port budgets read
 823 ps in func and 4 ns in shift at every port but the clock, as the
 partitions' SDC sets them, and the pin order of each agrees with its final
 LEF (551 pins of `gcd_row` and 249 of `gcd_outer`, all on M4 on the east
-edge). The top's views were written from its fifth layout in the build
-folder of that layout (`make handoff-garonne_gcd`): 189 signal and clock
-ports in each budget table and in the pin order, with 590 ps outside the
-block at the `hs_` ports, as the top's SDC sets them. They were not read
+edge). The top's views were written from its seventh layout, the signed-off
+one (`make handoff-garonne_gcd`): 189 signal and clock ports in each
+budget table and in the pin order, with 590 ps outside the block at the
+`hs_` ports, as the top's SDC sets them. They were not read
 back by another tool.
