@@ -60,7 +60,9 @@ $(gcd_row_eco_PATCH): $(gcd_row_eco_SYNTH) $(gcd_row_FINAL)
 # via stack, and two kept u_lrb nets 56 um from the change) and at 5 to 6
 # after, so the first round ends after 32 passes and may leave up to 10
 # markers; the marker round takes the wires off the markers' nets and routes
-# them again in a region of their own, and must end clean.
+# them again, and must end clean. Its region is the first round's: in trial
+# eco-i a region of the three nets' own guides held nearly every wire around
+# them and stalled at 84 markers.
 ECO_ROUTE_ENV = ECO_LEFS='$(ECO_LEFS_gcd_row)' ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6
 ECO_REPORTS := $(WORK)/reports/asap7/gcd_row/$(ECO_VARIANT)
 
@@ -77,7 +79,7 @@ $(gcd_row_eco_ROUTE): $(gcd_row_eco_PATCH)
 	ECO_IN=$(ECO_RESULTS)/5_4_eco_routed1.odb ECO_DRC=$(ECO_REPORTS)/5_4_eco_drc.rpt ECO_OUT=$(ECO_RESULTS)/5_4_eco_markers \
 	  openroad -no_init -no_splash -exit -threads 1 flow/eco/rip_markers.tcl > $(ECO_LOGS)/5_4_eco_markers.log 2>&1 || { tail -n 5 $(ECO_LOGS)/5_4_eco_markers.log; exit 1; }
 	tail -n 1 $(ECO_LOGS)/5_4_eco_markers.log | grep -qx 'rip_markers: done'
-	$(ECO_ROUTE_ENV) ECO_NEW_CELLS= \
+	$(ECO_ROUTE_ENV) ECO_NEW_CELLS= ECO_REGION_NETS=$(ECO_RESULTS)/5_4_eco_routed1_nets.txt \
 	  openroad -python -no_init -no_splash -exit flow/eco/route_nets.py $(ECO_RESULTS)/5_4_eco_markers.odb \
 	  $(ECO_RESULTS)/5_4_eco_markers.def \
 	  $(ECO_RESULTS)/5_4_eco_markers_nets.txt $(ECO_RESULTS)/5_4_eco_routed.odb $(ECO_REPORTS)/5_4_eco_markers_drc.rpt \

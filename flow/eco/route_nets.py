@@ -15,8 +15,9 @@ wires stay as they were; OUT is that copy, and OUT_nets.txt names the nets
 that it routed again. Environment: ECO_LEFS (the technology LEF first),
 ECO_NEW_CELLS (a file of the new cells' names), ECO_THREADS,
 ECO_SIGNAL_LAYERS (M2-M6), ECO_CLOCK_LAYERS, ECO_END_ITER (the router's
-last pass, 64 unless set) and ECO_MARKERS_LEFT (how many markers may stay
-for a marker round; 0 unless set, and the script fails above it).
+last pass, 64 unless set), ECO_MARKERS_LEFT (how many markers may stay
+for a marker round; 0 unless set, and the script fails above it) and
+ECO_REGION_NETS (a file of nets whose guides widen the region).
 """
 import os
 import re
@@ -467,9 +468,19 @@ def main(source, source_def, nets_file, out, drc_report):
             released.append(net.getName())
     touched = sorted(set(touched) | set(released))
     squares = cell_squares(target, os.environ.get("ECO_NEW_CELLS", ""), MARGIN)
-    for name in touched:
+    # ECO_REGION_NETS names nets whose guides widen the region though they
+    # keep their wires: the marker round takes the first round's routed nets,
+    # so that the wires around its few nets stay movable rather than held
+    region_file = os.environ.get("ECO_REGION_NETS", "")
+    region_nets = [line.strip() for line in open(region_file) if line.strip()] if region_file else []
+    for name in region_nets:
+        if target.findNet(name) is None:
+            sys.exit(f"route_nets: no region net {name}")
+    for name in touched + region_nets:
         for guide in target.findNet(name).getGuides():
             mark(squares, guide.getBox(), MARGIN)
+    if region_nets:
+        print(f"route_nets: guides of {len(region_nets)} more nets widen the region")
     neighbours = []
     held = 0
     for net in block.getNets():
