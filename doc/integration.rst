@@ -110,7 +110,7 @@ Open items that matter to integration:
 
 - The frozen block is signed off at every level; the late ECO is not (below),
   so release 1.0 has not been made.
-- The late ECO of the list selector is not in the layout yet. The views
-  are those of the frozen design, whose list selector wraps the candidate
+- The late ECO of the list selector is routed in the row's ECO database
+  but has no final stage, views or sign-off yet. The views are those of the frozen design, whose list selector wraps the candidate
   metric and orders equal metrics as the interface description says for
   the frozen RTL.

@@ -306,9 +306,51 @@ access points of 58 pins beside the new cells, whose nets then have to be
 routed in among held wires. Not checked: which of the 84 markers lie
 against a held wire and which between two routed nets.
 
-Next attempt, not run: route the marker nets in a region as large as the
-first round's, with the first round's routed nets kept as routed nets
-rather than held, so that the router may move every wire it meets.
+A marker round over the first round's region (trial eco-j)
+----------------------------------------------------------
+
+Trial eco-j (commit ``a09e867``) runs the marker round again on eco-i's
+first-round database and marker nets, with the region widened by the
+guides of the 4,593 nets that the first round routed or moved
+(``ECO_REGION_NETS``), so that the wires around the three nets are kept as
+routed nets that the router may move, not held. The first round was not
+run again: its inputs and behaviour are unchanged (without
+``ECO_REGION_NETS`` the script does what it did in eco-i), so the marker
+round was started by hand with the command that ``make
+gcd_row_eco-route`` gives for it. It read::
+
+   route_nets: guides of 4593 more nets widen the region
+   route_nets: 3 nets to route (0 of them over new cells), 45841 routed nets in their region, 1378 nets held as special wires
+   route_nets: 343 routed nets on pins without access points routed again
+   route_nets: 17 routed nets meet a pin off its access points, routed again
+   route_nets: 363 nets to route, 45481 routed nets kept in their region
+
+and went 2,085, 619, 611, 11, 10, 10, 1, 1, 3, 3, 3, 0 markers in twelve
+passes (about 75 minutes at 6 threads) and ended clean::
+
+   route_nets: 363 nets routed, 447 neighbours moved, 0 violations
+
+The ``u_lrb`` pair went in the first passes. The ten markers of passes 4
+to 6 were M2 shorts between ``net8996`` (the ECO's buffered net of 18
+loads, from ``load_slew8997``) and five ECO nets in the cluster of new
+AOI22 cells at x = 91.7 to 94.1 um, y = 17.4 to 18.2 um, and M2 spacing
+and end-of-line markers between ``read_data[3]`` and
+``u_list_sel/eco_net_1158``; the last one, in passes 7 and 8, was the
+M3 spacing marker of ``net8996`` against the VSS grid that stopped eco-h.
+
+The ECO's fill and timing step (``flow/eco/finish.tcl``, by hand with the
+command that make gives) then read::
+
+   eco: after the ECO: setup 10.7 ps, hold 3.5 ps
+
+against +12.0 ps and +7.3 ps on the frozen row (the flow's timing on
+extracted parasitics). So the late ECO has a routed database with no
+router marker. Its stamp was not written: ``make gcd_row_eco-route``
+would run both rounds again (the first round's script differs from the
+one that ran only in the region option, unused there). Not run on it: the
+final stage, its views, sign-off of the ECO row and of the top with it,
+flat timing with the ECO rows, the layout picture of the changed region
+and the release.
 
 Results
 -------
@@ -319,14 +361,13 @@ item                   frozen                         after the ECO
 cells added            --                             1,739
 cells removed          --                             1,541
 start cells moved      --                             0
-nets routed again      --                             4,593 in the first round (eco-i: 4,111 routed, 482 kept nets moved), marker round not finished
-setup (flow)           +12.0 ps                       not measured
-hold (flow)            +7.3 ps                        not measured
-router markers         0                              2 after the first round, 84 in the marker round when stopped (eco-i)
+nets routed again      --                             4,593 in the first round (eco-i: 4,111 routed, 482 kept nets moved), and 810 in the marker round (eco-j: 363 routed, 447 kept nets moved; some of them also in the first round)
+setup (flow)           +12.0 ps                       +10.7 ps (eco-j)
+hold (flow)            +7.3 ps                        +3.5 ps (eco-j)
+router markers         0                              2 after the first round; marker round stopped at 84 (eco-i); 0 after the marker round of eco-j
 =====================  =============================  ==================================
 
-Not run: a routing trial that ends, the ECO's fill and timing step, its
-final stage, GDS and views (``gcd_row_eco-final``,
+Not run: the ECO's final stage, GDS and views (``gcd_row_eco-final``,
 ``gcd_row_eco-abstract``), sign-off of the ECO row
 (``signoff/gcd_row_eco.toml``, whose [frozen] table now lists the removed
 gates), the figure ``nets_rerouted``, the layout picture of the changed

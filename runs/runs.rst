@@ -57,6 +57,7 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-24 eco-g    gcd_row      eco       --          --       --       --    --        1,665   --      13,624
 2026-12-24 eco-h    gcd_row      eco       --          --       --       --    --        5       --      13,624
 2026-12-24 eco-i    gcd_row      eco       --          --       --       --    --        84      --      13,624
+2026-12-24 eco-j    gcd_row      eco       --          +10.7    0        +3.5  --        0       --      13,624
 ==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -138,4 +139,7 @@ their third pass. Run eco-h, with the nets whose kept wires meet a pin
 off its access points routed again, passed the third pass and was stopped
 in pass 46 at 2 to 6 markers. Run eco-i ended its first round after pass
 32 at eco-h's 2 markers, and its marker round (61 nets) was stopped after
-twelve passes at 84; its DRC figure is the marker round's.
+twelve passes at 84; its DRC figure is the marker round's. Run eco-j
+ran the marker round again on eco-i's first round with the first round's
+region, and ended clean after twelve passes; slack and hold are the flow's
+after the ECO's fill and timing step.

@@ -72,9 +72,9 @@ accepts (run record "Lane count: the workload at three lanes").
 RTL freeze is declared (specification, section "RTL freeze", from commit
 `d94ba1f`), with one post-freeze change with its report (every unit's
 reset register at the top kept through synthesis). The frozen design is
-signed off at all three levels (SIGNOFF PASS). The late ECO is not routed
-yet, so the ECO row and the top with it are not signed off and release
-1.0 has not been made.
+signed off at all three levels (SIGNOFF PASS). The late ECO is routed
+with no router marker but not yet signed off, nor is the top with the
+ECO row, so release 1.0 has not been made.
 
 Closed: the specification, interface and design review table; the
 reference model and its vectors; the RTL at full size with all 16 SRAM
@@ -100,16 +100,13 @@ Open (each in `signoff/pending`):
 - The late ECO: the patch, its cases (failing on the frozen RTL, passing on
   the patched one), the cone patch of the routed row (216 registers, 1,739
   cells added, 1,541 removed, no start cell moved) and its sign-off
-  configuration are in place, but its routing has not converged in nine
-  trials (run record "Late ECO: routing of the row partition's changed
-  nets"). Trial eco-h routes again every kept net whose wire meets a pin
-  off its access points, which removed the DRT-1231 stops of the earlier
-  trials, and reached 2 markers, but stood at 2 to 6 for 13 passes. Trial
-  eco-i stopped at those 2 markers after pass 32 and routed their 3 nets
-  again in a marker round of their own, which stalled at 84 markers (60 of
-  them with an ECO net; which of them lie against held wires was not
-  read). So no ECO database, ECO sign-off, top with
-  the ECO row, flat timing with it or release 1.0 exists yet.
+  configuration are in place. Its routing ended clean in the tenth trial
+  (eco-j): a first round of 32 passes left trial eco-h's 2 markers, and a
+  marker round over the first round's region, with every wire there free to
+  move, routed their nets and 360 more and reached 0 markers; the flow then
+  read setup +10.7 ps and hold +3.5 ps (run record "Late ECO: routing of the
+  row partition's changed nets"). The ECO row's final stage, sign-off, the
+  top with the ECO row, flat timing with it and release 1.0 have not run.
 - `N_LANES` 3 is outside the row control's range, so "4 is the fewest
   lanes that meet 1,024 cycles" rests on estimates (run record "Lane count").
 - The outer partition keeps row reliabilities only as erasure-candidate
