@@ -13,12 +13,13 @@ ECO_RESULTS := $(WORK)/results/asap7/gcd_row/$(ECO_VARIANT)
 ECO_LOGS := $(WORK)/logs/asap7/gcd_row/$(ECO_VARIANT)
 
 # Patched RTL: build/eco/rtl from the Makefile's eco-rtl, redone when the
-# patches or the frozen RTL change
+# content of the patches or of the frozen RTL changes (the stamp's name is
+# their digest; their dates, new in each checkout, do not count)
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_DIR := $(ECO_COPY)/rtl
 ECO_RTL_STAMP := $(STAMPS)/eco-rtl-$(call digest,$(ECO_PATCHES) $(TOP_RTL),patch)
 
-$(ECO_RTL_STAMP): $(ECO_PATCHES)
+$(ECO_RTL_STAMP):
 	$(MAKE) --no-print-directory eco-rtl
 	@mkdir -p $(@D) && touch $@
 
