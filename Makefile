@@ -431,7 +431,7 @@ ci-floorplan: $(gcd_row_PLACE)
 # bench, build/eco-frozen the frozen RTL with the ECO's bench.
 ECO_COPY := build/eco
 ECO_FROZEN_COPY := build/eco-frozen
-ECO_CASES := saturation hard_decision_ties
+ECO_CASES := saturation hard_decision_ties list_rule
 ECO_TESTS := clean workload levels novalid uncorrectable ties overflow ring backpressure \
   reset_core reset_ring reset_both $(ECO_CASES)
 

@@ -79,15 +79,13 @@
       "+test=levels +expect=expect_eco.hex",
       "+test=novalid +expect=expect_eco.hex",
       "+test=uncorrectable +expect=expect_eco.hex",
-      "+test=ties +expect=expect_eco.hex",
       "+test=overflow +expect=expect_eco.hex",
       "+test=ring +expect=expect_eco.hex",
       "+test=backpressure +expect=expect_eco.hex",
       "+test=reset_core +expect=expect_eco.hex",
       "+test=reset_ring +expect=expect_eco.hex",
       "+test=reset_both +expect=expect_eco.hex",
-      "+test=saturation +expect=expect_eco.hex",
-      "+test=hard_decision_ties +expect=expect_eco.hex"
+      "+test=list_rule +expect=expect_eco.hex"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,7 +13,7 @@
        "workload": return "workload";
        "backpressure": return "slots";
 -      "levels", "novalid", "uncorrectable", "ties", "overflow", "ring": return name;
-+      "levels", "novalid", "uncorrectable", "ties", "overflow", "ring", "saturation", "hard_decision_ties": return name;
++      "levels", "novalid", "uncorrectable", "ties", "overflow", "ring", "saturation", "hard_decision_ties", "list_rule": return name;
        "reset_both": return "novalid";
        default: return "clean";
      endcase
@@ -68,7 +68,7 @@
        "clean": run_clean();
        "workload": run_workload();
 -      "levels", "novalid", "uncorrectable", "ties", "overflow": run_vectors();
-+      "levels", "novalid", "uncorrectable", "ties", "overflow", "saturation", "hard_decision_ties": run_vectors();
++      "levels", "novalid", "uncorrectable", "ties", "overflow", "saturation", "hard_decision_ties", "list_rule": run_vectors();
        "ring": run_ring();
        "backpressure": run_backpressure();
        "reset_core": run_reset_core();

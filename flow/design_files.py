@@ -2,6 +2,7 @@
 """Write design.json and designs/*.json from the RTL that is in rtl/ now."""
 
 import json
+import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -77,13 +78,18 @@ def main():
         levels[f"designs/{top}.json"] = design(top, files, partition_bench, macros(*MODELS))
 
     # The late ECO's row: the patched copy that make eco-rtl writes, tested
-    # by the patched top-level bench against the ECO's expectations
+    # by the patched top-level bench against the ECO's expectations. The
+    # sign-off bench takes twelve runs at most, so the list rule's three sets
+    # (ties, saturation, hard_decision_ties) run as the one set list_rule,
+    # whose codewords are theirs (model/make_vectors.py), in place of ties.
     eco_root = "build/eco/"
     row = levels["designs/gcd_row.json"]
+    eco_plusargs = [plusarg for plusarg in PLUSARGS if plusarg != "+test=ties"] + ["+test=list_rule"]
+    if len(eco_plusargs) != len(PLUSARGS):
+        sys.exit("design_files: the ECO bench's runs are not the frozen bench's with ties replaced")
     eco_bench = dict(row["bench"],
                      files=[eco_root + path for path in row["bench"]["files"]],
-                     plusargs=[f"{plusarg} +expect=expect_eco.hex" for plusarg in
-                               PLUSARGS + ["+test=saturation", "+test=hard_decision_ties"]])
+                     plusargs=[f"{plusarg} +expect=expect_eco.hex" for plusarg in eco_plusargs])
     eco = dict(row, files=[eco_root + path for path in row["files"]], bench=eco_bench)
     levels["designs/gcd_row_eco.json"] = eco
 

@@ -27,6 +27,7 @@ SEEDS = {
     "slots": 0x9009,
     "saturation": 0xA00A,
     "hard_decision_ties": 0xB00B,
+    "list_rule": 0xC00C,
 }
 
 # spread of the cell levels at +-1 in the workload channel
@@ -788,6 +789,44 @@ def make_slots(rng, nrng):
         f"eight rows of each codeword kept at level 3; status {status_text(results)}")
 
 
+def make_list_rule(rng, nrng):
+    """The ties, saturation and hard_decision_ties sets as one stream.
+
+    The sign-off bench takes twelve runs at most, so the ECO's bench runs the
+    three sets of the list rule in one run. Each part is made from its own
+    set's seed, so its codewords are that set's; ring writes set the tie
+    weights before the first codeword and the reset weights, then
+    WEIGHT23 = 0x0404, before the hard-decision ties' two codewords. Every
+    codeword must decode to the same rows and status (its sequence number
+    aside) as in its own set, before and after the ECO.
+    """
+    del rng, nrng
+    parts = [(name, SETS[name](random.Random(SEEDS[name]), np.random.default_rng(SEEDS[name])))
+             for name in ("ties", "saturation", "hard_decision_ties")]
+    codewords, expected = [], []
+    for _, (part_codewords, _, part_results, part_eco, _) in parts:
+        codewords += part_codewords
+        expected += list(zip(part_results, part_eco))
+    ties, saturation = len(parts[0][1][0]), len(parts[1][1][0])
+    low = TIE_WEIGHTS[0] | TIE_WEIGHTS[1] << 8
+    high = TIE_WEIGHTS[2] | TIE_WEIGHTS[3] << 8
+    hard = ties + saturation
+    writes = [(0, registers.WEIGHT01, low), (0, registers.WEIGHT23, high),
+              (hard, registers.WEIGHT01, registers.RESET[registers.WEIGHT01]),
+              (hard, registers.WEIGHT23, registers.RESET[registers.WEIGHT23]),
+              (hard + 1, registers.WEIGHT23, SECOND_TIE_WEIGHTS)]
+    require(parts[0][1][1] == writes[:2] and parts[1][1][1] == writes[:2]
+            and parts[2][1][1] == [(1, registers.WEIGHT23, SECOND_TIE_WEIGHTS)], "part writes not as planned")
+    results, eco_results = both(codewords, writes)
+    for n, (result, eco_result, (alone, eco_alone)) in enumerate(zip(results, eco_results, expected)):
+        for got, want, what in ((result, alone, "frozen"), (eco_result, eco_alone, "ECO")):
+            require(got.rows == want.rows and got.words == want.words and got.status & 0xFFF == want.status & 0xFFF,
+                    f"codeword {n} ({what}) differs from its own set")
+    return codewords, writes, results, eco_results, (
+        f"ties codewords 0 to {ties - 1}, saturation {ties} to {hard - 1}, hard-decision ties {hard} and "
+        f"{hard + 1}; each as in its own set; status {status_text(results)}, after the ECO {status_text(eco_results)}")
+
+
 SETS = {
     "clean": make_clean,
     "workload": make_workload,
@@ -800,6 +839,7 @@ SETS = {
     "slots": make_slots,
     "saturation": make_saturation,
     "hard_decision_ties": make_hard_decision_ties,
+    "list_rule": make_list_rule,
 }
 
 

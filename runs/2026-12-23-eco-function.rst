@@ -90,6 +90,36 @@ The frozen RTL fails each new set at its first changed word, for example::
 changed ``scripts/bench.sh``. The model tests pass (``python3 -m pytest -q
 tests``).
 
+One set for the sign-off bench (2026-12-24)
+-------------------------------------------
+
+The sign-off bench takes twelve runs at most, and the ECO's bench with the
+two new tests had fourteen, so sign-off of the ECO row failed its design
+check (``bench/runs: 14 runs (at most 12)``). The ECO's sign-off bench
+(``designs/gcd_row_eco.json`` and ``designs/garonne_gcd_eco.json``, written by
+``flow/design_files.py``) now runs the list rule's three sets as one set,
+``list_rule``, in place of ``ties``: twelve runs. ``model/make_vectors.py``
+makes ``list_rule`` from the ``ties``, ``saturation`` and
+``hard_decision_ties`` sets' own seeds, with ring writes that set the tie
+weights first and the reset weights and then ``WEIGHT23 = 0x0404`` before
+the last two codewords, and requires each of its eight codewords to decode
+to the same rows, words and status (sequence number aside) as in its own
+set, frozen and after the ECO. That requirement failed, as it should, when
+the reset-weight writes were left out (``codeword 6 (frozen) differs from
+its own set``). The three sets stay in ``tests/cases`` and in ``make
+eco-bench`` and ``make eco-cases-frozen``::
+
+  make eco-cases-frozen   frozen RTL: 0 of 3 tests failed against expect.hex;
+                          against expect_eco.hex
+    saturation     FAIL  codeword 0 word 46
+    hard_decision_ties FAIL  codeword 0 word 10
+    list_rule      FAIL  codeword 0 word 40 (the first ties codeword)
+  make eco-bench          ECO RTL: total 10.9 s, 0 of 15 tests failed
+                          (list_rule PASS 1.0 s; workload codeword_cycles 920)
+
+``python3 -m pytest -q tests/test_model.py -k vectors_match_model`` checks the
+committed ``list_rule`` files against the model too (12 passed).
+
 Not run: the row partition's unit test with the model's ECO rule, timing of
 the patched stage-one sum (the physical ECO will show it), sign-off on the
 patched RTL, and gate-level simulation.

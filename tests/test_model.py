@@ -448,7 +448,7 @@ def read_hex(path):
 
 
 SETS = ["clean", "workload", "levels", "novalid", "uncorrectable", "ties", "overflow", "ring", "slots", "saturation",
-        "hard_decision_ties"]
+        "hard_decision_ties", "list_rule"]
 
 
 @pytest.mark.parametrize("name", SETS)

@@ -16,6 +16,9 @@ ECO_LOGS := $(WORK)/logs/asap7/gcd_row/$(ECO_VARIANT)
 # content of the patches or of the frozen RTL changes (the stamp's name is
 # their digest; their dates, new in each checkout, do not count)
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# The patches on rtl/: eco/testbench.patch changes only the bench, so it
+# does not count for synthesis and the layout
+ECO_RTL_PATCHES := $(filter-out eco/testbench.patch,$(ECO_PATCHES))
 ECO_RTL_DIR := $(ECO_COPY)/rtl
 ECO_RTL_STAMP := $(STAMPS)/eco-rtl-$(call digest,$(ECO_PATCHES) $(TOP_RTL),patch)
 
@@ -27,7 +30,7 @@ ECO_ROW_VERILOG = $(sort $(wildcard $(CURDIR)/$(ECO_RTL_DIR)/*/*_pkg.sv)) \
   $(filter-out %_pkg.sv,$(sort $(wildcard $(CURDIR)/$(ECO_RTL_DIR)/common/*.sv $(CURDIR)/$(ECO_RTL_DIR)/row/*.sv)))
 eco_flow = $(call flow,gcd_row,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
 
-gcd_row_eco_SYNTH := $(STAMPS)/gcd_row_eco-synth-$(call digest,$(ECO_PATCHES) $(ROW_RTL) $(SYNTH_INPUTS) flow/gcd_row/config.mk constraints/gcd_row.sdc,$(SYNTH_DONT_USE))
+gcd_row_eco_SYNTH := $(STAMPS)/gcd_row_eco-synth-$(call digest,$(ECO_RTL_PATCHES) $(ROW_RTL) $(SYNTH_INPUTS) flow/gcd_row/config.mk constraints/gcd_row.sdc,$(SYNTH_DONT_USE))
 gcd_row_eco_PATCH := $(STAMPS)/gcd_row_eco-patch-$(call digest,flow/eco/cones.py flow/eco/cells.tcl,$(gcd_row_eco_SYNTH) $(gcd_row_FINAL))
 gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/extract.tcl flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/rip_markers.tcl flow/eco/finish.tcl,$(gcd_row_eco_PATCH))
 gcd_row_eco_FINAL := $(STAMPS)/gcd_row_eco-final-$(call digest,$(FINAL_INPUTS),$(gcd_row_eco_ROUTE))
@@ -38,7 +41,9 @@ gcd_row_eco-patch: $(gcd_row_eco_PATCH)
 gcd_row_eco-route: $(gcd_row_eco_ROUTE)
 gcd_row_eco-final: $(gcd_row_eco_FINAL)
 
-$(gcd_row_eco_SYNTH): $(ECO_RTL_STAMP)
+# The patched copy must exist, and is made again when a patch changes; only
+# the digest above decides whether synthesis is redone
+$(gcd_row_eco_SYNTH): | $(ECO_RTL_STAMP)
 	$(call eco_flow,$(SYNTH_DONT_USE)) VERILOG_FILES='$(ECO_ROW_VERILOG)' do-yosys-canonicalize do-yosys
 	@mkdir -p $(@D) && touch $@
 
