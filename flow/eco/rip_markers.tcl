@@ -32,8 +32,13 @@ foreach line [split $text \n] {
   }
   set signal 0
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    set name [string map {\\ {}} $name]
+    # The database keeps the escapes of bracketed names (g_lane\[1\]...),
+    # and the report may give them with or without
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set name [string map {\\ {}} $name]
+      set net [$block findNet $name]
+    }
     if {$net eq "NULL"} {
       puts "rip_markers: no net $name in $::env(ECO_IN)"
       exit 1
