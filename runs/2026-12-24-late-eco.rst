@@ -352,6 +352,73 @@ final stage, its views, sign-off of the ECO row and of the top with it,
 flat timing with the ECO rows, the layout picture of the changed region
 and the release.
 
+First sign-off of the ECO row (trial eco-j)
+-------------------------------------------
+
+The route stage's stamp was written by hand for eco-j's database (the
+results are what ``make gcd_row_eco-route`` gives: its first round's script
+differs from eco-i's only in the unused region option, and the marker round
+and the fill and timing step ran with make's commands). A copy of the build
+ran ``make gcd_row_eco-route`` again from the frozen database, to show that
+the stage repeats. ``make gcd_row_eco-abstract`` then wrote the ECO row's
+GDS, netlist, SPEF and views (one corner a session), and ``signoff run
+signoff/gcd_row_eco.toml --record`` (commit ``d2923f6``) read::
+
+   SIGNOFF FAIL gcd_row_eco (not signed off): 25 passed; failed: design,
+   routing, drc, goals
+
+- design: ``bench/runs: 14 runs (at most 12)``. The ECO's bench now runs the
+  list rule's three sets as the one set ``list_rule`` (run record "Late
+  ECO: list selector function", section "One set for the sign-off bench").
+- routing: 9 corner-spacing markers, 2 on M2 and 7 on M3, all between
+  y = 100 and 116 um, between nets that the marker round moved and nets
+  that it did not (for example ``net4833``, moved, and ``_143_``, kept).
+- drc: one M3.S.6 corner-to-corner marker at (66.38, 110.06) um, the place
+  of one of the routing markers.
+- goals: ``nets_rerouted: 6241 (at most 5000)``.
+
+Passed, among the rest: frozen (outline, pins, pin order and placement, with
+the 1,541 removed gates listed, no start cell moved), slack (setup
++10.7 ps, hold +3.5 ps), equivalence with the patched RTL, LVS, gate-level
+runs, bench, coverage, mutants, IR and power (19.9 mW).
+
+Markers that the router did not count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's check (``drt::check_drc``) over the whole ECO database, in
+20 um bands (``flow/eco/check_markers.tcl``; one check over the whole die
+took more than 20 GB and was stopped by the kernel), gives 625 markers, and
+the frozen database 556, in rules that stock blocks break too and that
+sign-off does not judge. ``flow/eco/new_markers.py`` keeps the 111 markers
+that the frozen database lacks: 15 corner spacing (the 9 that sign-off
+failed among them), 70 end-of-line keep-out, 10 end-of-line spacing, 13
+metal spacing and 3 minimum width, on 56 nets. All 20 of them in the band
+y = 0 to 20 um lie at the same places in the router's own scratch database,
+where it counted 0 violations after its last pass. So the router does not
+count markers against the wires that the scratch copy holds as special
+wires, and the stage's clean count did not mean a clean layout.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The DEFs of the frozen and the ECO databases differ in 2,966 of the kept
+nets' wires (sorted segments and vias compared), besides the 1,739 new and
+the 1,541 removed nets. 733 of the 2,966 changed their connections (the
+cones' boundary); 800 more were routed again in the first round (pins
+without access points and the like), 354 in the marker round, and 1,482 are
+in neither list: neighbours that the router moved inside its region (929
+by its own count) and others. Without the moved and re-accessed nets the
+figure would be about 4,050, under the goal of 5,000.
+
+The patch itself is large because synthesis maps the patched compare and
+saturation anew: a matching of the patched module's nets to the frozen
+module's by function (65,536 random patterns at the module's inputs,
+registers and submodule outputs, through Liberty functions), tried on the
+two netlists, needs 1,517 new cells against the structural match's 1,698,
+and finds 214 changed registers against 216. So a functional match would
+take about 180 cells off the patch and does not reach the goal alone; the
+routing's moved neighbours are the larger part.
+
 Results
 -------
 

@@ -118,7 +118,7 @@ $(gcd_row_eco_ABSTRACT): $(gcd_row_eco_FINAL)
 # through its final stage again, as variant eco, with the ECO row's GDS and
 # views in place of the frozen row's
 ECO_TOP_RESULTS := $(WORK)/results/asap7/garonne_gcd/$(ECO_VARIANT)
-garonne_gcd_eco_FINAL := $(STAMPS)/garonne_gcd_eco-final-$(call digest,$(FINAL_INPUTS),$(garonne_gcd_ROUTED) $(gcd_row_eco_ABSTRACT))
+garonne_gcd_eco_FINAL := $(STAMPS)/garonne_gcd_eco-final-$(call digest,$(FINAL_INPUTS) flow/eco/garonne_gcd_eco.mk,$(garonne_gcd_ROUTED) $(gcd_row_eco_ABSTRACT))
 
 .PHONY: garonne_gcd_eco-final
 garonne_gcd_eco-final: $(garonne_gcd_eco_FINAL)
@@ -126,8 +126,7 @@ garonne_gcd_eco-final: $(garonne_gcd_eco_FINAL)
 $(garonne_gcd_eco_FINAL): $(garonne_gcd_ROUTED) $(gcd_row_eco_ABSTRACT)
 	mkdir -p $(ECO_TOP_RESULTS)
 	cp $(call results,garonne_gcd)/5_route.odb $(call results,garonne_gcd)/5_route.sdc $(ECO_TOP_RESULTS)/
-	$(call flow,garonne_gcd) FLOW_VARIANT=$(ECO_VARIANT) \
-	  'PARTITION_RESULTS=$$(WORK_HOME)/results/asap7/$$(1)/$$(if $$(filter gcd_row,$$(1)),$(ECO_VARIANT),base)' \
+	$(call flow,garonne_gcd) FLOW_VARIANT=$(ECO_VARIANT) DESIGN_CONFIG=$(CURDIR)/flow/eco/garonne_gcd_eco.mk \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
 
