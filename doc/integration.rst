@@ -108,9 +108,20 @@ figures.
 
 Open items that matter to integration:
 
-- The frozen block is signed off at every level; the late ECO is not (below),
-  so release 1.0 has not been made.
-- The late ECO of the list selector is routed in the row's ECO database
-  but has no final stage, views or sign-off yet. The views are those of the frozen design, whose list selector wraps the candidate
-  metric and orders equal metrics as the interface description says for
-  the frozen RTL.
+- The frozen block is signed off at every level; the late ECO is not, so
+  release 1.0 has not been made.
+- The late ECO of the list selector has a routed row database, its final
+  stage, views (``make gcd_row_eco-abstract``) and a top built with them
+  (``make garonne_gcd_eco-final``). Its sign-off (2026-12-24, run record
+  "Late ECO: routing of the row partition's changed nets") passes timing
+  (row: setup +10.7 ps, hold +3.5 ps; top with the ECO rows: +13.5 ps and
+  +10.2 ps, port skew 51.3 ps at SS, IR 0.92%) and equivalence with the
+  patched RTL, and fails on corner-spacing markers that the ECO's routing
+  left in the row (and so in each of its four places at the top) and on
+  the ECO's own goal for the number of nets routed again (6,241 against
+  5,000). Flat timing with the ECO rows in all four places reads func setup
+  +10.7 ps and hold +20.0 ps at SS, hold +3.5 ps at FF; shift setup
+  +847.6 ps at SS, hold +9.2 ps at FF (``make flat-timing-eco``). Until the
+  ECO is signed off, the hand-off views are those of the frozen design,
+  whose list selector wraps the candidate metric and orders equal metrics
+  as the interface description says for the frozen RTL.

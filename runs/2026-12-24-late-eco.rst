@@ -419,6 +419,74 @@ and finds 214 changed registers against 216. So a functional match would
 take about 180 cells off the patch and does not reach the goal alone; the
 routing's moved neighbours are the larger part.
 
+A marker round on the new markers (trial eco-k)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco/rip_markers.tcl`` took the wires off the 56 nets of the 111 new
+markers of eco-j's database (it first stopped on ``g_lane[1]...``, since it
+looked the names up without their escapes; it now tries both), and
+``flow/eco/route_nets.py`` routed them again by hand in a scratch copy with
+their own guides as the region: 289 nets to route (228 of them on pins that
+had lost their access points), 18,127 kept nets in the region and 28,806
+held. The router stood at 3,783 markers after its first pass and 3,324 in
+its second, about 20 minutes a pass at 6 threads, and was then stopped by
+the kernel for memory (15 GB) while the top's sign-off ran beside it. It
+left no result. In this form a marker round does not converge: the region
+of a few nets' guides holds most wires around them, as in eco-i.
+
+The top with the ECO rows
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make garonne_gcd_eco-final`` first stopped in its GDS merge on
+``results/asap7//base/6_final.gds``: the row's variant was given to the
+flow as a ``PARTITION_RESULTS`` with ``$(1)`` on make's command line, which
+reached the flow's inner make already expanded. The stage now reads the
+top's configuration through ``flow/eco/garonne_gcd_eco.mk``, which defines
+``PARTITION_RESULTS`` after it. Before it, the top's routing ECO ran again
+under make (its stamp had changed with ``route_nets.py``) and wrote a
+``5_route.odb`` and ``5_route.sdc`` byte for byte the same as those that
+were signed off (md5 compared), in the same two passes (setup 15.1 ps,
+hold -2.4 ps; then 18.1 ps and 10.2 ps).
+
+``signoff run signoff/garonne_gcd_eco.toml --record``::
+
+   SIGNOFF FAIL garonne_gcd_eco (not signed off): 27 passed; failed: drc, levels
+
+drc fails on 2 M2.S.6 and 4 M3.S.6 corner-to-corner markers, at
+y = 232 to 238 um and 445 um, that is in the ECO rows at the places of the
+row's own markers; levels fails since the row's report says FAIL. All
+else passes: setup +13.5 ps (func, SS), hold +10.2 ps (FF), port skew
+51.3 ps, clock slew 29.5 ps, IR 0.92%, routing, LVS, equivalence, bench,
+gate-level runs, coverage and mutants: the same figures as the frozen
+top's.
+
+The ECO row's sign-off ran again with the twelve-run bench
+(``build/signoff-full/gcd_row_eco``)::
+
+   SIGNOFF FAIL gcd_row_eco (not signed off): 26 passed; failed: routing, drc, goals
+
+Flat timing with the ECO row in all four places (``make flat-timing-eco``,
+on those two runs and the outer partition's): func setup +10.7 ps and hold
++20.0 ps at SS, setup +265.6 ps and hold +3.5 ps at FF; shift setup
++847.6 ps and hold +18.4 ps at SS, hold +9.2 ps at FF. Scan shift passes on
+the ECO row's final netlist (6,533 flops on its chain) and on the top's with
+it (31,418 flops on chains); SLVT is 0.62% of the ECO row's cells.
+
+A copy of the build ran ``make gcd_row_eco-route`` from the frozen database:
+its first round gave a database byte for byte the same as eco-i's
+(``5_4_eco_routed1.odb``, md5 compared; 4,111 nets routed, 482 neighbours
+moved, 2 violations).
+
+.. image:: img/gcd_row_eco_change.png
+   :width: 400
+   :alt: the ECO's change on the row partition
+
+The change on the row (``make eco-picture``): new cells red, the removed
+cells' frozen places in blue outline, kept cells grey, SRAMs orange. The
+new cells lie beside the candidate SRAM (south edge), where the removed
+ones were; the markers that sign-off failed lie near the north edge, where
+the marker round moved wires.
+
 Results
 -------
 
@@ -432,12 +500,26 @@ nets routed again      --                             4,593 in the first round (
 setup (flow)           +12.0 ps                       +10.7 ps (eco-j)
 hold (flow)            +7.3 ps                        +3.5 ps (eco-j)
 router markers         0                              2 after the first round; marker round stopped at 84 (eco-i); 0 after the marker round of eco-j
+new markers (own)      --                             111 (eco-j, router's check over the whole row against the frozen row)
+nets_rerouted          --                             6,241 (sign-off; goal 5,000)
+sign-off, row          SIGNOFF PASS                   SIGNOFF FAIL: routing, drc, goals
+sign-off, top          SIGNOFF PASS                   SIGNOFF FAIL: drc, levels
 =====================  =============================  ==================================
 
-Not run: the ECO's final stage, GDS and views (``gcd_row_eco-final``,
-``gcd_row_eco-abstract``), sign-off of the ECO row
-(``signoff/gcd_row_eco.toml``, whose [frozen] table now lists the removed
-gates), the figure ``nets_rerouted``, the layout picture of the changed
-region, and everything that rests on the ECO row. Whether the refilled
-cells count under [frozen] placement is still to be read from the first
-sign-off run.
+The [frozen] placement check passes with the refilled cells (sign-off
+notes that its except list allows 1,541 changes, the removed gates).
+
+The clock tree with the ECO rows (``make clock-tree-eco``,
+``runs/clock-tree``): at SS the rows' registers' mean arrival is 1.5 ps
+later than with the frozen rows, and their skew 81.8 ps against 82.2 ps.
+The first ``make flat-timing-eco`` stopped in its shift run at FF with no
+message in the log (make's status 2); the cause was not found. The same
+command by hand, and then ``make flat-timing-eco`` again, passed all four
+runs with the figures above (``runs/flat/eco-j``).
+
+Not run: the top's hand-off views with the ECO rows; the release (``make signoff``), which takes longer than a
+session since the ECO's routing alone takes about 3.5 hours at 6 threads.
+Open: the new markers and the goal ``nets_rerouted``. A way that the
+figures above point to, not tried: a routing round that the router's own
+check over the whole row closes (not its count in the scratch copy), with
+the nets of each new marker and of the wires it touches routed, not held.

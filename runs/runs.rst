@@ -58,6 +58,7 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-24 eco-h    gcd_row      eco       --          --       --       --    --        5       --      13,624
 2026-12-24 eco-i    gcd_row      eco       --          --       --       --    --        84      --      13,624
 2026-12-24 eco-j    gcd_row      eco       --          +10.7    0        +3.5  --        0       --      13,624
+2026-12-24 eco-k    gcd_row      eco       --          --       --       --    --        3,324   --      13,624
 ==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -124,7 +125,8 @@ Records
   miss, the routing ECO's second pass, and the full sign-off (SIGNOFF
   PASS).
 - ``2026-12-24-late-eco.rst``: routing of the late ECO's nets on the row,
-  held and kept wires, and the marker round (no trial ended clean).
+  held and kept wires, the marker rounds, the first sign-off of the ECO row
+  and of the top with it (neither signed off).
 
 Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
 pass, with the frozen RTL (run record "Third pass"): slack is the flow's
@@ -142,4 +144,10 @@ in pass 46 at 2 to 6 markers. Run eco-i ended its first round after pass
 twelve passes at 84; its DRC figure is the marker round's. Run eco-j
 ran the marker round again on eco-i's first round with the first round's
 region, and ended clean after twelve passes; slack and hold are the flow's
-after the ECO's fill and timing step.
+after the ECO's fill and timing step. The router's check over the whole of eco-j's
+database (``flow/eco/check_markers.tcl``) finds 111 markers that the frozen
+database lacks, against wires that the router held and did not count, and
+sign-off failed 9 of them. Run eco-k routed the 56 nets of those markers
+again on eco-j's database; it stood at 3,783 markers after its first pass
+and 3,324 in its second, and was then stopped by the kernel for memory
+(15 GB) while the top's sign-off ran beside it.

@@ -137,3 +137,12 @@ signoff-full-gcd_row_eco: $(gcd_row_eco_FINAL)
 
 signoff-full-garonne_gcd_eco: $(garonne_gcd_eco_FINAL) signoff-full-gcd_row_eco
 	-signoff run signoff/garonne_gcd_eco.toml --record --out $(SIGNOFF_FULL)/garonne_gcd_eco
+
+# Picture of the change on the row (new cells red, removed cells' frozen
+# places blue), for the ECO's run record: runs/img/gcd_row_eco_change.png
+.PHONY: eco-picture
+eco-picture: $(gcd_row_eco_ROUTE)
+	ECO_DB=$(ECO_RESULTS)/5_route.odb ECO_FROZEN=$(ECO_RESULTS)/frozen.odb ECO_NEW=$(ECO_RESULTS)/5_4_eco_cells.txt \
+	  ECO_REMOVED=$(ECO_REPORTS)/5_4_eco_removed.txt ECO_BOXES=$(WORK)/eco-picture.boxes \
+	  openroad -no_init -no_splash -exit -threads 1 flow/eco/picture_boxes.tcl
+	klayout -zz -r flow/eco/picture.py -rd boxes=$(WORK)/eco-picture.boxes -rd png=runs/img/gcd_row_eco_change.png

@@ -72,14 +72,15 @@ accepts (run record "Lane count: the workload at three lanes").
 RTL freeze is declared (specification, section "RTL freeze", from commit
 `d94ba1f`), with one post-freeze change with its report (every unit's
 reset register at the top kept through synthesis). The frozen design is
-signed off at all three levels (SIGNOFF PASS). The late ECO is routed
-with no router marker but not yet signed off, nor is the top with the
-ECO row, so release 1.0 has not been made.
+signed off at all three levels (SIGNOFF PASS). The late ECO is not: its
+row database and the top with it give SIGNOFF FAIL (below), so release 1.0
+has not been made and the design with the ECO is not signed off.
 
 Closed: the specification, interface and design review table; the
 reference model and its vectors; the RTL at full size with all 16 SRAM
-macros; the top-level testbench (fourteen runs with the ECO's saturation
-and tie cases, 920 cycles a codeword); the four-state run; coverage and
+macros; the top-level testbench (twelve runs; with the ECO, the list rule's
+ties, saturation and hard-decision tie cases run as one set, 920 cycles a
+codeword); the four-state run; coverage and
 mutants at every level; constraints for both modes; every level through
 GDS with a full sign-off run, rebuilt from committed files in an empty
 build folder. `gcd_row` (fifth layout), `gcd_outer` (fourth) and the top
@@ -97,16 +98,21 @@ its seventh layout. `make signoff` is the release command (below).
 
 Open (each in `signoff/pending`):
 
-- The late ECO: the patch, its cases (failing on the frozen RTL, passing on
-  the patched one), the cone patch of the routed row (216 registers, 1,739
-  cells added, 1,541 removed, no start cell moved) and its sign-off
-  configuration are in place. Its routing ended clean in the tenth trial
-  (eco-j): a first round of 32 passes left trial eco-h's 2 markers, and a
-  marker round over the first round's region, with every wire there free to
-  move, routed their nets and 360 more and reached 0 markers; the flow then
-  read setup +10.7 ps and hold +3.5 ps (run record "Late ECO: routing of the
-  row partition's changed nets"). The ECO row's final stage, sign-off, the
-  top with the ECO row, flat timing with it and release 1.0 have not run.
+- The late ECO (run record "Late ECO: routing of the row partition's
+  changed nets", figures from the sign-off runs at commit `4329d87`): the
+  patch, its cases (failing on the frozen RTL, passing on the patched one),
+  the cone patch of the routed row (1,739 cells added, 1,541 removed, no
+  start cell moved), its routing (trial eco-j) and final stage are in
+  place. The ECO row's sign-off passes timing (setup +10.7 ps, hold
+  +3.5 ps), equivalence with the patched RTL, the frozen outline, pins and
+  SRAM placement, LVS, bench, coverage and mutants, and fails routing and
+  DRC (9 corner-spacing markers that the router left against wires that it
+  held and did not count) and the goal `nets_rerouted` (6,241 against the
+  ECO's own 5,000; the router moved some 2,230 kept nets). The top with the
+  ECO rows passes everything but DRC (the same markers in the rows) and
+  levels (the row's verdict): setup +13.5 ps, hold +10.2 ps, port skew
+  51.3 ps, IR 0.92%. A marker round on the 111 markers that the router's
+  own check finds (trial eco-k) did not converge. Release 1.0 is not made.
 - `N_LANES` 3 is outside the row control's range, so "4 is the fewest
   lanes that meet 1,024 cycles" rests on estimates (run record "Lane count").
 - The outer partition keeps row reliabilities only as erasure-candidate
