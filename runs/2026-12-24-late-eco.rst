@@ -472,10 +472,16 @@ on those two runs and the outer partition's): func setup +10.7 ps and hold
 the ECO row's final netlist (6,533 flops on its chain) and on the top's with
 it (31,418 flops on chains); SLVT is 0.62% of the ECO row's cells.
 
-A copy of the build ran ``make gcd_row_eco-route`` from the frozen database:
-its first round gave a database byte for byte the same as eco-i's
+A copy of the build (a clone at commit ``d2923f6``) ran ``make
+gcd_row_eco-route`` from the frozen database, with the stage's stamp
+absent: its first round gave a database byte for byte the same as eco-i's
 (``5_4_eco_routed1.odb``, md5 compared; 4,111 nets routed, 482 neighbours
-moved, 2 violations).
+moved, 2 violations), its marker round went through eco-j's marker counts
+(2,085, 619, 611, ... 3, 0) to the same ``5_4_eco_routed.odb``, and its fill
+and timing step read setup +10.7 ps and hold +3.5 ps and wrote the same
+``5_route.odb`` (md5 compared). So the stamp that was written by hand for
+eco-j's database stands for what make gives, in about 3 h 45 min at 6
+threads.
 
 .. image:: img/gcd_row_eco_change.png
    :width: 400
