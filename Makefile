@@ -474,7 +474,7 @@ RELEASE_MAKE = $(MAKE) -k --no-print-directory
 RELEASE_LEVELS := gcd_row gcd_outer garonne_gcd gcd_row_eco garonne_gcd_eco
 release_item = ( $(2) ) > $(RELEASE)/$(1).log 2>&1; echo $$? > $(RELEASE)/$(1).status
 
-RELEASE_ITEMS := build-signoff build-signoff-eco \
+RELEASE_ITEMS := build-signoff build-signoff-eco eco-markers \
   $(LEVELS:%=scan-%) scan-gcd_row_eco scan-garonne_gcd_eco fourstate \
   $(LEVELS:%=slvt-%) slvt-gcd_row_eco $(LEVELS:%=floorplan-%) label-loop clock-tree clock-tree-eco
 
@@ -485,6 +485,7 @@ signoff:
 	touch $(RELEASE)/start
 	$(call release_item,build-signoff,$(RELEASE_MAKE) signoff-full-garonne_gcd)
 	$(call release_item,build-signoff-eco,$(RELEASE_MAKE) signoff-full-garonne_gcd_eco)
+	$(call release_item,eco-markers,$(RELEASE_MAKE) eco-markers)
 	$(foreach level,$(LEVELS),$(call release_item,scan-$(level),python3 scripts/scan_shift.py $(level));)
 	$(call release_item,scan-gcd_row_eco,python3 scripts/scan_shift.py gcd_row --netlist $(ECO_RESULTS)/6_final.v \
 	  --work build/checks/scan/gcd_row_eco)

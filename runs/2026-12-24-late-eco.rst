@@ -394,7 +394,11 @@ that the frozen database lacks: 15 corner spacing (the 9 that sign-off
 failed among them), 70 end-of-line keep-out, 10 end-of-line spacing, 13
 metal spacing and 3 minimum width, on 56 nets. All 20 of them in the band
 y = 0 to 20 um lie at the same places in the router's own scratch database,
-where it counted 0 violations after its last pass. So the router does not
+where it counted 0 violations after its last pass. ``make eco-markers``
+runs both checks and the comparison as one target (about 20 minutes at 3
+threads); on eco-j's database it gives the same 625, 556 and 111 markers
+and fails (``new_markers: 111 new markers, more than 0``), and it is a
+release item. So the router does not
 count markers against the wires that the scratch copy holds as special
 wires, and the stage's clean count did not mean a clean layout.
 

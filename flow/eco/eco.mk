@@ -146,3 +146,21 @@ eco-picture: $(gcd_row_eco_ROUTE)
 	  ECO_REMOVED=$(ECO_REPORTS)/5_4_eco_removed.txt ECO_BOXES=$(WORK)/eco-picture.boxes \
 	  openroad -no_init -no_splash -exit -threads 1 flow/eco/picture_boxes.tcl
 	klayout -zz -r flow/eco/picture.py -rd boxes=$(WORK)/eco-picture.boxes -rd png=runs/img/gcd_row_eco_change.png
+
+# Own check of the ECO's routing: the router's rule check over the whole of
+# the frozen and the ECO's routed row (flow/eco/check_markers.tcl), and the
+# markers that the frozen row lacks (flow/eco/new_markers.py), which fails
+# on any. The route stage's own count comes from the router's scratch copy,
+# which counts no marker against the wires that it holds.
+ECO_MARKERS := $(WORK)/checks/eco-markers
+check_markers = ECO_IN=$(1) ECO_OUT=$(ECO_MARKERS)/$(2).rpt \
+	  openroad -no_init -no_splash -exit -threads 3 flow/eco/check_markers.tcl > $(ECO_MARKERS)/$(2).log 2>&1 && \
+	  tail -n 1 $(ECO_MARKERS)/$(2).log | grep -qx 'check_markers: done'
+
+.PHONY: eco-markers
+eco-markers: $(gcd_row_eco_ROUTE)
+	rm -rf $(ECO_MARKERS)
+	mkdir -p $(ECO_MARKERS)
+	$(call check_markers,$(ECO_RESULTS)/frozen.odb,frozen)
+	$(call check_markers,$(ECO_RESULTS)/5_4_eco_routed.odb,eco)
+	python3 flow/eco/new_markers.py $(ECO_MARKERS)/eco.rpt $(ECO_MARKERS)/frozen.rpt $(ECO_MARKERS)/new.rpt
