@@ -32,7 +32,7 @@ eco_flow = $(call flow,gcd_row,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
 
 gcd_row_eco_SYNTH := $(STAMPS)/gcd_row_eco-synth-$(call digest,$(ECO_RTL_PATCHES) $(ROW_RTL) $(SYNTH_INPUTS) flow/gcd_row/config.mk constraints/gcd_row.sdc,$(SYNTH_DONT_USE))
 gcd_row_eco_PATCH := $(STAMPS)/gcd_row_eco-patch-$(call digest,flow/eco/cones.py flow/eco/cells.tcl,$(gcd_row_eco_SYNTH) $(gcd_row_FINAL))
-gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/extract.tcl flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/rip_markers.tcl flow/eco/finish.tcl,$(gcd_row_eco_PATCH))
+gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/extract.tcl flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/route_row.py flow/eco/clean_rounds.sh flow/eco/check_markers.tcl flow/eco/new_markers.py flow/eco/to_def.tcl flow/eco/finish.tcl,$(gcd_row_eco_PATCH))
 gcd_row_eco_FINAL := $(STAMPS)/gcd_row_eco-final-$(call digest,$(FINAL_INPUTS),$(gcd_row_eco_ROUTE))
 
 .PHONY: gcd_row_eco-synth gcd_row_eco-patch gcd_row_eco-route gcd_row_eco-final
@@ -60,36 +60,45 @@ $(gcd_row_eco_PATCH): $(gcd_row_eco_SYNTH) $(gcd_row_FINAL)
 	@touch $@
 
 # Edits and placement, then the touched nets' routing with the wires beyond
-# the ECO's region held, then fill and timing.
-# The routing goes in two rounds. In trial eco-h the router stood at the
-# same 2 markers from its 32nd pass to its 40th (an ECO net against a VSS
-# via stack, and two kept u_lrb nets 56 um from the change) and at 5 to 6
-# after, so the first round ends after 32 passes and may leave up to 10
-# markers; the marker round takes the wires off the markers' nets and routes
-# them again, and must end clean. Its region is the first round's: in trial
-# eco-i a region of the three nets' own guides held nearly every wire around
-# them and stalled at 84 markers.
+# the ECO's region held (flow/eco/route_row.py), then marker rounds closed
+# by the router's own check over the whole row (flow/eco/clean_rounds.sh),
+# then fill and timing.
+# The first round keeps the nets over the new cells as routed wires, which
+# the router moves where they block a new cell, and leaves the SRAMs' pins
+# out of the access point checks: in trial eco-j those two routed 1,522
+# kept nets again, and the ECO's own goal allows 5,000 changed nets in all.
+# It ends after 32 passes and may leave markers to the marker rounds, whose
+# region is the new markers' boxes. The router's count in its scratch copy
+# misses markers against held wires (111 in trial eco-j), so only the check
+# over the whole row ends the rounds.
 ECO_ROUTE_ENV = ECO_LEFS='$(ECO_LEFS_gcd_row)' ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6
 ECO_REPORTS := $(WORK)/reports/asap7/gcd_row/$(ECO_VARIANT)
 
-$(gcd_row_eco_ROUTE): $(gcd_row_eco_PATCH)
+# The router's check over the frozen row, for the marker rounds and make eco-markers
+gcd_row_eco_FROZEN_MARKERS := $(STAMPS)/gcd_row_eco-frozen_markers-$(call digest,flow/eco/check_markers.tcl,$(gcd_row_eco_PATCH))
+ECO_FROZEN_MARKERS := $(ECO_REPORTS)/frozen_markers.rpt
+
+$(gcd_row_eco_FROZEN_MARKERS): $(gcd_row_eco_PATCH)
+	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	ECO_IN=$(ECO_RESULTS)/frozen.odb ECO_OUT=$(ECO_FROZEN_MARKERS) \
+	  openroad -no_init -no_splash -exit -threads 3 flow/eco/check_markers.tcl > $(ECO_LOGS)/frozen_markers.log 2>&1
+	tail -n 1 $(ECO_LOGS)/frozen_markers.log | grep -qx 'check_markers: done'
+	@touch $@
+
+$(gcd_row_eco_ROUTE): $(gcd_row_eco_PATCH) $(gcd_row_eco_FROZEN_MARKERS)
 	$(call eco_flow) ECO_SOURCE=frozen.odb ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	tail -n 1 $(ECO_LOGS)/5_4_eco_extract.log | grep -qx 'eco: done'
 	$(call eco_flow) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/row_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	tail -n 1 $(ECO_LOGS)/5_4_eco.log | grep -qx 'eco: done'
-	$(ECO_ROUTE_ENV) ECO_NEW_CELLS=$(ECO_RESULTS)/5_4_eco_cells.txt ECO_END_ITER=32 ECO_MARKERS_LEFT=10 \
-	  openroad -python -no_init -no_splash -exit flow/eco/route_nets.py $(ECO_RESULTS)/5_4_eco_unrouted.odb \
+	$(ECO_ROUTE_ENV) ECO_NEW_CELLS=$(ECO_RESULTS)/5_4_eco_cells.txt ECO_OVER_CELLS=keep ECO_END_ITER=32 ECO_MARKERS_LEFT=50 \
+	  openroad -python -no_init -no_splash -exit flow/eco/route_row.py $(ECO_RESULTS)/5_4_eco_unrouted.odb \
 	  $(ECO_RESULTS)/5_4_eco_unrouted.def \
 	  $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_REPORTS)/5_4_eco_drc.rpt \
 	  > $(ECO_LOGS)/5_4_eco_route.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_route.log; exit 1; }
-	ECO_IN=$(ECO_RESULTS)/5_4_eco_routed1.odb ECO_DRC=$(ECO_REPORTS)/5_4_eco_drc.rpt ECO_OUT=$(ECO_RESULTS)/5_4_eco_markers \
-	  openroad -no_init -no_splash -exit -threads 1 flow/eco/rip_markers.tcl > $(ECO_LOGS)/5_4_eco_markers.log 2>&1 || { tail -n 5 $(ECO_LOGS)/5_4_eco_markers.log; exit 1; }
-	tail -n 1 $(ECO_LOGS)/5_4_eco_markers.log | grep -qx 'rip_markers: done'
-	$(ECO_ROUTE_ENV) ECO_NEW_CELLS= ECO_REGION_NETS=$(ECO_RESULTS)/5_4_eco_routed1_nets.txt \
-	  openroad -python -no_init -no_splash -exit flow/eco/route_nets.py $(ECO_RESULTS)/5_4_eco_markers.odb \
-	  $(ECO_RESULTS)/5_4_eco_markers.def \
-	  $(ECO_RESULTS)/5_4_eco_markers_nets.txt $(ECO_RESULTS)/5_4_eco_routed.odb $(ECO_REPORTS)/5_4_eco_markers_drc.rpt \
-	  > $(ECO_LOGS)/5_4_eco_route_markers.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_route_markers.log; exit 1; }
+	rm -rf $(ECO_REPORTS)/5_4_eco_clean
+	$(ECO_ROUTE_ENV) flow/eco/clean_rounds.sh $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_FROZEN_MARKERS) \
+	  $(ECO_REPORTS)/5_4_eco_clean $(ECO_RESULTS)/5_4_eco_routed.odb 3 \
+	  > $(ECO_LOGS)/5_4_eco_clean.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_clean.log; exit 1; }
 	$(call eco_flow) NUM_CORES=$(THREADS_ECO) ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish run
 	tail -n 1 $(ECO_LOGS)/5_4_eco_finish.log | grep -qx 'eco: done'
 	@touch $@
