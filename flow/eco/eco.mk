@@ -32,7 +32,7 @@ eco_flow = $(call flow,gcd_row,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
 
 gcd_row_eco_SYNTH := $(STAMPS)/gcd_row_eco-synth-$(call digest,$(ECO_RTL_PATCHES) $(ROW_RTL) $(SYNTH_INPUTS) flow/gcd_row/config.mk constraints/gcd_row.sdc,$(SYNTH_DONT_USE))
 gcd_row_eco_PATCH := $(STAMPS)/gcd_row_eco-patch-$(call digest,flow/eco/cones.py flow/eco/cells.tcl,$(gcd_row_eco_SYNTH) $(gcd_row_FINAL))
-gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/extract.tcl flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/route_row.py flow/eco/clean_rounds.sh flow/eco/check_markers.tcl flow/eco/new_markers.py flow/eco/to_def.tcl flow/eco/finish.tcl,$(gcd_row_eco_PATCH))
+gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/extract.tcl flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/route_row.py flow/eco/clean_rounds.sh flow/eco/check_markers.tcl flow/eco/new_markers.py flow/eco/clean_db.tcl flow/eco/finish.tcl,$(gcd_row_eco_PATCH))
 gcd_row_eco_FINAL := $(STAMPS)/gcd_row_eco-final-$(call digest,$(FINAL_INPUTS),$(gcd_row_eco_ROUTE))
 
 .PHONY: gcd_row_eco-synth gcd_row_eco-patch gcd_row_eco-route gcd_row_eco-final
@@ -67,10 +67,12 @@ $(gcd_row_eco_PATCH): $(gcd_row_eco_SYNTH) $(gcd_row_FINAL)
 # the router moves where they block a new cell, and leaves the SRAMs' pins
 # out of the access point checks: in trial eco-j those two routed 1,522
 # kept nets again, and the ECO's own goal allows 5,000 changed nets in all.
-# It ends after 32 passes and may leave markers to the marker rounds, whose
-# region is the new markers' boxes. The router's count in its scratch copy
-# misses markers against held wires (111 in trial eco-j), so only the check
-# over the whole row ends the rounds.
+# It ends after 32 passes and may leave markers to the marker rounds, which
+# route the nets of each new marker again in the database itself, with no
+# wire held (flow/eco/clean_db.tcl). The router's count in its scratch copy
+# misses corner-spacing markers against held wires (the 9 that sign-off
+# failed in trial eco-j), so only the check over the whole row ends the
+# rounds.
 ECO_ROUTE_ENV = ECO_LEFS='$(ECO_LEFS_gcd_row)' ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6
 ECO_REPORTS := $(WORK)/reports/asap7/gcd_row/$(ECO_VARIANT)
 
@@ -96,7 +98,9 @@ $(gcd_row_eco_ROUTE): $(gcd_row_eco_PATCH) $(gcd_row_eco_FROZEN_MARKERS)
 	  $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_REPORTS)/5_4_eco_drc.rpt \
 	  > $(ECO_LOGS)/5_4_eco_route.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_route.log; exit 1; }
 	rm -rf $(ECO_REPORTS)/5_4_eco_clean
-	$(ECO_ROUTE_ENV) flow/eco/clean_rounds.sh $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_FROZEN_MARKERS) \
+	cat $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed1_nets.txt > $(ECO_RESULTS)/5_4_eco_changed_nets.txt
+	ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6 flow/eco/clean_rounds.sh \
+	  $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_FROZEN_MARKERS) $(ECO_RESULTS)/5_4_eco_changed_nets.txt \
 	  $(ECO_REPORTS)/5_4_eco_clean $(ECO_RESULTS)/5_4_eco_routed.odb 3 \
 	  > $(ECO_LOGS)/5_4_eco_clean.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_clean.log; exit 1; }
 	$(call eco_flow) NUM_CORES=$(THREADS_ECO) ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish run
@@ -157,9 +161,9 @@ eco-picture: $(gcd_row_eco_ROUTE)
 	klayout -zz -r flow/eco/picture.py -rd boxes=$(WORK)/eco-picture.boxes -rd png=runs/img/gcd_row_eco_change.png
 
 # Own check of the ECO's routing: the router's rule check over the whole of
-# the frozen and the ECO's routed row (flow/eco/check_markers.tcl), and the
-# markers that the frozen row lacks (flow/eco/new_markers.py), which fails
-# on any. The route stage's own count comes from the router's scratch copy,
+# the ECO's routed row (flow/eco/check_markers.tcl), and the markers that
+# the same check of the frozen row lacks (flow/eco/new_markers.py), which
+# fails on any. The route stage's marker rounds end on the same check. The route stage's own count comes from the router's scratch copy,
 # which counts no marker against the wires that it holds.
 ECO_MARKERS := $(WORK)/checks/eco-markers
 check_markers = ECO_IN=$(1) ECO_OUT=$(ECO_MARKERS)/$(2).rpt \
@@ -167,9 +171,8 @@ check_markers = ECO_IN=$(1) ECO_OUT=$(ECO_MARKERS)/$(2).rpt \
 	  tail -n 1 $(ECO_MARKERS)/$(2).log | grep -qx 'check_markers: done'
 
 .PHONY: eco-markers
-eco-markers: $(gcd_row_eco_ROUTE)
+eco-markers: $(gcd_row_eco_ROUTE) $(gcd_row_eco_FROZEN_MARKERS)
 	rm -rf $(ECO_MARKERS)
 	mkdir -p $(ECO_MARKERS)
-	$(call check_markers,$(ECO_RESULTS)/frozen.odb,frozen)
 	$(call check_markers,$(ECO_RESULTS)/5_4_eco_routed.odb,eco)
-	python3 flow/eco/new_markers.py $(ECO_MARKERS)/eco.rpt $(ECO_MARKERS)/frozen.rpt $(ECO_MARKERS)/new.rpt
+	python3 flow/eco/new_markers.py $(ECO_MARKERS)/eco.rpt $(ECO_FROZEN_MARKERS) $(ECO_MARKERS)/new.rpt

@@ -3,7 +3,7 @@
     openroad -python -exit flow/eco/route_row.py SOURCE.odb SOURCE.def NETS.txt OUT.odb DRC.rpt
 
 The scratch-copy method of flow/eco/route_nets.py (whose helpers this
-script uses, and which the top's routing ECO keeps unchanged), with three
+script uses, and which the top's routing ECO keeps unchanged), with two
 differences found on the late ECO's trials (run record "Late ECO: routing
 of the row partition's changed nets"):
 
@@ -12,21 +12,11 @@ of the row partition's changed nets"):
   odb keeps no access point on a macro's pin, in the scratch copy and in
   the frozen database alike (all 343 signal pins of the row's three SRAMs),
   though the frozen router routed every one of them clean; so those checks
-  routed every SRAM net in the region again for nothing (199 of the
-  trial's changed nets in the first round and 36 more in its marker round).
+  routed every SRAM net in the region again for nothing (199 of trial
+  eco-j's changed nets in the first round and 36 more in its marker round).
 - ECO_OVER_CELLS=keep keeps the nets whose wires pass over a new cell as
   routed wires, which the router may move where they block a new cell,
-  rather than routing all of them again (1,323 nets in the trial).
-- ECO_MARKER_REPORT names a marker report (flow/eco/new_markers.py's, in
-  the router's format): the region is then the markers' boxes,
-  ECO_MARKER_MARGIN_UM (3 unless set) wider, NETS may be empty, and no kept
-  wire is taken off unless the router needs it gone. Every wire with a
-  shape in the region stays a routed wire, so that the router checks the
-  markers' wires against each other and repairs them where they lie (from
-  its fourth pass; its first three route only nets without wires). A net
-  in the region whose pin has no access point, or whose wire meets a pin
-  off its access points, is held, unless a marker names it, in which case
-  it is routed again as in the first round.
+  rather than routing all of them again (1,323 nets in trial eco-j).
 
 The other environment variables are route_nets.py's. OUT_nets.txt names
 the nets whose wires changed.
@@ -42,32 +32,8 @@ import odb  # noqa: E402
 import openroad  # noqa: E402
 import route_nets as rn  # noqa: E402
 
-MARKER = re.compile(r"srcs: (.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
-
-
 def is_macro(iterm):
     return iterm.getInst().getMaster().isBlock()
-
-
-def marker_region(block, path, margin_um):
-    """Squares of the markers' boxes, the margin wider, and the nets they name."""
-    text = open(path).read()
-    units = block.getDbUnitsPerMicron()
-    squares = set()
-    names = set()
-    found = MARKER.findall(text)
-    if len(found) != text.count("violation type:"):
-        sys.exit(f"route_row: {text.count('violation type:')} markers in {path}, {len(found)} read")
-    for sources, x1, y1, x2, y2, _ in found:
-        box = odb.Rect(*(int(round(float(value) * units)) for value in (x1, y1, x2, y2)))
-        rn.mark(squares, box, int(margin_um * units))
-        for name in re.findall(r"net:(\S+)", sources):
-            net = block.findNet(name) or block.findNet(name.replace("\\", ""))
-            if net is None:
-                sys.exit(f"route_row: no net {name} in the marker report")
-            if not net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
-                names.add(net.getName())
-    return squares, names, len(found)
 
 
 def main(source, source_def, nets_file, out, drc_report):
@@ -84,33 +50,26 @@ def main(source, source_def, nets_file, out, drc_report):
     for name in touched:
         if block.findNet(name) is None or target.findNet(name) is None:
             sys.exit(f"route_row: no net {name}")
-    report = os.environ.get("ECO_MARKER_REPORT", "")
-    if not touched and not report:
-        sys.exit("route_row: no net to route and no marker report")
+    if not touched:
+        sys.exit("route_row: no net to route")
 
-    marked = set()
-    if report:
-        squares, marked, count = marker_region(target, report, float(os.environ.get("ECO_MARKER_MARGIN_UM", "3")))
-        print(f"route_row: {count} markers on {len(marked)} nets make the region")
-        if not count:
-            sys.exit(f"route_row: no marker in {report}")
-        released = []
-    else:
-        cells = rn.new_cell_boxes(target, os.environ.get("ECO_NEW_CELLS", ""))
-        released = []
-        if os.environ.get("ECO_OVER_CELLS", "route") != "keep":
-            for net in block.getNets():
-                if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-                    continue
-                if net.getName() not in touched and net.getWire() is not None \
-                        and rn.covers(rn.shapes(net.getWire()), cells):
-                    odb.dbWire.destroy(net.getWire())
-                    released.append(net.getName())
-        touched = sorted(set(touched) | set(released))
-        squares = rn.cell_squares(target, os.environ.get("ECO_NEW_CELLS", ""), rn.MARGIN)
-        for name in touched:
-            for guide in target.findNet(name).getGuides():
-                rn.mark(squares, guide.getBox(), rn.MARGIN)
+    # Nets whose wires pass over a new cell on M1 to M3 are routed again
+    # unless ECO_OVER_CELLS is keep (see route_nets.py)
+    cells = rn.new_cell_boxes(target, os.environ.get("ECO_NEW_CELLS", ""))
+    released = []
+    if os.environ.get("ECO_OVER_CELLS", "route") != "keep":
+        for net in block.getNets():
+            if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            if net.getName() not in touched and net.getWire() is not None \
+                    and rn.covers(rn.shapes(net.getWire()), cells):
+                odb.dbWire.destroy(net.getWire())
+                released.append(net.getName())
+    touched = sorted(set(touched) | set(released))
+    squares = rn.cell_squares(target, os.environ.get("ECO_NEW_CELLS", ""), rn.MARGIN)
+    for name in touched:
+        for guide in target.findNet(name).getGuides():
+            rn.mark(squares, guide.getBox(), rn.MARGIN)
 
     neighbours = []
     held = 0
@@ -168,16 +127,9 @@ def main(source, source_def, nets_file, out, drc_report):
     if os.environ.get("ECO_NO_ACCESS"):
         blocked += [line.strip() for line in open(no_access) if line.strip() in neighbours]
     blocked = sorted(set(blocked) | set(stray))
-    if report:
-        # A net that no marker names keeps its wire, held
-        rerouted = [name for name in blocked if name in marked]
-        for name in sorted(set(blocked) - set(rerouted)):
-            rn.hold(block.findNet(name))
-        blocked = rerouted
-        print(f"route_row: {len(rerouted)} of them named by a marker routed again, the others held")
     for name in blocked:
         odb.dbWire.destroy(block.findNet(name).getWire())
-    neighbours = sorted(set(neighbours) - set(blocked) - {name for name in neighbours if block.findNet(name).isSpecial()})
+    neighbours = sorted(set(neighbours) - set(blocked))
     touched = sorted(set(touched) | set(blocked))
     print(f"route_row: {len(touched)} nets to route, {len(neighbours)} routed nets kept in the region")
 
@@ -237,7 +189,7 @@ def main(source, source_def, nets_file, out, drc_report):
     if violations > int(os.environ.get("ECO_MARKERS_LEFT", "0")):
         sys.exit(f"route_row: {violations} routing violations, see {drc_report}")
     if violations:
-        print(f"route_row: {violations} routing violations left to the next round, see {drc_report}")
+        print(f"route_row: {violations} routing violations left to the marker rounds, see {drc_report}")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,56 @@
+# Marker round of the row's late ECO in the routed database itself
+#
+#   openroad -no_init -exit flow/eco/clean_db.tcl
+#
+# The nets that ECO_NETS names (one a line) lose their wires and the router
+# routes them again with every other wire of the row kept as a routed wire,
+# in its first three passes only, in which it routes the nets without wires
+# and takes no kept wire up. No net is held as special wires: the router
+# applies end-of-line rules wrongly against special wires and no
+# corner-spacing rule at all (in trial eco-l, a round in a scratch copy with
+# the nets beyond its region held, 1,673 of the first pass's 1,693 markers
+# lay between a routed and a held wire, and 151 of the 158 corner-spacing
+# markers that it left), and such wires were all that sign-off failed in
+# trial eco-j.
+# Environment: ECO_IN (a routed database), ECO_NETS, ECO_OUT (the routed
+# result), ECO_DRC (the router's marker report), ECO_THREADS,
+# ECO_SIGNAL_LAYERS and ECO_CLOCK_LAYERS (M2-M6 unless set).
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set handle [open $::env(ECO_NETS)]
+set names [lsort -unique [lsearch -all -inline -not [split [read $handle] \n] {}]]
+close $handle
+if {![llength $names]} {
+  puts "clean_db: no net in $::env(ECO_NETS)"
+  exit 1
+}
+set nets {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    puts "clean_db: no signal net $name"
+    exit 1
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend nets $net
+}
+puts "clean_db: [llength $nets] nets to route again: [join $names {, }]"
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
+set layers [expr {[info exists ::env(ECO_SIGNAL_LAYERS)] ? $::env(ECO_SIGNAL_LAYERS) : "M2-M6"}]
+set clock_layers [expr {[info exists ::env(ECO_CLOCK_LAYERS)] ? $::env(ECO_CLOCK_LAYERS) : $layers}]
+set_routing_layers -signal $layers -clock $clock_layers
+detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 2 -verbose 1
+foreach net $nets {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts "clean_db: [$net getName] was not routed"
+    exit 1
+  }
+}
+write_db $::env(ECO_OUT)
+puts "clean_db: router's count [detailed_route_num_drvs]"
+puts "clean_db: done"
