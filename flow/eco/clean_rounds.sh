@@ -60,8 +60,9 @@ for path in (changed, earlier):
     known |= {line.strip().replace("\\", "") for line in open(path) if line.strip()}
 chosen = set()
 for sources in re.findall(r"srcs: (.*)", open(report).read()):
-    names = [name.replace("\\", "") for name in re.findall(r"net:(\S+)", sources)]
-    ours = [name for name in names if name in known]
+    # The report keeps the database's escapes (g_lane\[1\]...), the lists may not
+    names = re.findall(r"net:(\S+)", sources)
+    ours = [name for name in names if name.replace("\\", "") in known]
     if not ours:
         sys.exit(f"clean_rounds: a marker between nets that the ECO left alone: {sources.strip()}")
     chosen |= set(ours)
