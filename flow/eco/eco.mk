@@ -67,7 +67,8 @@ $(gcd_row_eco_PATCH): $(gcd_row_eco_SYNTH) $(gcd_row_FINAL)
 # the router moves where they block a new cell, and leaves the SRAMs' pins
 # out of the access point checks: in trial eco-j those two routed 1,522
 # kept nets again, and the ECO's own goal allows 5,000 changed nets in all.
-# It ends after 32 passes and may leave markers to the marker rounds, which
+# It ends after 21 passes (trial eco-m stood at 21 markers from its 16th)
+# and may leave markers to the marker rounds, which
 # route the nets of each new marker again in the database itself, with no
 # wire held (flow/eco/clean_db.tcl). The router's count in its scratch copy
 # misses corner-spacing markers against held wires (the 9 that sign-off
@@ -92,7 +93,7 @@ $(gcd_row_eco_ROUTE): $(gcd_row_eco_PATCH) $(gcd_row_eco_FROZEN_MARKERS)
 	tail -n 1 $(ECO_LOGS)/5_4_eco_extract.log | grep -qx 'eco: done'
 	$(call eco_flow) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/row_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	tail -n 1 $(ECO_LOGS)/5_4_eco.log | grep -qx 'eco: done'
-	$(ECO_ROUTE_ENV) ECO_NEW_CELLS=$(ECO_RESULTS)/5_4_eco_cells.txt ECO_OVER_CELLS=keep ECO_END_ITER=32 ECO_MARKERS_LEFT=50 \
+	$(ECO_ROUTE_ENV) ECO_NEW_CELLS=$(ECO_RESULTS)/5_4_eco_cells.txt ECO_OVER_CELLS=keep ECO_END_ITER=20 ECO_MARKERS_LEFT=50 \
 	  openroad -python -no_init -no_splash -exit flow/eco/route_row.py $(ECO_RESULTS)/5_4_eco_unrouted.odb \
 	  $(ECO_RESULTS)/5_4_eco_unrouted.def \
 	  $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_REPORTS)/5_4_eco_drc.rpt \
