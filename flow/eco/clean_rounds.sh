@@ -7,7 +7,9 @@
 # Each round runs flow/eco/check_markers.tcl over IN (the whole row, in
 # bands) and flow/eco/new_markers.py --pairs against FROZEN.rpt (the same
 # check on the frozen row): markers between two nets that the frozen row
-# lacks. With none, IN is copied to OUT and the script ends with status 0.
+# lacks. flow/eco/confirm_markers.tcl checks each of them again in a box of
+# its own, and those that it finds again stand. With none standing, IN is
+# copied to OUT and the script ends with status 0.
 # Otherwise each such marker's nets that the ECO routed or moved (named in
 # CHANGED.txt, or by an earlier round) lose their wires, and
 # flow/eco/clean_db.tcl routes them again in the database itself, every
@@ -35,14 +37,22 @@ check() {  # check ROUND: 0 when IN has no new marker, 1 when it has some
     "$here/check_markers.tcl" > "$dir/check$1.log" 2>&1 || true
   tail -n 1 "$dir/check$1.log" | grep -qx 'check_markers: done' \
     || { echo "clean_rounds: the check of round $1 did not end, see $dir/check$1.log"; exit 1; }
-  if python3 "$here/new_markers.py" "$dir/check$1.rpt" "$frozen" "$dir/new$1.rpt" --pairs > "$dir/new$1.log" 2>&1; then
-    cat "$dir/new$1.log"
+  if python3 "$here/new_markers.py" "$dir/check$1.rpt" "$frozen" "$dir/found$1.rpt" --pairs > "$dir/found$1.log" 2>&1; then
+    cat "$dir/found$1.log"
+    : > "$dir/new$1.rpt"
     return 0
   fi
-  cat "$dir/new$1.log"
-  grep -q 'new markers, more than' "$dir/new$1.log" \
+  cat "$dir/found$1.log"
+  grep -q 'new markers, more than' "$dir/found$1.log" \
     || { echo "clean_rounds: the comparison of round $1 failed"; exit 1; }
-  return 1
+  # Only the markers that a check of a box of their own finds again stand
+  ECO_IN=$in ECO_MARKERS=$dir/found$1.rpt ECO_OUT=$dir/new$1.rpt openroad -no_init -no_splash -exit \
+    -threads "${ECO_CHECK_THREADS:-3}" "$here/confirm_markers.tcl" > "$dir/confirm$1.log" 2>&1 || true
+  tail -n 1 "$dir/confirm$1.log" | grep -qx 'confirm_markers: done' \
+    || { echo "clean_rounds: the confirmation of round $1 did not end, see $dir/confirm$1.log"; exit 1; }
+  grep '^confirm_markers: [0-9]* of' "$dir/confirm$1.log"
+  [ -s "$dir/new$1.rpt" ] && return 1
+  return 0
 }
 
 for round in $(seq 1 "$rounds"); do

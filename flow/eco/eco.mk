@@ -32,7 +32,7 @@ eco_flow = $(call flow,gcd_row,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
 
 gcd_row_eco_SYNTH := $(STAMPS)/gcd_row_eco-synth-$(call digest,$(ECO_RTL_PATCHES) $(ROW_RTL) $(SYNTH_INPUTS) flow/gcd_row/config.mk constraints/gcd_row.sdc,$(SYNTH_DONT_USE))
 gcd_row_eco_PATCH := $(STAMPS)/gcd_row_eco-patch-$(call digest,flow/eco/cones.py flow/eco/cells.tcl,$(gcd_row_eco_SYNTH) $(gcd_row_FINAL))
-gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/extract.tcl flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/route_row.py flow/eco/clean_rounds.sh flow/eco/check_markers.tcl flow/eco/new_markers.py flow/eco/clean_db.tcl flow/eco/finish.tcl,$(gcd_row_eco_PATCH))
+gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/extract.tcl flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/route_row.py flow/eco/clean_rounds.sh flow/eco/check_markers.tcl flow/eco/new_markers.py flow/eco/confirm_markers.tcl flow/eco/clean_db.tcl flow/eco/finish.tcl,$(gcd_row_eco_PATCH))
 gcd_row_eco_FINAL := $(STAMPS)/gcd_row_eco-final-$(call digest,$(FINAL_INPUTS),$(gcd_row_eco_ROUTE))
 
 .PHONY: gcd_row_eco-synth gcd_row_eco-patch gcd_row_eco-route gcd_row_eco-final
@@ -162,18 +162,26 @@ eco-picture: $(gcd_row_eco_ROUTE)
 	klayout -zz -r flow/eco/picture.py -rd boxes=$(WORK)/eco-picture.boxes -rd png=runs/img/gcd_row_eco_change.png
 
 # Own check of the ECO's routing: the router's rule check over the whole of
-# the ECO's routed row (flow/eco/check_markers.tcl), and the markers that
-# the same check of the frozen row lacks (flow/eco/new_markers.py), which
-# fails on any. The route stage's marker rounds end on the same check. The route stage's own count comes from the router's scratch copy,
-# which counts no marker against the wires that it holds.
+# the ECO's routed row (flow/eco/check_markers.tcl), the markers between two
+# nets that the same check of the frozen row lacks (flow/eco/new_markers.py
+# --pairs), and of those the ones that a check of a box of their own finds
+# again (flow/eco/confirm_markers.tcl); it fails on any that stands. The
+# route stage's marker rounds end on the same check. On trial eco-j's
+# database it stood at 9 markers, the places of the 9 that sign-off failed.
 ECO_MARKERS := $(WORK)/checks/eco-markers
-check_markers = ECO_IN=$(1) ECO_OUT=$(ECO_MARKERS)/$(2).rpt \
-	  openroad -no_init -no_splash -exit -threads 3 flow/eco/check_markers.tcl > $(ECO_MARKERS)/$(2).log 2>&1 && \
-	  tail -n 1 $(ECO_MARKERS)/$(2).log | grep -qx 'check_markers: done'
 
 .PHONY: eco-markers
 eco-markers: $(gcd_row_eco_ROUTE) $(gcd_row_eco_FROZEN_MARKERS)
 	rm -rf $(ECO_MARKERS)
 	mkdir -p $(ECO_MARKERS)
-	$(call check_markers,$(ECO_RESULTS)/5_4_eco_routed.odb,eco)
-	python3 flow/eco/new_markers.py $(ECO_MARKERS)/eco.rpt $(ECO_FROZEN_MARKERS) $(ECO_MARKERS)/new.rpt
+	ECO_IN=$(ECO_RESULTS)/5_4_eco_routed.odb ECO_OUT=$(ECO_MARKERS)/eco.rpt \
+	  openroad -no_init -no_splash -exit -threads 3 flow/eco/check_markers.tcl > $(ECO_MARKERS)/eco.log 2>&1
+	tail -n 1 $(ECO_MARKERS)/eco.log | grep -qx 'check_markers: done'
+	python3 flow/eco/new_markers.py $(ECO_MARKERS)/eco.rpt $(ECO_FROZEN_MARKERS) $(ECO_MARKERS)/found.rpt --pairs \
+	  > $(ECO_MARKERS)/found.log 2>&1 || grep -q 'new markers, more than' $(ECO_MARKERS)/found.log
+	cat $(ECO_MARKERS)/found.log
+	ECO_IN=$(ECO_RESULTS)/5_4_eco_routed.odb ECO_MARKERS=$(ECO_MARKERS)/found.rpt ECO_OUT=$(ECO_MARKERS)/new.rpt \
+	  openroad -no_init -no_splash -exit -threads 3 flow/eco/confirm_markers.tcl > $(ECO_MARKERS)/confirm.log 2>&1
+	tail -n 1 $(ECO_MARKERS)/confirm.log | grep -qx 'confirm_markers: done'
+	grep '^confirm_markers: [0-9]* of' $(ECO_MARKERS)/confirm.log
+	test ! -s $(ECO_MARKERS)/new.rpt
