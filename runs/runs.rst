@@ -59,6 +59,9 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-24 eco-i    gcd_row      eco       --          --       --       --    --        84      --      13,624
 2026-12-24 eco-j    gcd_row      eco       --          +10.7    0        +3.5  --        0       --      13,624
 2026-12-24 eco-k    gcd_row      eco       --          --       --       --    --        3,324   --      13,624
+2026-12-25 eco-l    gcd_row      eco       --          --       --       --    --        40      --      13,624
+2026-12-25 eco-m    gcd_row      eco       --          --       --       --    --        21      --      13,624
+2026-12-25 eco-n    gcd_row      eco       --          +10.6    0        +3.5  --        0       --      13,624
 ==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -151,3 +154,16 @@ sign-off failed 9 of them. Run eco-k routed the 56 nets of those markers
 again on eco-j's database; it stood at 3,783 markers after its first pass
 and 3,324 in its second, and was then stopped by the kernel for memory
 (15 GB) while the top's sign-off ran beside it.
+
+Run eco-l tried a marker round in a scratch copy on eco-j's database (the
+111 markers' boxes, 3 um wider, as the region); its DRC figure is the
+router's count after 25 passes, and the router's check over the whole row
+then found 266 new markers, most of them against held wires. Run eco-m is
+a first round that keeps the nets over the new cells as routed wires and
+leaves the SRAMs' pins out of the access point checks; its figure is the
+router's count after its 21st pass (its first run was stopped by the
+kernel for memory at its 20th, at 23 GB). Run eco-n took eco-j's database
+through two marker rounds in the routed database itself
+(``flow/eco/clean_db.tcl``): its figure is sign-off's routing check, and
+slack and hold are the flow's after the fill and timing step (run record
+"Late ECO: marker rounds in the routed database").
