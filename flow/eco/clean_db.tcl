@@ -44,7 +44,33 @@ set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) :
 set layers [expr {[info exists ::env(ECO_SIGNAL_LAYERS)] ? $::env(ECO_SIGNAL_LAYERS) : "M2-M6"}]
 set clock_layers [expr {[info exists ::env(ECO_CLOCK_LAYERS)] ? $::env(ECO_CLOCK_LAYERS) : $layers}]
 set_routing_layers -signal $layers -clock $clock_layers
-detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 2 -verbose 1
+# A kept wire that meets its pin off the pin's access points stops the
+# router (DRT-1231) when a pass takes its net in (trial eco-m: a scan enable
+# net of 35 pins); that net's name goes to ECO_NETS.more, and the script
+# ends with status 3 so that flow/eco/clean_rounds.sh runs it again with the
+# net among those routed again.
+set route_log $::env(ECO_DRC).log
+if {[catch {tee -file $route_log [list detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 2 -verbose 1]} message]} {
+  set handle [open $route_log]
+  set text [read $handle]
+  close $handle
+  if {[regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst ne "NULL" && [$inst findITerm [string range $pin [expr {$slash + 1}] end]] ne "NULL"} {
+      set handle [open $::env(ECO_NETS).more a]
+      puts $handle [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
+      close $handle
+      puts "clean_db: DRT-1231 on $pin"
+      exit 3
+    }
+  }
+  puts "clean_db: detailed routing stopped: $message"
+  exit 1
+}
 foreach net $nets {
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     puts "clean_db: [$net getName] was not routed"

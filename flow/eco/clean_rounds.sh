@@ -79,9 +79,21 @@ for sources in re.findall(r"srcs: (.*)", open(report).read()):
 open(out, "w").write("\n".join(sorted(chosen)) + "\n")
 print(f"clean_rounds: {len(chosen)} nets to route again")
 PY
-  if ! ECO_IN=$in ECO_NETS=$dir/round$round.nets ECO_OUT=$dir/round$round.odb ECO_DRC=$dir/round${round}_drc.rpt \
-      openroad -no_init -no_splash -exit "$here/clean_db.tcl" > "$dir/round$round.log" 2>&1 \
-      || ! tail -n 1 "$dir/round$round.log" | grep -qx 'clean_db: done'; then
+  # A stop on DRT-1231 names a kept net, which joins the nets routed again
+  # (three times at most)
+  for attempt in 1 2 3 4; do
+    status=0
+    ECO_IN=$in ECO_NETS=$dir/round$round.nets ECO_OUT=$dir/round$round.odb ECO_DRC=$dir/round${round}_drc.rpt \
+      openroad -no_init -no_splash -exit "$here/clean_db.tcl" > "$dir/round$round.log" 2>&1 || status=$?
+    if [ "$status" = 3 ] && [ "$attempt" -lt 4 ]; then
+      grep '^clean_db: DRT-1231' "$dir/round$round.log"
+      cat "$dir/round$round.nets.more" >> "$dir/round$round.nets"
+      rm -f "$dir/round$round.nets.more"
+      continue
+    fi
+    break
+  done
+  if [ "$status" != 0 ] || ! tail -n 1 "$dir/round$round.log" | grep -qx 'clean_db: done'; then
     tail -n 20 "$dir/round$round.log"
     echo "clean_rounds: round $round stopped"
     exit 1
