@@ -130,10 +130,17 @@ with no marker (the row's markers were all that the top's DRC failed in
 trial eco-j), and the rest with the frozen top's figures: setup +13.5 ps,
 hold +10.2 ps, port skew 51.3 ps, clock slew 29.5 ps, IR 0.92%.
 
-Not run on trial eco-n: flat timing with its rows, scan shift, SLVT and
-the picture of the change (the rows' cells and their places are eco-j's,
-and 19 nets were routed again), ``make eco-markers`` (its check is the one
-that ended the rounds), and the release.
+Flat timing with trial eco-n's rows in all four places (``make
+flat-timing-eco`` on those two sign-off runs and the outer partition's,
+``runs/flat/eco-n``) is met in both modes: func setup +10.6 ps and hold
++20.0 ps at SS, setup +265.6 ps and hold +3.5 ps at FF; shift setup
++847.6 ps and hold +18.4 ps at SS, hold +9.2 ps at FF. Scan shift passes on
+the ECO row's final netlist (6,533 flops on its chain) and on the top's with
+it (31,418 flops on chains), and SLVT is 0.62% of the row's cells (292 of
+47,236). Not run on trial eco-n: the picture of the change (its cells and
+their places are eco-j's, and 19 nets were routed again), ``make
+eco-markers`` as a target (its check is the one that ended the rounds), and
+the release.
 
 First round without the needless reroutes (trial eco-m)
 -------------------------------------------------------
