@@ -114,7 +114,10 @@ Open (each in `signoff/pending`):
   mutants. It fails the ECO's own goal `nets_rerouted`: 6,259 against
   5,000. The top with those rows fails only levels (the row's verdict):
   setup +13.5 ps, hold +10.2 ps, port skew 51.3 ps, IR 0.92%, routing and
-  DRC with no marker. A first round that no longer routes the SRAM nets
+  DRC with no marker. Flat timing with those rows is met in both modes at
+  SS and FF (`runs/flat/eco-n`: func +10.6 ps setup and +20.0 ps hold at
+  SS, +3.5 ps hold at FF), and scan shift and SLVT (0.62%) pass on their
+  netlists. A first round that no longer routes the SRAM nets
   and the nets over the new cells again for nothing (trial eco-m) reads
   about 5,126 changed nets by a comparison of the DEFs, still over the
   goal. The eco-n database was made by hand with make's commands and is not
