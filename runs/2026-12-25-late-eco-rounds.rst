@@ -182,6 +182,23 @@ database, where sign-off counted 6,241) reads 1,739 new, 1,541 removed,
 The check over the whole row found 117 new markers between two nets in
 the first round's database (101 of them corner spacing), 91 of which the
 check of a box of their own found again; the first marker round routes the
-76 nets of the ECO among them again.
+76 nets of the ECO among them again. It ran by hand with the stage's
+command (the make run that started trial eco-m had been stopped with its
+first round). Its router stood at 1,521 and 516 markers after its first two
+passes, and stopped in the third on::
+
+   [ERROR DRT-1231] Pin u_ctrl/u_record/g_key\[13\].key1_q\[0\]$_DFF_P_/SE does not have access point
+
+a scan enable pin of the kept net ``net4036`` (35 pins), which the round
+had not routed again: the router takes a kept net into a pass where its
+wire meets a pin, and stops when none of the pin's access points lies
+there (run record "Late ECO: routing of the row partition's changed
+nets", section on kept wires that meet a pin off its access points).
+``clean_db.tcl`` now writes such a pin's net to a list and ends with status
+3, and ``clean_rounds.sh`` runs the round again with that net among those
+routed again, three times at most. The round ran again with ``net4036``
+(77 nets) and stopped in its second pass (1,564 markers after the first)
+on ``g_lane[2].u_lane/out_label[3]$_DFF_P_/SI``, the scan input that had
+stopped trials eco-d to eco-g, and ran a third time with its net too.
 
 ECOM-ROUNDS
