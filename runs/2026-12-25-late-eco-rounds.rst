@@ -199,6 +199,6 @@ nets", section on kept wires that meet a pin off its access points).
 routed again, three times at most. The round ran again with ``net4036``
 (77 nets) and stopped in its second pass (1,564 markers after the first)
 on ``g_lane[2].u_lane/out_label[3]$_DFF_P_/SI``, the scan input that had
-stopped trials eco-d to eco-g, and ran a third time with its net too.
+stopped trials eco-d, eco-e and eco-g, and ran a third time with its net too.
 
 ECOM-ROUNDS
