@@ -200,5 +200,35 @@ routed again, three times at most. The round ran again with ``net4036``
 (77 nets) and stopped in its second pass (1,564 markers after the first)
 on ``g_lane[2].u_lane/out_label[3]$_DFF_P_/SI``, the scan input that had
 stopped trials eco-d, eco-e and eco-g, and ran a third time with its net too.
+That run stood at 1,564 and 516 markers after its first two passes and
+stopped in the third on ``u_ctrl/u_record/g_key[5].key1_q[5]$_DFF_P_/SE``
+(the scan enable pin that had stopped trial eco-f), and ran a fourth time,
+the last that the script allows, with that pin's net too. Each run takes
+about 30 minutes before the stop. The three pins are scan pins of SDFH
+flops whose kept wires the frozen router left off their access points,
+on the M2 bars where 21 such contacts were counted in the frozen
+database; routing all those nets again up front, before the first run,
+would avoid the stops. At the end of this session the fourth run was going
+on; trial eco-m has no row database and no sign-off yet, and the figures
+above (first round, DEF comparison) are all that it gave.
 
-ECOM-ROUNDS
+Results
+-------
+
+=========================  ============================  ====================================  ==============================  ========================================================
+item                       eco-j                         eco-l                                 eco-n                           eco-m
+=========================  ============================  ====================================  ==============================  ========================================================
+first round                eco-i's                       eco-j's                               eco-j's                         own: 2,588 nets routed, 998 kept nets moved
+marker rounds              scratch copy, widened region  scratch copy, the new markers' boxes  in the database: 18 and 1 nets  in the database: 76 nets and three pins' nets (going on)
+new markers (own check)    9 stand                       266 new                               0 stand                         91 stand after the first round
+router markers (sign-off)  9                             --                                    0                               --
+DRC markers (sign-off)     1                             --                                    0                               --
+nets_rerouted              6,241                         --                                    6,259                           about 5,126 (DEF comparison, first round)
+setup / hold (flow)        +10.7 / +3.5 ps               --                                    +10.6 / +3.5 ps                 --
+sign-off, row              FAIL: routing, drc, goals     --                                    FAIL: goals                     not run
+sign-off, top              FAIL: drc, levels             --                                    FAIL: levels                    not run
+=========================  ============================  ====================================  ==============================  ========================================================
+
+Open: the goal ``nets_rerouted`` (two attempts: eco-j's routing and
+eco-m's first round); the third planned is a functional match of the
+cone patch's nets, whose prototype needs 1,517 new cells against 1,698.

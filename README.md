@@ -26,7 +26,8 @@ fourth of `gcd_outer` (both the same as before, run record "Closure"). The
 top's seventh layout was built from its tree stage at commit `088d21d` and
 through its routing ECO, in two passes, and final stage at commit
 `30c323d`, on those partitions' final views. The full sign-off runs are
-recorded in `runs/signoff.csv` (commit `66cff4b`). Slack is sign-off's with
+recorded in `runs/signoff.csv` (commit `66cff4b`; its `gcd_row_eco` rows are
+trial eco-n's, from commit `8b47342`). Slack is sign-off's with
 OCV and uncertainty. `gcd_row`, `gcd_outer` and `garonne_gcd` are signed
 off (SIGNOFF PASS); the late ECO is not (Status, below).
 
