@@ -208,27 +208,44 @@ about 30 minutes before the stop. The three pins are scan pins of SDFH
 flops whose kept wires the frozen router left off their access points,
 on the M2 bars where 21 such contacts were counted in the frozen
 database; routing all those nets again up front, before the first run,
-would avoid the stops. At the end of this session the fourth run was going
-on; trial eco-m has no row database and no sign-off yet, and the figures
-above (first round, DEF comparison) are all that it gave.
+would avoid the stops.
+
+The fourth run ended its three passes at 1,574, 516 and 531 markers in
+the router's count (against the 300 of the database before the round:
+three passes that take up no kept wire do not clear the 80 nets' own
+markers). The rounds then went on (the script again, by hand, from the
+first marker round's result and with its nets added to the changed list)::
+
+   round 2: 73 new two-net markers, 49 stand, 20 nets routed again; router 860, 480, 481
+   round 3: 47 new two-net markers, 23 stand, 12 nets routed again (going on at the end of the session)
+
+So the standing markers halve from round to round (91, 49, 23) but the
+rounds do not end clean within the script's three, and each takes about
+40 minutes with its check. Trial eco-m has no row database and no sign-off;
+the figures above (first round, DEF comparison) are all that it gave. The
+route stage as committed (``make gcd_row_eco-route``) is its procedure and
+would stop in its marker rounds in the same way.
 
 Results
 -------
 
-=========================  ============================  ====================================  ==============================  ========================================================
+=========================  ============================  ====================================  ==============================  ===============================================
 item                       eco-j                         eco-l                                 eco-n                           eco-m
-=========================  ============================  ====================================  ==============================  ========================================================
+=========================  ============================  ====================================  ==============================  ===============================================
 first round                eco-i's                       eco-j's                               eco-j's                         own: 2,588 nets routed, 998 kept nets moved
-marker rounds              scratch copy, widened region  scratch copy, the new markers' boxes  in the database: 18 and 1 nets  in the database: 76 nets and three pins' nets (going on)
-new markers (own check)    9 stand                       266 new                               0 stand                         91 stand after the first round
+marker rounds              scratch copy, widened region  scratch copy, the new markers' boxes  in the database: 18 and 1 nets  in the database: 80, 20 and 12 nets (not ended)
+new markers (own check)    9 stand                       266 new                               0 stand                         91, 49, 23 stand after rounds 0 to 2
 router markers (sign-off)  9                             --                                    0                               --
 DRC markers (sign-off)     1                             --                                    0                               --
 nets_rerouted              6,241                         --                                    6,259                           about 5,126 (DEF comparison, first round)
 setup / hold (flow)        +10.7 / +3.5 ps               --                                    +10.6 / +3.5 ps                 --
 sign-off, row              FAIL: routing, drc, goals     --                                    FAIL: goals                     not run
 sign-off, top              FAIL: drc, levels             --                                    FAIL: levels                    not run
-=========================  ============================  ====================================  ==============================  ========================================================
+=========================  ============================  ====================================  ==============================  ===============================================
 
 Open: the goal ``nets_rerouted`` (two attempts: eco-j's routing and
 eco-m's first round); the third planned is a functional match of the
 cone patch's nets, whose prototype needs 1,517 new cells against 1,698.
+Open too: marker rounds that end clean after a first round with many new
+markers (eco-m); next to try are routing the nets whose kept wires meet a
+pin off its access points up front, and more passes in each round.

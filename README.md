@@ -121,9 +121,11 @@ Open (each in `signoff/pending`):
   netlists. A first round that no longer routes the SRAM nets
   and the nets over the new cells again for nothing (trial eco-m) reads
   about 5,126 changed nets by a comparison of the DEFs, still over the
-  goal. The eco-n database was made by hand with make's commands and is not
-  what `make gcd_row_eco-route` gives at this commit (that is trial
-  eco-m's procedure). Release 1.0 is not made.
+  goal, and its marker rounds do not yet end clean (the standing markers
+  went 91, 49, 23 over three rounds, about 40 minutes each). The eco-n
+  database was made by hand with make's commands and is not what `make
+  gcd_row_eco-route` gives at this commit: that is trial eco-m's procedure,
+  which would stop in its marker rounds. Release 1.0 is not made.
 - `N_LANES` 3 is outside the row control's range, so "4 is the fewest
   lanes that meet 1,024 cycles" rests on estimates (run record "Lane count").
 - The outer partition keeps row reliabilities only as erasure-candidate
