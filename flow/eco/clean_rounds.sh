@@ -10,12 +10,14 @@
 # lacks. flow/eco/confirm_markers.tcl checks each of them again in a box of
 # its own, and those that it finds again stand. With none standing, IN is
 # copied to OUT and the script ends with status 0.
-# Otherwise each such marker's nets that the ECO routed or moved (named in
-# CHANGED.txt, or by an earlier round) lose their wires, and
+# Otherwise each such marker's signal nets lose their wires, and
 # flow/eco/clean_db.tcl routes them again in the database itself, every
-# other wire kept; its result is the next round's IN. A marker between two
-# nets that the ECO left alone stops the script, since its wires are the
-# frozen row's. After ROUNDS rounds (3 unless given) a last check decides:
+# other wire kept; its result is the next round's IN. Both nets of a marker
+# go, also one that the ECO left alone (not named in CHANGED.txt or by an
+# earlier round): the router is deterministic, so a net routed again beside
+# the same wires gives the same marker (trial eco-m, whose rounds took only
+# the ECO's nets, met the same pairs in round after round). Supply nets keep
+# their wires. After ROUNDS rounds (3 unless given) a last check decides:
 # markers left give status 1. DIR keeps every round's reports, logs and
 # databases, and DIR/nets.txt names the nets that the rounds routed again.
 # Environment: clean_db.tcl's (ECO_THREADS, ECO_SIGNAL_LAYERS,
@@ -69,23 +71,24 @@ known = set()
 for path in (changed, earlier):
     known |= {line.strip().replace("\\", "") for line in open(path) if line.strip()}
 chosen = set()
+kept = set()
 for sources in re.findall(r"srcs: (.*)", open(report).read()):
     # The report keeps the database's escapes (g_lane\[1\]...), the lists may not
-    names = re.findall(r"net:(\S+)", sources)
-    ours = [name for name in names if name.replace("\\", "") in known]
-    if not ours:
-        sys.exit(f"clean_rounds: a marker between nets that the ECO left alone: {sources.strip()}")
-    chosen |= set(ours)
+    names = [name for name in re.findall(r"net:(\S+)", sources) if name not in ("VDD", "VSS")]
+    if not names:
+        sys.exit(f"clean_rounds: a marker between supply nets: {sources.strip()}")
+    chosen |= set(names)
+    kept |= {name for name in names if name.replace("\\", "") not in known}
 open(out, "w").write("\n".join(sorted(chosen)) + "\n")
-print(f"clean_rounds: {len(chosen)} nets to route again")
+print(f"clean_rounds: {len(chosen)} nets to route again, {len(kept)} of them kept by the ECO until now")
 PY
   # A stop on DRT-1231 names a kept net, which joins the nets routed again
-  # (three times at most)
-  for attempt in 1 2 3 4; do
+  # (six times at most)
+  for attempt in 1 2 3 4 5 6 7; do
     status=0
     ECO_IN=$in ECO_NETS=$dir/round$round.nets ECO_OUT=$dir/round$round.odb ECO_DRC=$dir/round${round}_drc.rpt \
       openroad -no_init -no_splash -exit "$here/clean_db.tcl" > "$dir/round$round.log" 2>&1 || status=$?
-    if [ "$status" = 3 ] && [ "$attempt" -lt 4 ]; then
+    if [ "$status" = 3 ] && [ "$attempt" -lt 7 ]; then
       grep '^clean_db: DRT-1231' "$dir/round$round.log"
       cat "$dir/round$round.nets.more" >> "$dir/round$round.nets"
       rm -f "$dir/round$round.nets.more"

@@ -15,11 +15,17 @@ summary.
         --database-cells FILE --tcl OUT.tcl --summary OUT.txt
 """
 import argparse
+import collections
 import hashlib
+import os
 import re
 import sys
 import threading
 import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import functions as functions_module  # noqa: E402
+from functions import Simulator, cec, pins_of, read_functions, write_blif  # noqa: E402
 
 
 # Cell pin directions from LEF
@@ -335,6 +341,81 @@ def submodule_driver(modules, directions, master, port_bit, path):
     sys.exit(f"cones: no driver of {port_bit} in {master}")
 
 
+def model(graph, functions, tag, targets, new_cells, bit_of_source):
+    """One module as gates between named leaves and sinks, for write_blif.
+
+    With targets, new_cells and bit_of_source (the frozen module), the
+    patch's new cells are added and the changed registers' inputs rewired."""
+    nets = {}
+    constants = {}
+    gates = []
+    inputs = {}
+    outputs = {}
+
+    def net(bit):
+        bit = graph.resolve(bit)
+        if bit.startswith("1'b"):
+            name = f"{tag}_const{bit[-1]}"
+            constants[name] = int(bit[-1])
+            return name
+        if bit not in nets:
+            nets[bit] = f"{tag}_n{len(nets)}"
+            if bit in graph.inputs:
+                inputs[f"in:{bit}"] = nets[bit]
+            elif bit not in graph.driver:
+                constants[nets[bit]] = 0
+        return nets[bit]
+
+    def ref_net(ref):
+        if ref[0] == "new":
+            return f"{tag}_new_{hashlib.sha1(ref[1].encode()).hexdigest()[:16]}"
+        if ref[0] == "constant":
+            return net(ref[1])
+        return net(bit_of_source[ref])
+
+    changed = {}
+    for cell, pin, ref in targets or []:
+        changed[(cell, pin)] = ref_net(ref)
+    for name in sorted(graph.module.ports):
+        if graph.module.ports[name] == "output":
+            for bit in bits_of(graph.module, name):
+                outputs[f"out:{bit}"] = net(bit)
+    for cell, (master, connections, kind) in sorted(graph.cells.items()):
+        if kind == "register":
+            register = register_name(cell)
+            for pin, bit in connections.items():
+                if graph.directions[master].get(pin) == "OUTPUT":
+                    inputs[f"reg:{register}:{pin}"] = net(bit)
+                elif pin != "CLK":
+                    outputs[f"d:{register}:{pin}"] = changed.get((cell, pin)) or net(bit)
+        elif kind == "submodule":
+            for pin, bit in connections.items():
+                if bit in graph.driver and graph.driver[bit] == (cell, pin):
+                    inputs[f"sub:{cell}:{pin}"] = net(bit)
+                else:
+                    outputs[f"subin:{cell}:{pin}"] = net(bit)
+        else:
+            trees = functions.get(master, {})
+            for pin, bit in connections.items():
+                if graph.directions[master].get(pin) != "OUTPUT":
+                    continue
+                if pin not in trees:
+                    # A cell without a function (a clock gate): its output a
+                    # leaf, its inputs sinks
+                    inputs[f"opaque:{cell}:{pin}"] = net(bit)
+                    for other, source in connections.items():
+                        if graph.directions[master].get(other) != "OUTPUT":
+                            outputs[f"opaquein:{cell}:{other}"] = net(source)
+                    continue
+                gates.append((trees[pin], {name: net(connections[name]) for name in pins_of(trees[pin])}, net(bit)))
+    for key, (master, pins) in sorted((new_cells or {}).items()):
+        trees = functions[master]
+        for pin, ref in pins.items():
+            if pin in trees:
+                gates.append((trees[pin], {name: ref_net(pins[name]) for name in pins_of(trees[pin])}, ref_net(ref)))
+    return gates, inputs, outputs, constants
+
+
 def main():
     sys.setrecursionlimit(100000)
     parser = argparse.ArgumentParser()
@@ -346,6 +427,11 @@ def main():
     parser.add_argument("--database-cells", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--liberty", nargs="+", default=[],
+                        help="cell functions: reuse frozen nets by function, and prove the patch by cec")
+    parser.add_argument("--work", help="folder for the cec models and log (with --liberty)")
+    parser.add_argument("--break-patch", action="store_true",
+                        help="invert one reused net on purpose, to see the proof fail")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
@@ -389,6 +475,13 @@ def main():
     for bit in frozen.inputs:
         reusable.setdefault(frozen.signature(bit), frozen_source(bit))
 
+    # The frozen module's net for each source (buffers are transparent)
+    bit_of_source = {}
+    for bit in sorted(frozen.driver):
+        bit_of_source.setdefault(frozen_source(bit), frozen.resolve(bit))
+    for bit in sorted(frozen.inputs):
+        bit_of_source.setdefault(frozen_source(bit), bit)
+
     # Changed registers and outputs
     # Register names match without the flop type (a saturating sum turns
     # a plain flop into one with a synchronous set, say); the database has
@@ -420,47 +513,136 @@ def main():
             if patched.signature(bit) != frozen.signature(bit):
                 sys.exit(f"cones: output {bit} changed; the ECO rewires registers only")
 
-    # Cones, down to reusable nets
-    new_cells = {}
-    new_nets = {}
-    reused = {}
+    # The inverter that synthesis used most in the patched module
+    functions = read_functions(arguments.liberty) if arguments.liberty else None
+    inverters = collections.Counter(master for master, _, kind in patched.cells.values()
+                                     if master.startswith("INVx"))
+    if functions and not inverters:
+        sys.exit("cones: no inverter in the patched module")
+    inverter = inverters.most_common(1)[0][0] if inverters else None
+    work = arguments.work or os.path.dirname(os.path.abspath(arguments.tcl))
 
-    def net_for(bit):
-        bit = patched.resolve(bit)
-        signature = patched.signature(bit)
-        if bit.startswith("1'b"):
-            return ("constant", bit)
-        if signature in reusable:
-            reused[bit] = reusable[signature]
-            return reusable[signature]
-        leaf = patched.leaf(bit)
-        if leaf is not None:
-            if leaf[0] == "input":
-                return frozen_source(bit)
-            if leaf[0] == "register":
-                return ("pin", prefix + frozen_registers[leaf[1]], leaf[2])
-            return ("pin",) + database_pin(leaf[1], leaf[2])
-        cell, _ = patched.driver[bit]
-        if patched.is_buffer(cell):
-            return net_for(patched.cells[cell][1]["A"])
-        if bit not in new_nets:
-            new_nets[bit] = f"eco_net_{len(new_nets)}"
-            new_cells[cell] = None
-            master, connections, kind = patched.cells[cell]
-            pins = {}
-            for pin, source in connections.items():
-                if directions[master].get(pin) == "OUTPUT":
-                    pins[pin] = ("new", patched.resolve(source))
-                    if patched.resolve(source) not in new_nets:
-                        new_nets[patched.resolve(source)] = f"eco_net_{len(new_nets)}"
-                else:
-                    pins[pin] = net_for(source)
-            new_cells[cell] = (master, pins)
-        return ("new", bit)
+    def build(by_value, patched_values):
+        """The cones down to reusable nets: a frozen net of the same
+        structure, or (with by_value) of the same values, or of the
+        complementary values through a new inverter."""
+        new_cells = {}
+        new_nets = {}
+        reused = {}
+        matched = {}
+        complemented = {}
 
-    targets = []
-    for cell, pin, bit in changed:
-        targets.append((cell, pin, net_for(bit)))
+        def net_for(bit):
+            bit = patched.resolve(bit)
+            signature = patched.signature(bit)
+            if bit.startswith("1'b"):
+                return ("constant", bit)
+            if signature in reusable:
+                reused[bit] = reusable[signature]
+                return reusable[signature]
+            leaf = patched.leaf(bit)
+            if by_value and leaf is None:
+                value = patched_values.value(bit)
+                if value in by_value:
+                    matched[bit] = by_value[value]
+                    return by_value[value]
+                inverse = ~value & patched_values.mask
+                if inverse in by_value:
+                    source = by_value[inverse]
+                    key = "~" + repr(source)
+                    if key not in new_nets:
+                        new_nets[key] = f"eco_net_{len(new_nets)}"
+                        new_cells[key] = (inverter, {"A": source, "Y": ("new", key)})
+                    complemented[bit] = source
+                    return ("new", key)
+            if leaf is not None:
+                if leaf[0] == "input":
+                    return frozen_source(bit)
+                if leaf[0] == "register":
+                    return ("pin", prefix + frozen_registers[leaf[1]], leaf[2])
+                return ("pin",) + database_pin(leaf[1], leaf[2])
+            cell, _ = patched.driver[bit]
+            if patched.is_buffer(cell):
+                return net_for(patched.cells[cell][1]["A"])
+            if bit not in new_nets:
+                new_nets[bit] = f"eco_net_{len(new_nets)}"
+                new_cells[cell] = None
+                master, connections, kind = patched.cells[cell]
+                pins = {}
+                for pin, source in connections.items():
+                    if directions[master].get(pin) == "OUTPUT":
+                        pins[pin] = ("new", patched.resolve(source))
+                        if patched.resolve(source) not in new_nets:
+                            new_nets[patched.resolve(source)] = f"eco_net_{len(new_nets)}"
+                    else:
+                        pins[pin] = net_for(source)
+                new_cells[cell] = (master, pins)
+            return ("new", bit)
+
+        targets = [(cell, pin, net_for(bit)) for cell, pin, bit in changed]
+        return new_cells, new_nets, reused, matched, complemented, targets
+
+    def prove(new_cells, targets):
+        """None when cec proves the frozen module with the patch equal to the
+        patched module, between the same leaves (inputs, register and
+        submodule outputs) and sinks (outputs, register and submodule
+        inputs); else cec's counterexample."""
+        os.makedirs(work, exist_ok=True)
+        first = model(frozen, functions, "frozen", targets, new_cells, bit_of_source)
+        second = model(patched, functions, "patched", None, None, None)
+        if first[2].keys() != second[2].keys():
+            missing = sorted(set(first[2]) ^ set(second[2]))[:5]
+            sys.exit(f"cones: the two models have different sinks, such as {missing}")
+        roles = set(first[1]) | set(second[1])
+        write_blif(os.path.join(work, "cec_frozen_patched.blif"), *first, roles=roles)
+        write_blif(os.path.join(work, "cec_patched.blif"), *second, roles=roles)
+        return cec(os.path.join(work, "cec_frozen_patched.blif"), os.path.join(work, "cec_patched.blif"),
+                   os.path.join(work, "cec.log"))
+
+    # Values under random patterns propose the matches; each counterexample
+    # of cec joins the patterns, until cec proves the patch (or a round
+    # limit stops the script)
+    verdict = "not run"
+    rounds = 0
+    while True:
+        by_value = {}
+        patched_values = None
+        if functions:
+            frozen_values = Simulator(frozen, functions)
+            patched_values = Simulator(patched, functions)
+            for bit in sorted(frozen.driver) + sorted(frozen.inputs):
+                source = frozen_source(bit)
+                if source[0] == "constant" or (source[0] == "pin" and escape(source[1]) not in database):
+                    continue
+                value = frozen_values.value(bit)
+                if value in (0, frozen_values.mask):
+                    continue
+                by_value.setdefault(value, source)
+        new_cells, new_nets, reused, matched, complemented, targets = build(by_value, patched_values)
+        if not functions:
+            break
+        counterexample = prove(new_cells, targets)
+        rounds += 1
+        if counterexample is None:
+            verdict = f"equivalent (after {rounds} proofs, {len(functions_module.EXTRA)} counterexamples)"
+            break
+        if rounds >= 100:
+            verdict = "NOT EQUIVALENT"
+            break
+        functions_module.EXTRA.append(counterexample)
+    if functions and arguments.break_patch and verdict != "NOT EQUIVALENT":
+        # The proven patch made wrong on purpose (one changed register's data
+        # inverted): the proof must fail
+        cell, pin, net = targets[0]
+        new_nets["~broken"] = f"eco_net_{len(new_nets)}"
+        new_cells["~broken"] = (inverter, {"A": net, "Y": ("new", "~broken")})
+        targets[0] = (cell, pin, ("new", "~broken"))
+        rounds += 1
+        if prove(new_cells, targets) is not None:
+            verdict = "NOT EQUIVALENT"
+    print(f"cones: cec of the frozen module with the patch against the patched module: {verdict}")
+    if verdict == "NOT EQUIVALENT":
+        sys.exit(f"cones: the patch is not equivalent to the patched module after {rounds} proofs, see {work}/cec.log")
 
     # Tcl
     def reference(net):
@@ -474,7 +656,8 @@ def main():
 
     lines = [
         "# Generated by flow/eco/cones.py from the frozen and the patched synthesized netlists; do not edit",
-        f"# {len(changed)} changed registers, {len(new_cells)} new cells, {len(reused)} reused nets",
+        f"# {len(changed)} changed registers, {len(new_cells)} new cells, {len(reused)} reused nets, "
+        f"{len(matched)} matched by function, {len(complemented)} by complement",
     ]
     for bit, name in sorted(new_nets.items(), key=lambda item: int(item[1].rsplit("_", 1)[1])):
         lines.append(f"eco_make_net {{{prefix}{name}}}")
@@ -495,7 +678,12 @@ def main():
             out.write(f"  {cell}/{pin}\n")
         out.write(f"new cells {len(new_cells)}\n")
         out.write(f"reused nets {len(reused)}\n")
-    print(f"cones: {len(changed)} changed registers, {len(new_cells)} new cells, {len(reused)} reused nets")
+        out.write(f"nets matched by function {len(matched)}\n")
+        out.write(f"nets matched by complement {len(complemented)}\n")
+        if functions:
+            out.write(f"proof: cec of the frozen module with the patch against the patched module: {verdict}\n")
+    print(f"cones: {len(changed)} changed registers, {len(new_cells)} new cells, {len(reused)} reused nets, "
+          f"{len(matched)} matched by function, {len(complemented)} by complement")
     if not changed:
         sys.exit("cones: no register changed; the patched netlist equals the frozen one")
 

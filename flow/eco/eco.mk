@@ -31,13 +31,15 @@ ECO_ROW_VERILOG = $(sort $(wildcard $(CURDIR)/$(ECO_RTL_DIR)/*/*_pkg.sv)) \
 eco_flow = $(call flow,gcd_row,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
 
 gcd_row_eco_SYNTH := $(STAMPS)/gcd_row_eco-synth-$(call digest,$(ECO_RTL_PATCHES) $(ROW_RTL) $(SYNTH_INPUTS) flow/gcd_row/config.mk constraints/gcd_row.sdc,$(SYNTH_DONT_USE))
-gcd_row_eco_PATCH := $(STAMPS)/gcd_row_eco-patch-$(call digest,flow/eco/cones.py flow/eco/cells.tcl,$(gcd_row_eco_SYNTH) $(gcd_row_FINAL))
-gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/extract.tcl flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/route_row.py flow/eco/clean_rounds.sh flow/eco/check_markers.tcl flow/eco/new_markers.py flow/eco/confirm_markers.tcl flow/eco/clean_db.tcl flow/eco/finish.tcl,$(gcd_row_eco_PATCH))
+gcd_row_eco_PATCH := $(STAMPS)/gcd_row_eco-patch-$(call digest,flow/eco/cones.py flow/eco/functions.py flow/eco/cells.tcl,$(gcd_row_eco_SYNTH) $(gcd_row_FINAL))
+gcd_row_eco_ROUTE1 := $(STAMPS)/gcd_row_eco-route1-$(call digest,flow/eco/extract.tcl flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/route_row.py,$(gcd_row_eco_PATCH))
+gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/clean_rounds.sh flow/eco/check_markers.tcl flow/eco/new_markers.py flow/eco/confirm_markers.tcl flow/eco/clean_db.tcl flow/eco/finish.tcl,$(gcd_row_eco_ROUTE1))
 gcd_row_eco_FINAL := $(STAMPS)/gcd_row_eco-final-$(call digest,$(FINAL_INPUTS),$(gcd_row_eco_ROUTE))
 
-.PHONY: gcd_row_eco-synth gcd_row_eco-patch gcd_row_eco-route gcd_row_eco-final
+.PHONY: gcd_row_eco-synth gcd_row_eco-patch gcd_row_eco-route1 gcd_row_eco-route gcd_row_eco-final
 gcd_row_eco-synth: $(gcd_row_eco_SYNTH)
 gcd_row_eco-patch: $(gcd_row_eco_PATCH)
+gcd_row_eco-route1: $(gcd_row_eco_ROUTE1)
 gcd_row_eco-route: $(gcd_row_eco_ROUTE)
 gcd_row_eco-final: $(gcd_row_eco_FINAL)
 
@@ -46,6 +48,12 @@ gcd_row_eco-final: $(gcd_row_eco_FINAL)
 $(gcd_row_eco_SYNTH): | $(ECO_RTL_STAMP)
 	$(call eco_flow,$(SYNTH_DONT_USE)) VERILOG_FILES='$(ECO_ROW_VERILOG)' do-yosys-canonicalize do-yosys
 	@mkdir -p $(@D) && touch $@
+
+# Cell functions for the patch's functional matches and its proof (the
+# patched module's logic is LVT)
+ECO_LIBERTY := $(foreach group,AO OA SIMPLE,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_TT_nldm_211120.lib.gz) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
 
 # The frozen database is copied in as the start of the variant
 $(gcd_row_eco_PATCH): $(gcd_row_eco_SYNTH) $(gcd_row_FINAL)
@@ -56,6 +64,7 @@ $(gcd_row_eco_PATCH): $(gcd_row_eco_SYNTH) $(gcd_row_FINAL)
 	python3 flow/eco/cones.py --lef $(ECO_LEFS_gcd_row) \
 	  --frozen $(call results,gcd_row)/1_2_yosys.v --patched $(ECO_RESULTS)/1_2_yosys.v \
 	  --module gcd_list_sel --instance u_list_sel --database-cells $(ECO_RESULTS)/frozen_cells.txt \
+	  --liberty $(ECO_LIBERTY) --work $(ECO_RESULTS)/cones \
 	  --tcl $(ECO_RESULTS)/patch.tcl --summary $(ECO_RESULTS)/patch.txt
 	@touch $@
 
@@ -78,17 +87,23 @@ ECO_ROUTE_ENV = ECO_LEFS='$(ECO_LEFS_gcd_row)' ECO_THREADS=$(THREADS_ECO) ECO_SI
 ECO_REPORTS := $(WORK)/reports/asap7/gcd_row/$(ECO_VARIANT)
 
 # The router's check over the frozen row, for the marker rounds and make eco-markers
-gcd_row_eco_FROZEN_MARKERS := $(STAMPS)/gcd_row_eco-frozen_markers-$(call digest,flow/eco/check_markers.tcl,$(gcd_row_eco_PATCH))
+# (it needs only the frozen row, so it runs beside the first routing round)
+gcd_row_eco_FROZEN_MARKERS := $(STAMPS)/gcd_row_eco-frozen_markers-$(call digest,flow/eco/check_markers.tcl,$(gcd_row_FINAL))
 ECO_FROZEN_MARKERS := $(ECO_REPORTS)/frozen_markers.rpt
 
-$(gcd_row_eco_FROZEN_MARKERS): $(gcd_row_eco_PATCH)
+.PHONY: gcd_row_eco-frozen_markers
+gcd_row_eco-frozen_markers: $(gcd_row_eco_FROZEN_MARKERS)
+
+$(gcd_row_eco_FROZEN_MARKERS): $(gcd_row_FINAL)
 	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
-	ECO_IN=$(ECO_RESULTS)/frozen.odb ECO_OUT=$(ECO_FROZEN_MARKERS) \
+	ECO_IN=$(call results,gcd_row)/6_final.odb ECO_OUT=$(ECO_FROZEN_MARKERS) \
 	  openroad -no_init -no_splash -exit -threads 3 flow/eco/check_markers.tcl > $(ECO_LOGS)/frozen_markers.log 2>&1
 	tail -n 1 $(ECO_LOGS)/frozen_markers.log | grep -qx 'check_markers: done'
 	@touch $@
 
-$(gcd_row_eco_ROUTE): $(gcd_row_eco_PATCH) $(gcd_row_eco_FROZEN_MARKERS)
+# First round: edits, placement and the touched nets' routing
+$(gcd_row_eco_ROUTE1): $(gcd_row_eco_PATCH)
+	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	$(call eco_flow) ECO_SOURCE=frozen.odb ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	tail -n 1 $(ECO_LOGS)/5_4_eco_extract.log | grep -qx 'eco: done'
 	$(call eco_flow) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/row_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
@@ -98,11 +113,15 @@ $(gcd_row_eco_ROUTE): $(gcd_row_eco_PATCH) $(gcd_row_eco_FROZEN_MARKERS)
 	  $(ECO_RESULTS)/5_4_eco_unrouted.def \
 	  $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_REPORTS)/5_4_eco_drc.rpt \
 	  > $(ECO_LOGS)/5_4_eco_route.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_route.log; exit 1; }
+	@touch $@
+
+# Marker rounds, fill and timing
+$(gcd_row_eco_ROUTE): $(gcd_row_eco_ROUTE1) $(gcd_row_eco_FROZEN_MARKERS)
 	rm -rf $(ECO_REPORTS)/5_4_eco_clean
 	cat $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed1_nets.txt > $(ECO_RESULTS)/5_4_eco_changed_nets.txt
 	ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6 flow/eco/clean_rounds.sh \
 	  $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_FROZEN_MARKERS) $(ECO_RESULTS)/5_4_eco_changed_nets.txt \
-	  $(ECO_REPORTS)/5_4_eco_clean $(ECO_RESULTS)/5_4_eco_routed.odb 3 \
+	  $(ECO_REPORTS)/5_4_eco_clean $(ECO_RESULTS)/5_4_eco_routed.odb 4 \
 	  > $(ECO_LOGS)/5_4_eco_clean.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_clean.log; exit 1; }
 	$(call eco_flow) NUM_CORES=$(THREADS_ECO) ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish run
 	tail -n 1 $(ECO_LOGS)/5_4_eco_finish.log | grep -qx 'eco: done'
