@@ -163,9 +163,16 @@ $(garonne_gcd_eco_FINAL): $(garonne_gcd_ROUTED) $(gcd_row_eco_ABSTRACT)
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
 
+# The [frozen] except list of the ECO row's configuration, from the edit
+# step's list of removed gates (a generated part of a committed file)
+.PHONY: gcd_row_eco-except
+gcd_row_eco-except: $(gcd_row_eco_ROUTE1)
+	python3 flow/eco/except_list.py $(ECO_REPORTS)/5_4_eco_removed.txt signoff/gcd_row_eco.toml --write
+
 # Sign-off of the ECO row, then of the top with it
 .PHONY: signoff-full-gcd_row_eco signoff-full-garonne_gcd_eco
 signoff-full-gcd_row_eco: $(gcd_row_eco_FINAL)
+	python3 flow/eco/except_list.py $(ECO_REPORTS)/5_4_eco_removed.txt signoff/gcd_row_eco.toml --check
 	-signoff run signoff/gcd_row_eco.toml --record --out $(SIGNOFF_FULL)/gcd_row_eco
 
 signoff-full-garonne_gcd_eco: $(garonne_gcd_eco_FINAL) signoff-full-gcd_row_eco
