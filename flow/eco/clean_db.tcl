@@ -14,7 +14,10 @@
 # trial eco-j.
 # Environment: ECO_IN (a routed database), ECO_NETS, ECO_OUT (the routed
 # result), ECO_DRC (the router's marker report), ECO_THREADS,
-# ECO_SIGNAL_LAYERS and ECO_CLOCK_LAYERS (M2-M6 unless set).
+# ECO_SIGNAL_LAYERS and ECO_CLOCK_LAYERS (M2-M6 unless set), and
+# ECO_CLEAN_END_ITER (the router's last pass, 2 unless set: later passes
+# take up wires around every marker that the router counts, kept wires
+# too).
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set handle [open $::env(ECO_NETS)]
@@ -50,7 +53,7 @@ set_routing_layers -signal $layers -clock $clock_layers
 # ends with status 3 so that flow/eco/clean_rounds.sh runs it again with the
 # net among those routed again.
 set route_log $::env(ECO_DRC).log
-if {[catch {tee -file $route_log [list detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 2 -verbose 1]} message]} {
+if {[catch {tee -file $route_log [list detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter [expr {[info exists ::env(ECO_CLEAN_END_ITER)] ? $::env(ECO_CLEAN_END_ITER) : 2}] -verbose 1]} message]} {
   set handle [open $route_log]
   set text [read $handle]
   close $handle
