@@ -3,9 +3,10 @@
 #   openroad -no_init -exit flow/eco/clean_db.tcl
 #
 # The nets that ECO_NETS names (one a line) lose their wires and the router
-# routes them again with every other wire of the row kept as a routed wire,
-# in its first three passes only, in which it routes the nets without wires
-# and takes no kept wire up. No net is held as special wires: the router
+# routes them again with every other wire of the row kept as a routed wire:
+# in its first three passes it routes the nets without wires and takes no
+# kept wire up; later passes (ECO_CLEAN_END_ITER) repair its markers, and
+# take up kept wires around them. No net is held as special wires: the router
 # applies end-of-line rules wrongly against special wires and no
 # corner-spacing rule at all (in trial eco-l, a round in a scratch copy with
 # the nets beyond its region held, 1,673 of the first pass's 1,693 markers

@@ -20,9 +20,17 @@
 # their wires. After ROUNDS rounds (3 unless given) a last check decides:
 # markers left give status 1. DIR keeps every round's reports, logs and
 # databases, and DIR/nets.txt names the nets that the rounds routed again.
+# Each round routes with the router's passes 0 to 6: its first three passes
+# take up no kept wire and left the same markers round after round (trial
+# eco-m: 23 standing, then 19 with both nets of each marker routed again),
+# while passes 3 to 6 repair the router's own markers, kept wires included
+# (a test on that database: the router's count went 600, 477, 476, 5, 1, 1,
+# 1, 298 nets changed, and 1 of the 19 markers stood).
 # Environment: clean_db.tcl's (ECO_THREADS, ECO_SIGNAL_LAYERS,
-# ECO_CLOCK_LAYERS) and ECO_CHECK_THREADS (3 unless set).
+# ECO_CLOCK_LAYERS, ECO_CLEAN_END_ITER: 6 unless set) and ECO_CHECK_THREADS
+# (3 unless set).
 set -euo pipefail
+export ECO_CLEAN_END_ITER=${ECO_CLEAN_END_ITER:-6}
 if [ $# -lt 5 ]; then
   sed -n '2,/^set -e/p' "$0" | sed '$d'
   exit 2

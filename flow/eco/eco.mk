@@ -121,7 +121,7 @@ $(gcd_row_eco_ROUTE): $(gcd_row_eco_ROUTE1) $(gcd_row_eco_FROZEN_MARKERS)
 	cat $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed1_nets.txt > $(ECO_RESULTS)/5_4_eco_changed_nets.txt
 	ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6 flow/eco/clean_rounds.sh \
 	  $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_FROZEN_MARKERS) $(ECO_RESULTS)/5_4_eco_changed_nets.txt \
-	  $(ECO_REPORTS)/5_4_eco_clean $(ECO_RESULTS)/5_4_eco_routed.odb 4 \
+	  $(ECO_REPORTS)/5_4_eco_clean $(ECO_RESULTS)/5_4_eco_routed.odb 3 \
 	  > $(ECO_LOGS)/5_4_eco_clean.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_clean.log; exit 1; }
 	$(call eco_flow) NUM_CORES=$(THREADS_ECO) ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish run
 	tail -n 1 $(ECO_LOGS)/5_4_eco_finish.log | grep -qx 'eco: done'
