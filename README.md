@@ -27,9 +27,11 @@ top's seventh layout was built from its tree stage at commit `088d21d` and
 through its routing ECO, in two passes, and final stage at commit
 `30c323d`, on those partitions' final views. The full sign-off runs are
 recorded in `runs/signoff.csv` (commit `66cff4b`; its `gcd_row_eco` rows are
-trial eco-n's, from commit `8b47342`). Slack is sign-off's with
+trial eco-o's, from commit `228f894`, on the database that make gives at
+commit `3942912`). Slack is sign-off's with
 OCV and uncertainty. `gcd_row`, `gcd_outer` and `garonne_gcd` are signed
-off (SIGNOFF PASS); the late ECO is not (Status, below).
+off (SIGNOFF PASS), and so is the late ECO's row `gcd_row_eco`; the top
+with the ECO rows is not yet (Status, below).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -73,10 +75,10 @@ accepts (run record "Lane count: the workload at three lanes").
 RTL freeze is declared (specification, section "RTL freeze", from commit
 `d94ba1f`), with one post-freeze change with its report (every unit's
 reset register at the top kept through synthesis). The frozen design is
-signed off at all three levels (SIGNOFF PASS). The late ECO is not: its
-row database fails only its own goal on the number of changed nets, and
-the top with it only the row's verdict (below), so release 1.0 has not
-been made and the design with the ECO is not signed off.
+signed off at all three levels (SIGNOFF PASS). The late ECO's row
+database gives SIGNOFF PASS (trial eco-o); the top with those rows has no
+passing sign-off run yet (below), so release 1.0 has not been made and the
+design with the ECO is not signed off.
 
 Closed: the specification, interface and design review table; the
 reference model and its vectors; the RTL at full size with all 16 SRAM
@@ -100,32 +102,26 @@ its seventh layout. `make signoff` is the release command (below).
 
 Open (each in `signoff/pending`):
 
-- The late ECO (run records "Late ECO: routing of the row partition's
-  changed nets" and "Late ECO: marker rounds in the routed database",
-  figures from the sign-off runs of trial eco-n at commit `470ad6a`): the
-  patch, its cases (failing on the frozen RTL, passing on the patched one),
-  the cone patch of the routed row (1,739 cells added, 1,541 removed, no
-  start cell moved), its routing and final stage are in place. The row
-  database of trial eco-n (trial eco-j's routing, then two marker rounds in
-  the routed database itself, which cleared the 9 corner-spacing markers
-  that the router had left against wires that its scratch copy held)
-  passes every sign-off check but one: routing and DRC with no marker,
-  setup +10.6 ps, hold +3.5 ps, equivalence with the patched RTL, the
-  frozen outline, pins and SRAM placement, LVS, bench, coverage and
-  mutants. It fails the ECO's own goal `nets_rerouted`: 6,259 against
-  5,000. The top with those rows fails only levels (the row's verdict):
-  setup +13.5 ps, hold +10.2 ps, port skew 51.3 ps, IR 0.92%, routing and
-  DRC with no marker. Flat timing with those rows is met in both modes at
-  SS and FF (`runs/flat/eco-n`: func +10.6 ps setup and +20.0 ps hold at
-  SS, +3.5 ps hold at FF), and scan shift and SLVT (0.62%) pass on their
-  netlists. A first round that no longer routes the SRAM nets
-  and the nets over the new cells again for nothing (trial eco-m) reads
-  about 5,126 changed nets by a comparison of the DEFs, still over the
-  goal, and its marker rounds do not yet end clean (the standing markers
-  went 91, 49, 23 over three rounds, about 40 minutes each). The eco-n
-  database was made by hand with make's commands and is not what `make
-  gcd_row_eco-route` gives at this commit: that is trial eco-m's procedure,
-  which would stop in its marker rounds. Release 1.0 is not made.
+- The late ECO (run records "Late ECO: a functional match of the cone
+  patch (trial eco-o)", "Late ECO: marker rounds in the routed database"
+  and "Late ECO: routing of the row partition's changed nets"): the patch,
+  its cases (failing on the frozen RTL, passing on the patched one), the
+  cone patch of the routed row, its routing and final stage are in place.
+  The cone patch now reuses frozen nets by function, proved by ABC's `cec`
+  (1,415 cells added, 729 removed, no start cell moved), and each marker
+  round runs the router's passes 0 to 6. Trial eco-o's row database, which
+  `make gcd_row_eco-route` gives byte for byte at commit `3942912`, gives
+  SIGNOFF PASS: 4,585 nets rerouted against the ECO's own goal of 5,000,
+  routing and DRC with no marker, setup +11.5 ps, hold +1.6 ps (thinner
+  than the frozen row's +7.3 ps), equivalence with the patched RTL, the
+  frozen outline, pins, pin order and SRAM placement. Its marker round
+  stopped four times on DRT-1231 at kept scan pins (about 2 hours of
+  reruns in all); the round was run once by hand with the fifth attempt's
+  nets ahead of make, and make's own run then gave the same database. The
+  top's sign-off with those rows, flat timing, scan shift, SLVT and the
+  own marker check on them have not passed a run yet at this commit (the
+  top's first run read the row's sign-off folder while that run rewrote
+  it). Release 1.0 is not made.
 - `N_LANES` 3 is outside the row control's range, so "4 is the fewest
   lanes that meet 1,024 cycles" rests on estimates (run record "Lane count").
 - The outer partition keeps row reliabilities only as erasure-candidate
@@ -189,7 +185,7 @@ failing on any marker between two nets that the ECO added and that a
 check of a box of its own finds again; about 15 minutes),
 `make gcd_row_eco-route`,
 `-final` and `-abstract` (the late ECO on the routed row; its routing takes
-about 3 hours at 6 threads), `make garonne_gcd_eco-final`,
+about 3 hours at 6 threads, more when its marker round stops on DRT-1231), `make garonne_gcd_eco-final`,
 `scripts/bench.sh` (the testbench alone) and `scripts/fourstate.sh`.
 Vectors are regenerated by `python3 model/make_vectors.py`.
 
