@@ -209,3 +209,38 @@ removed, 0 resized, 0 moved, 4,585 nets rerouted (the ECO's own goals:
 2,500, 2,500, 0 and 5,000). Setup +11.5 ps and hold +1.6 ps, against
 +12.0 ps and +7.3 ps on the frozen row; the hold figure is thinner than
 trial eco-n's +3.5 ps (flat timing below).
+
+Make's own run and the stamps
+-----------------------------
+
+Make's run in the clone went on after the round by hand: its fifth attempt
+routed the same 187 nets, the router's count ended at 0, the check read
+26 new markers and none standing, and the finish step read the same setup
++11.5 ps and hold +1.6 ps. Its ``5_4_eco_routed.odb`` and ``5_route.odb``
+are byte for byte those of the main build, on which sign-off ran. Its
+final stage and views (``make gcd_row_eco-abstract`` in the clone) equal
+the main build's but for time stamps (the GDS's records compared without
+its BGNLIB and BGNSTR dates, the SPEF's date line) and the order of two
+``set_timing_derate`` lines in the SDC. So the stamps that make wrote in the
+clone for the route, final and view stages (same commit, same digests)
+were copied into the main build, and ``make garonne_gcd_eco-final`` then
+ran there from them.
+
+Own checks on the ECO row
+-------------------------
+
+On trial eco-o's row (main build, commit ``e1fea4a``):
+
+- ``make eco-markers``: ``confirm_markers: 0 of 26 markers stand`` (pass).
+- ``scripts/check_slvt.py gcd_row --netlist`` the ECO row's final netlist:
+  296 SLVT cells of 47,724, 0.62% (pass).
+- ``scripts/scan_shift.py`` on the ECO row's final netlist and on the top's
+  with the ECO rows: ``SCAN SHIFT PASS: gcd_row`` and ``SCAN SHIFT PASS:
+  garonne_gcd`` (31,418 of 31,418 flops on a chain).
+
+The top's first sign-off run with the ECO rows ran beside the row's and
+read the row's ``report.json`` while the row's run had emptied its folder:
+power, ir and levels failed on "there is no file
+build/signoff-full/gcd_row_eco/report.json", and the other 26 checks
+passed (setup +13.5 ps, hold +10.2 ps). It ran again after the row's
+run had ended (next section).

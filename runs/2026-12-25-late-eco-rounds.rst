@@ -249,3 +249,7 @@ cone patch's nets, whose prototype needs 1,517 new cells against 1,698.
 Open too: marker rounds that end clean after a first round with many new
 markers (eco-m); next to try are routing the nets whose kept wires meet a
 pin off its access points up front, and more passes in each round.
+
+The third attempt, a functional match of the cone patch with longer marker
+rounds (trial eco-o), follows in the run record "Late ECO: a functional
+match of the cone patch (trial eco-o)".

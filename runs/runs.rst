@@ -62,6 +62,7 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  o
 2026-12-25 eco-l    gcd_row      eco       --          --       --       --    --        40      --      13,624
 2026-12-25 eco-m    gcd_row      eco       --          --       --       --    --        21      --      13,624
 2026-12-25 eco-n    gcd_row      eco       --          +10.6    0        +3.5  --        0       --      13,624
+2026-12-25 eco-o    gcd_row      eco       --          +11.5    0        +1.6  --        0       --      13,624
 ==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -167,3 +168,10 @@ through two marker rounds in the routed database itself
 (``flow/eco/clean_db.tcl``): its figure is sign-off's routing check, and
 slack and hold are the flow's after the fill and timing step (run record
 "Late ECO: marker rounds in the routed database").
+Run eco-o is the same route stage on the cone patch with functional
+matches (1,415 cells added, 729 removed): its first round, then one marker
+round with the router's passes 0 to 6, which ended at no marker in the
+router's count and none standing in the own check; its DRC figure is
+sign-off's routing check, and slack and hold are the flow's after the fill
+and timing step, equal to sign-off's (run record "Late ECO: a functional
+match of the cone patch (trial eco-o)").
