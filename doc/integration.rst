@@ -108,20 +108,23 @@ figures.
 
 Open items that matter to integration:
 
-- The frozen block is signed off at every level; the late ECO is not, so
-  release 1.0 has not been made.
-- The late ECO of the list selector has a routed row database, its final
-  stage, views (``make gcd_row_eco-abstract``) and a top built with them
-  (``make garonne_gcd_eco-final``). Its sign-off (2026-12-24, run record
-  "Late ECO: routing of the row partition's changed nets") passes timing
-  (row: setup +10.7 ps, hold +3.5 ps; top with the ECO rows: +13.5 ps and
-  +10.2 ps, port skew 51.3 ps at SS, IR 0.92%) and equivalence with the
-  patched RTL, and fails on corner-spacing markers that the ECO's routing
-  left in the row (and so in each of its four places at the top) and on
-  the ECO's own goal for the number of nets routed again (6,241 against
-  5,000). Flat timing with the ECO rows in all four places reads func setup
-  +10.7 ps and hold +20.0 ps at SS, hold +3.5 ps at FF; shift setup
-  +847.6 ps at SS, hold +9.2 ps at FF (``make flat-timing-eco``). Until the
-  ECO is signed off, the hand-off views are those of the frozen design,
-  whose list selector wraps the candidate metric and orders equal metrics
-  as the interface description says for the frozen RTL.
+- The frozen block is signed off at every level, and so is the late ECO
+  (run record "Late ECO: a functional match of the cone patch (trial
+  eco-o)"), but release 1.0 has not been made: the release run from a
+  clean checkout has not run on these commits.
+- The late ECO of the list selector: its row database gives SIGNOFF PASS
+  (setup +11.5 ps, hold +1.6 ps, no routing or DRC marker, 4,585 nets
+  rerouted against the ECO's own goal of 5,000), and so does the top with
+  the ECO rows in all four places (setup +13.5 ps, hold +10.2 ps, port skew
+  51.3 ps at SS, IR 0.92%). Flat timing with the ECO rows reads func setup
+  +11.5 ps and hold +19.2 ps at SS, hold +1.6 ps at FF; shift setup
+  +847.6 ps and hold +18.4 ps at SS, hold +9.2 ps at FF (``make
+  flat-timing-eco``, ``runs/flat/eco-o``). The ECO row's hold margin,
+  +1.6 ps at FF inside the row, is the thinnest figure of the design: a
+  hold path inside a row partition that a different parasitic view or a
+  derate at integration makes worse by 2 ps misses. ``make handoff`` still
+  writes the frozen design's views, whose list selector wraps the candidate
+  metric and orders equal metrics as the interface description says for
+  the frozen RTL. The ECO row's views are built by ``make
+  gcd_row_eco-abstract``, and the top's final layout with them by ``make
+  garonne_gcd_eco-final``; neither is in the hand-off yet.

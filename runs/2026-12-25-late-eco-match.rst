@@ -244,3 +244,51 @@ power, ir and levels failed on "there is no file
 build/signoff-full/gcd_row_eco/report.json", and the other 26 checks
 passed (setup +13.5 ps, hold +10.2 ps). It ran again after the row's
 run had ended (next section).
+
+Trial eco-o: the top and flat timing
+------------------------------------
+
+``make garonne_gcd_eco-final`` (the top's routed database through its final
+stage with the ECO row's GDS and views in the four places), then
+``signoff run signoff/garonne_gcd_eco.toml --record``::
+
+   figures: ... power_mw=101.97 period_ns=1.176 setup_slack_ns=0.013489 hold_slack_ns=0.010158 ...
+   SIGNOFF PASS garonne_gcd_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+(port skew 51.3 ps, IR drop 0.92%, no router or DRC marker, levels passed
+on the ECO row's sign-off report). ``make flat-timing-eco`` on the
+sign-off runs of both, with the ECO row in all four places
+(``runs/flat/eco-o``):
+
+======  ======  ============  ===========
+mode    corner  setup (ps)    hold (ps)
+======  ======  ============  ===========
+func    SS      +11.5         +19.2
+func    FF      +265.6        +1.6
+shift   SS      +847.6        +18.4
+shift   FF      +979.9        +9.2
+======  ======  ============  ===========
+
+The FF hold figure in func is the ECO row's own (+1.6 ps, a path inside
+the row); flat timing reads it the same.
+
+Results
+-------
+
+================================  ===================  ===================  =====================
+item                              eco-n                eco-o                goal or limit
+================================  ===================  ===================  =====================
+cone patch                        structural match     functional match     --
+cells added / removed / moved     1,739 / 1,541 / 0    1,415 / 729 / 0      2,500 / 2,500 / 0
+first round                       eco-j's              own: 2,269 nets      --
+marker rounds                     2, passes 0 to 2     1, passes 0 to 6     --
+nets_rerouted (sign-off)          6,259                4,585                5,000
+routing, DRC markers (sign-off)   0, 0                 0, 0                 0
+row setup / hold (sign-off)       +10.6 / +3.5 ps      +11.5 / +1.6 ps      met
+top setup / hold (sign-off)       +13.5 / +10.2 ps     +13.5 / +10.2 ps     met
+sign-off, row                     FAIL: goals          PASS                 --
+sign-off, top                     FAIL: levels         PASS                 --
+================================  ===================  ===================  =====================
+
+Open: the release run from a clean checkout (``make signoff``) and the
+hand-off views of the ECO.

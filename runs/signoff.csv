@@ -22,6 +22,7 @@ garonne_gcd_eco,exceptions,10
 garonne_gcd_eco,hold_slack_ns,0.010158
 garonne_gcd_eco,max_delays_ns,11.176
 garonne_gcd_eco,period_ns,1.176
+garonne_gcd_eco,power_mw,101.973
 garonne_gcd_eco,setup_slack_ns,0.013489
 garonne_gcd_eco,synth_cells,9716
 garonne_gcd_eco,timed_endpoints,12178

@@ -26,12 +26,13 @@ fourth of `gcd_outer` (both the same as before, run record "Closure"). The
 top's seventh layout was built from its tree stage at commit `088d21d` and
 through its routing ECO, in two passes, and final stage at commit
 `30c323d`, on those partitions' final views. The full sign-off runs are
-recorded in `runs/signoff.csv` (commit `66cff4b`; its `gcd_row_eco` rows are
-trial eco-o's, from commit `228f894`, on the database that make gives at
-commit `3942912`). Slack is sign-off's with
-OCV and uncertainty. `gcd_row`, `gcd_outer` and `garonne_gcd` are signed
-off (SIGNOFF PASS), and so is the late ECO's row `gcd_row_eco`; the top
-with the ECO rows is not yet (Status, below).
+recorded in `runs/signoff.csv` (commit `66cff4b`; its `gcd_row_eco` and
+`garonne_gcd_eco` rows are trial eco-o's, from commits `228f894` and
+`85f1391`, on the row database that make gives at commit `3942912`). Slack
+is sign-off's with OCV and uncertainty. `gcd_row`, `gcd_outer` and
+`garonne_gcd` are signed off (SIGNOFF PASS), and so are the late ECO's row
+`gcd_row_eco` and the top with it, `garonne_gcd_eco`; release 1.0 is not
+made (Status, below).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -75,10 +76,12 @@ accepts (run record "Lane count: the workload at three lanes").
 RTL freeze is declared (specification, section "RTL freeze", from commit
 `d94ba1f`), with one post-freeze change with its report (every unit's
 reset register at the top kept through synthesis). The frozen design is
-signed off at all three levels (SIGNOFF PASS). The late ECO's row
-database gives SIGNOFF PASS (trial eco-o); the top with those rows has no
-passing sign-off run yet (below), so release 1.0 has not been made and the
-design with the ECO is not signed off.
+signed off at all three levels (SIGNOFF PASS). The late ECO is signed off
+too: its row database and the top with those rows in all four places give
+SIGNOFF PASS (trial eco-o, below). Release 1.0 has not been made: the
+release run (`make signoff`, which rebuilds every level and the ECO from a
+clean checkout) has not run on these commits, and the hand-off views are
+still the frozen design's.
 
 Closed: the specification, interface and design review table; the
 reference model and its vectors; the RTL at full size with all 16 SRAM
@@ -102,26 +105,29 @@ its seventh layout. `make signoff` is the release command (below).
 
 Open (each in `signoff/pending`):
 
-- The late ECO (run records "Late ECO: a functional match of the cone
-  patch (trial eco-o)", "Late ECO: marker rounds in the routed database"
-  and "Late ECO: routing of the row partition's changed nets"): the patch,
-  its cases (failing on the frozen RTL, passing on the patched one), the
-  cone patch of the routed row, its routing and final stage are in place.
-  The cone patch now reuses frozen nets by function, proved by ABC's `cec`
-  (1,415 cells added, 729 removed, no start cell moved), and each marker
-  round runs the router's passes 0 to 6. Trial eco-o's row database, which
-  `make gcd_row_eco-route` gives byte for byte at commit `3942912`, gives
-  SIGNOFF PASS: 4,585 nets rerouted against the ECO's own goal of 5,000,
-  routing and DRC with no marker, setup +11.5 ps, hold +1.6 ps (thinner
-  than the frozen row's +7.3 ps), equivalence with the patched RTL, the
-  frozen outline, pins, pin order and SRAM placement. Its marker round
-  stopped four times on DRT-1231 at kept scan pins (about 2 hours of
-  reruns in all); the round was run once by hand with the fifth attempt's
-  nets ahead of make, and make's own run then gave the same database. The
-  top's sign-off with those rows, flat timing, scan shift, SLVT and the
-  own marker check on them have not passed a run yet at this commit (the
-  top's first run read the row's sign-off folder while that run rewrote
-  it). Release 1.0 is not made.
+- Release 1.0 (the late ECO itself is closed: run records "Late ECO: a
+  functional match of the cone patch (trial eco-o)", "Late ECO: marker
+  rounds in the routed database" and "Late ECO: routing of the row
+  partition's changed nets"). The cone patch reuses frozen nets by
+  function, proved by ABC's `cec` (1,415 cells added, 729 removed, no start
+  cell moved), and each marker round runs the router's passes 0 to 6.
+  Trial eco-o's row database, which `make gcd_row_eco-route` gives byte for
+  byte at commit `3942912`, gives SIGNOFF PASS: 4,585 nets rerouted against
+  the ECO's own goal of 5,000, routing and DRC with no marker, setup
+  +11.5 ps, hold +1.6 ps (thinner than the frozen row's +7.3 ps),
+  equivalence with the patched RTL, the frozen outline, pins, pin order and
+  SRAM placement. The top with those rows gives SIGNOFF PASS: setup
+  +13.5 ps, hold +10.2 ps, port skew 51.3 ps, IR 0.92%, routing and DRC
+  with no marker, levels. Flat timing with the ECO rows is met in both
+  modes at SS and FF (`runs/flat/eco-o`: func setup +11.5 ps and hold
+  +19.2 ps at SS, hold +1.6 ps at FF; shift setup +847.6 ps, hold +18.4 ps
+  at SS and +9.2 ps at FF); scan shift, SLVT (0.62%) and the own marker
+  check pass on the ECO netlists. Still open: the release run `make
+  signoff` from a clean checkout (every level rebuilt, the ECO included,
+  then `signoff run --release`) has not run on these commits, and `make
+  handoff` still takes the frozen design's views, not the ECO's. The ECO's
+  marker round stopped four times on DRT-1231 at kept scan pins (about two
+  hours of reruns in trial eco-o), so the route stage takes about 4 hours.
 - `N_LANES` 3 is outside the row control's range, so "4 is the fewest
   lanes that meet 1,024 cycles" rests on estimates (run record "Lane count").
 - The outer partition keeps row reliabilities only as erasure-candidate
@@ -183,9 +189,13 @@ targets: `make outlines`, `make pictures`, `make route-pictures`,
 (the router's rule check over the whole ECO row against the frozen row's,
 failing on any marker between two nets that the ECO added and that a
 check of a box of its own finds again; about 15 minutes),
-`make gcd_row_eco-route`,
+`make gcd_row_eco-route1` (the late ECO's edits and first routing round),
+`make gcd_row_eco-except` (writes the ECO row configuration's except list
+from the edit step's list of removed gates; make checks it before the ECO
+row's sign-off), `make gcd_row_eco-route`,
 `-final` and `-abstract` (the late ECO on the routed row; its routing takes
-about 3 hours at 6 threads, more when its marker round stops on DRT-1231), `make garonne_gcd_eco-final`,
+about 4 hours at 6 threads in trial eco-o, two of them reruns of its marker
+round after stops on DRT-1231), `make garonne_gcd_eco-final`,
 `scripts/bench.sh` (the testbench alone) and `scripts/fourstate.sh`.
 Vectors are regenerated by `python3 model/make_vectors.py`.
 
