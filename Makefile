@@ -239,15 +239,31 @@ $(eval $(call abstract,garonne_gcd))
 # pin order, and for each mode its SDC and port budget table. They are taken
 # from HANDOFF_WORK, this tree's flow folder. Pointed at another build's, it
 # is only read and nothing is built.
+# HANDOFF_DESIGN = eco (the default) hands off the design after the late
+# ECO: the row partition's ECO variant, and the top's variant with the ECO
+# row in its four places (its GDS merges the ECO row's); the outer
+# partition has no ECO. HANDOFF_DESIGN = frozen hands off the frozen design.
 HANDOFF := build/handoff
 HANDOFF_WORK ?= $(CURDIR)/$(WORK)
+HANDOFF_DESIGN ?= eco
 HANDOFF_MODES := func shift
-handoff_results = $(HANDOFF_WORK)/results/asap7/$(1)/base
+ifeq ($(HANDOFF_DESIGN),eco)
+handoff_variant = $(if $(filter gcd_outer,$(1)),base,$(ECO_VARIANT))
+handoff_config = $(if $(filter garonne_gcd,$(1)),flow/eco/garonne_gcd_eco.mk,flow/$(1)/config.mk)
+else ifeq ($(HANDOFF_DESIGN),frozen)
+handoff_variant = base
+handoff_config = flow/$(1)/config.mk
+else
+$(error HANDOFF_DESIGN is eco or frozen, not $(HANDOFF_DESIGN))
+endif
+handoff_results = $(HANDOFF_WORK)/results/asap7/$(1)/$(call handoff_variant,$(1))
 
 # SDC sessions run in the flow's environment, which gives the level's
-# corners and Liberty files. Their logs go to the hand-off folder.
+# corners and Liberty files (the top's variant eco reads the ECO row's).
+# Their logs go to the hand-off folder.
 handoff_session = MAKEFLAGS= $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(HANDOFF_WORK) NUM_CORES=2 \
+  DESIGN_CONFIG=$(CURDIR)/$(call handoff_config,$(1)) FLOW_VARIANT=$(call handoff_variant,$(1)) \
+  WORK_HOME=$(HANDOFF_WORK) NUM_CORES=2 \
   LOG_DIR=$(abspath $(HANDOFF))/$(1)/logs RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl \
   RUN_LOG_NAME_STEM=views_$(2) HANDOFF_MODE=$(2) HANDOFF_STAGE=6_final \
   HANDOFF_SDC=$(CURDIR)/constraints/$(1).sdc HANDOFF_OUT=$(abspath $(HANDOFF))/$(1) run
@@ -255,14 +271,10 @@ handoff_session = MAKEFLAGS= $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Ma
 .PHONY: handoff $(LEVELS:%=handoff-%)
 handoff: $(LEVELS:%=handoff-%)
 
-ifeq ($(HANDOFF_WORK) $(ABSTRACT_STAGE),$(CURDIR)/$(WORK) 6_final)
-handoff-gcd_row: $(gcd_row_ABSTRACT)
-handoff-gcd_outer: $(gcd_outer_ABSTRACT)
-handoff-garonne_gcd: $(garonne_gcd_ABSTRACT)
-endif
-
 # Views come from the final abstracts only. ASAP7 has one set of
-# extraction rules, so the final stage's SPEF serves every corner.
+# extraction rules, so the final stage's SPEF serves every corner. The
+# abstracts that they need are built first (after the late ECO's rules,
+# at the end of this file).
 $(LEVELS:%=handoff-%): handoff-%:
 	@test '$(ABSTRACT_STAGE)' = 6_final || { echo "handoff: the views need ABSTRACT_STAGE=6_final, not $(ABSTRACT_STAGE)"; exit 1; }
 	rm -rf $(HANDOFF)/$*
@@ -279,6 +291,7 @@ $(LEVELS:%=handoff-%): handoff-%:
 	  tclsh scripts/port_budgets.tcl $(HANDOFF)/$*/logs/$*_$$mode.written.sdc $(HANDOFF)/$*/logs/$*_ports.txt \
 	    $(HANDOFF)/$*/$*_$${mode}_budgets.csv || exit 1; \
 	done
+	echo '$(HANDOFF_DESIGN) design, from $(call handoff_results,$*)' > $(HANDOFF)/$*/SOURCE
 	ls $(HANDOFF)/$*
 
 # Flat timing of the whole hierarchy, from each level's full sign-off run
@@ -332,7 +345,10 @@ clock-tree-eco:
 	$(call clock_tree,garonne_gcd_eco,garonne_gcd,garonne_gcd_eco,gcd_row_eco)
 
 # Full sign-off of each level, partitions first. Each run renews its
-# level's figures in runs/signoff.csv, which is then committed.
+# level's figures in runs/signoff.csv, which is then committed. The release
+# run (make signoff) gives --release instead: the release bars, nothing
+# open, and each level's figures within 2% of its row in runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff-full
 signoff-full: $(LEVELS:%=signoff-full-%)
 
@@ -340,7 +356,7 @@ signoff-full-gcd_row: $(gcd_row_FINAL)
 signoff-full-gcd_outer: $(gcd_outer_FINAL)
 signoff-full-garonne_gcd: $(garonne_gcd_FINAL) signoff-full-gcd_row signoff-full-gcd_outer
 $(LEVELS:%=signoff-full-%): signoff-full-%:
-	-signoff run signoff/$*.toml --record --out $(SIGNOFF_FULL)/$*
+	-signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)/$*
 
 # Feed points at the top's bump sites, for sign-off's IR analysis
 # Generated from the final database and committed, since sign-off's
@@ -463,43 +479,69 @@ eco-cases-frozen: eco-rtl
 # Late ECO on the routed row partition
 include flow/eco/eco.mk
 
-# Release: every level, the late ECO included, rebuilt to GDS and signed off,
-# then the project's own scripts
+# The abstracts that the hand-off takes, built here only from this tree's
+# own flow folder
+ifeq ($(HANDOFF_WORK) $(ABSTRACT_STAGE),$(CURDIR)/$(WORK) 6_final)
+ifeq ($(HANDOFF_DESIGN),eco)
+handoff-gcd_row: $(gcd_row_eco_ABSTRACT)
+handoff-garonne_gcd: $(garonne_gcd_eco_ABSTRACT)
+else
+handoff-gcd_row: $(gcd_row_ABSTRACT)
+handoff-garonne_gcd: $(garonne_gcd_ABSTRACT)
+endif
+handoff-gcd_outer: $(gcd_outer_ABSTRACT)
+endif
+
+# Release: every level, the late ECO included, rebuilt to GDS and signed off
+# with --release, then the project's own scripts and the hand-off views
 # Every item runs whatever the others gave, with its output and exit status
 # in build/release. The sign-off recipes ignore the command's exit status, so
 # the summary reads each level's verdict from its report.json, and only one
 # written after this run's start counts.
+# The builds and sign-off runs of every level are one make call, so that
+# the ECO runs beside the top under this make's -j (make -j4 signoff: the
+# partitions side by side, then the ECO beside the top). The checks then run
+# in three lanes side by side, each item on its own; only the second lane
+# calls make on flow stages (none is left to build after the first item,
+# unless it failed).
 RELEASE := build/release
 RELEASE_MAKE = $(MAKE) -k --no-print-directory
 RELEASE_LEVELS := gcd_row gcd_outer garonne_gcd gcd_row_eco garonne_gcd_eco
+
 release_item = ( $(2) ) > $(RELEASE)/$(1).log 2>&1; echo $$? > $(RELEASE)/$(1).status
 
-RELEASE_ITEMS := build-signoff build-signoff-eco eco-markers \
-  $(LEVELS:%=scan-%) scan-gcd_row_eco scan-garonne_gcd_eco fourstate \
-  $(LEVELS:%=slvt-%) slvt-gcd_row_eco $(LEVELS:%=floorplan-%) label-loop clock-tree clock-tree-eco
+RELEASE_SCAN = $(foreach level,$(LEVELS),$(call release_item,scan-$(level),python3 scripts/scan_shift.py $(level));) \
+  $(call release_item,scan-gcd_row_eco,python3 scripts/scan_shift.py gcd_row --netlist $(ECO_RESULTS)/6_final.v \
+    --work build/checks/scan/gcd_row_eco); \
+  $(call release_item,scan-garonne_gcd_eco,python3 scripts/scan_shift.py garonne_gcd --netlist $(ECO_TOP_RESULTS)/6_final.v \
+    --partition gcd_row=$(ECO_RESULTS)/6_final.v --work build/checks/scan/garonne_gcd_eco)
+RELEASE_LAYOUT = $(call release_item,eco-markers,$(RELEASE_MAKE) eco-markers); \
+  $(call release_item,flat-timing,$(RELEASE_MAKE) flat-timing); \
+  $(call release_item,flat-timing-eco,$(RELEASE_MAKE) flat-timing-eco); \
+  $(call release_item,clock-tree,$(RELEASE_MAKE) clock-tree); \
+  $(call release_item,clock-tree-eco,$(RELEASE_MAKE) clock-tree-eco); \
+  $(foreach level,$(LEVELS),$(call release_item,slvt-$(level),python3 scripts/check_slvt.py $(level));) \
+  $(call release_item,slvt-gcd_row_eco,python3 scripts/check_slvt.py gcd_row --netlist $(ECO_RESULTS)/6_final.v); \
+  $(foreach level,$(LEVELS),$(call release_item,floorplan-$(level),python3 scripts/check_floorplan.py $(level));) \
+  $(call release_item,handoff,$(RELEASE_MAKE) handoff)
+RELEASE_BENCH = $(call release_item,fourstate,scripts/fourstate.sh); \
+  $(call release_item,label-loop,scripts/bench.sh && python3 scripts/check_label_loop.py); \
+  $(call release_item,eco-bench,$(RELEASE_MAKE) eco-bench); \
+  $(call release_item,eco-cases-frozen,$(RELEASE_MAKE) eco-cases-frozen)
+
+RELEASE_ITEMS := build-signoff eco-markers \
+  $(LEVELS:%=scan-%) scan-gcd_row_eco scan-garonne_gcd_eco \
+  clock-tree clock-tree-eco $(LEVELS:%=slvt-%) slvt-gcd_row_eco $(LEVELS:%=floorplan-%) handoff \
+  fourstate label-loop eco-bench eco-cases-frozen
 
 .PHONY: signoff
 signoff:
 	rm -rf $(RELEASE)
 	mkdir -p $(RELEASE)
 	touch $(RELEASE)/start
-	$(call release_item,build-signoff,$(RELEASE_MAKE) signoff-full-garonne_gcd)
-	$(call release_item,build-signoff-eco,$(RELEASE_MAKE) signoff-full-garonne_gcd_eco)
-	$(call release_item,eco-markers,$(RELEASE_MAKE) eco-markers)
-	$(foreach level,$(LEVELS),$(call release_item,scan-$(level),python3 scripts/scan_shift.py $(level));)
-	$(call release_item,scan-gcd_row_eco,python3 scripts/scan_shift.py gcd_row --netlist $(ECO_RESULTS)/6_final.v \
-	  --work build/checks/scan/gcd_row_eco)
-	$(call release_item,scan-garonne_gcd_eco,python3 scripts/scan_shift.py garonne_gcd --netlist $(ECO_TOP_RESULTS)/6_final.v \
-	  --partition gcd_row=$(ECO_RESULTS)/6_final.v --work build/checks/scan/garonne_gcd_eco)
-	$(call release_item,fourstate,scripts/fourstate.sh)
-	$(call release_item,flat-timing,$(RELEASE_MAKE) flat-timing)
-	$(call release_item,flat-timing-eco,$(RELEASE_MAKE) flat-timing-eco)
-	$(foreach level,$(LEVELS),$(call release_item,slvt-$(level),python3 scripts/check_slvt.py $(level));)
-	$(call release_item,slvt-gcd_row_eco,python3 scripts/check_slvt.py gcd_row --netlist $(ECO_RESULTS)/6_final.v)
-	$(foreach level,$(LEVELS),$(call release_item,floorplan-$(level),python3 scripts/check_floorplan.py $(level));)
-	$(call release_item,label-loop,scripts/bench.sh && python3 scripts/check_label_loop.py)
-	$(call release_item,clock-tree,$(RELEASE_MAKE) clock-tree)
-	$(call release_item,clock-tree-eco,$(RELEASE_MAKE) clock-tree-eco)
+	$(call release_item,build-signoff,$(RELEASE_MAKE) SIGNOFF_FLAGS=--release \
+	  signoff-full-garonne_gcd signoff-full-garonne_gcd_eco)
+	( $(RELEASE_SCAN) ) & ( $(RELEASE_LAYOUT) ) & ( $(RELEASE_BENCH) ) & wait
 	python3 scripts/release_summary.py $(RELEASE) $(RELEASE_ITEMS:%=--item %) \
 	  $(RELEASE_LEVELS:%=--signoff $(SIGNOFF_FULL)/%) --flat flat-timing=$(FLAT) --flat flat-timing-eco=$(FLAT_ECO)
 

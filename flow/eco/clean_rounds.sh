@@ -26,9 +26,14 @@
 # while passes 3 to 6 repair the router's own markers, kept wires included
 # (a test on that database: the router's count went 600, 477, 476, 5, 1, 1,
 # 1, 298 nets changed, and 1 of the 19 markers stood).
+# A stop on DRT-1231 (a kept wire on a pin off its access points, met when a
+# later pass takes that net in) adds the pin's net and runs the round again.
+# ECO_RIP_AHEAD, when set, names a file of nets known to stop the router so
+# (one a line, # for comments): each round routes them again from the start
+# unless an earlier round did, which saves the stopped runs.
 # Environment: clean_db.tcl's (ECO_THREADS, ECO_SIGNAL_LAYERS,
-# ECO_CLOCK_LAYERS, ECO_CLEAN_END_ITER: 6 unless set) and ECO_CHECK_THREADS
-# (3 unless set).
+# ECO_CLOCK_LAYERS, ECO_CLEAN_END_ITER: 6 unless set), ECO_CHECK_THREADS
+# (3 unless set) and ECO_RIP_AHEAD.
 set -euo pipefail
 export ECO_CLEAN_END_ITER=${ECO_CLEAN_END_ITER:-6}
 if [ $# -lt 5 ]; then
@@ -90,6 +95,17 @@ for sources in re.findall(r"srcs: (.*)", open(report).read()):
 open(out, "w").write("\n".join(sorted(chosen)) + "\n")
 print(f"clean_rounds: {len(chosen)} nets to route again, {len(kept)} of them kept by the ECO until now")
 PY
+  if [ -n "${ECO_RIP_AHEAD:-}" ]; then
+    [ -s "$ECO_RIP_AHEAD" ] || { echo "clean_rounds: no list of nets $ECO_RIP_AHEAD"; exit 1; }
+    added=0
+    for net in $(grep -v '^ *#' "$ECO_RIP_AHEAD"); do
+      if ! grep -qxF "$net" "$dir/nets.txt" "$dir/round$round.nets"; then
+        echo "$net" >> "$dir/round$round.nets"
+        added=$((added + 1))
+      fi
+    done
+    echo "clean_rounds: $added nets of $ECO_RIP_AHEAD routed again ahead"
+  fi
   # A stop on DRT-1231 names a kept net, which joins the nets routed again
   # (six times at most)
   for attempt in 1 2 3 4 5 6 7; do

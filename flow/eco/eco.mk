@@ -33,7 +33,7 @@ eco_flow = $(call flow,gcd_row,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
 gcd_row_eco_SYNTH := $(STAMPS)/gcd_row_eco-synth-$(call digest,$(ECO_RTL_PATCHES) $(ROW_RTL) $(SYNTH_INPUTS) flow/gcd_row/config.mk constraints/gcd_row.sdc,$(SYNTH_DONT_USE))
 gcd_row_eco_PATCH := $(STAMPS)/gcd_row_eco-patch-$(call digest,flow/eco/cones.py flow/eco/functions.py flow/eco/cells.tcl,$(gcd_row_eco_SYNTH) $(gcd_row_FINAL))
 gcd_row_eco_ROUTE1 := $(STAMPS)/gcd_row_eco-route1-$(call digest,flow/eco/extract.tcl flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/route_row.py,$(gcd_row_eco_PATCH))
-gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/clean_rounds.sh flow/eco/check_markers.tcl flow/eco/new_markers.py flow/eco/confirm_markers.tcl flow/eco/clean_db.tcl flow/eco/finish.tcl,$(gcd_row_eco_ROUTE1))
+gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/clean_rounds.sh flow/eco/rip_ahead.txt flow/eco/check_markers.tcl flow/eco/new_markers.py flow/eco/confirm_markers.tcl flow/eco/clean_db.tcl flow/eco/finish.tcl,$(gcd_row_eco_ROUTE1))
 gcd_row_eco_FINAL := $(STAMPS)/gcd_row_eco-final-$(call digest,$(FINAL_INPUTS),$(gcd_row_eco_ROUTE))
 
 .PHONY: gcd_row_eco-synth gcd_row_eco-patch gcd_row_eco-route1 gcd_row_eco-route gcd_row_eco-final
@@ -119,7 +119,7 @@ $(gcd_row_eco_ROUTE1): $(gcd_row_eco_PATCH)
 $(gcd_row_eco_ROUTE): $(gcd_row_eco_ROUTE1) $(gcd_row_eco_FROZEN_MARKERS)
 	rm -rf $(ECO_REPORTS)/5_4_eco_clean
 	cat $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed1_nets.txt > $(ECO_RESULTS)/5_4_eco_changed_nets.txt
-	ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6 flow/eco/clean_rounds.sh \
+	ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6 ECO_RIP_AHEAD=flow/eco/rip_ahead.txt flow/eco/clean_rounds.sh \
 	  $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_FROZEN_MARKERS) $(ECO_RESULTS)/5_4_eco_changed_nets.txt \
 	  $(ECO_REPORTS)/5_4_eco_clean $(ECO_RESULTS)/5_4_eco_routed.odb 3 \
 	  > $(ECO_LOGS)/5_4_eco_clean.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_clean.log; exit 1; }
@@ -163,6 +163,25 @@ $(garonne_gcd_eco_FINAL): $(garonne_gcd_ROUTED) $(gcd_row_eco_ABSTRACT)
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
 
+# Views of the top with the ECO row, for the hand-off: one corner a
+# session, from a copy of the final database whose SDC drops the clock
+# port's driving cell, as for the frozen levels
+garonne_gcd_eco_ABSTRACT := $(STAMPS)/garonne_gcd_eco-abstract-$(call digest,flow/abstract_lef.py,$(garonne_gcd_eco_FINAL))
+eco_top_flow = $(call flow,garonne_gcd) FLOW_VARIANT=$(ECO_VARIANT) DESIGN_CONFIG=$(CURDIR)/flow/eco/garonne_gcd_eco.mk
+
+.PHONY: garonne_gcd_eco-abstract
+garonne_gcd_eco-abstract: $(garonne_gcd_eco_ABSTRACT)
+
+$(garonne_gcd_eco_ABSTRACT): $(garonne_gcd_eco_FINAL)
+	cp $(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final_abstract.odb
+	cp $(ECO_TOP_RESULTS)/6_final.spef $(ECO_TOP_RESULTS)/6_final_abstract.spef
+	grep -v 'set_driving_cell .*get_ports {clk}' $(ECO_TOP_RESULTS)/6_final.sdc > $(ECO_TOP_RESULTS)/6_final_abstract.sdc
+	$(eco_top_flow) ABSTRACT_SOURCE=6_final_abstract CORNERS=slow do-generate_abstract
+	$(eco_top_flow) ABSTRACT_SOURCE=6_final_abstract CORNERS=typ do-generate_abstract
+	$(eco_top_flow) ABSTRACT_SOURCE=6_final_abstract CORNERS=fast do-generate_abstract
+	python3 flow/abstract_lef.py $(ECO_TOP_RESULTS)/garonne_gcd.lef
+	@touch $@
+
 # The [frozen] except list of the ECO row's configuration, from the edit
 # step's list of removed gates (a generated part of a committed file)
 .PHONY: gcd_row_eco-except
@@ -173,10 +192,10 @@ gcd_row_eco-except: $(gcd_row_eco_ROUTE1)
 .PHONY: signoff-full-gcd_row_eco signoff-full-garonne_gcd_eco
 signoff-full-gcd_row_eco: $(gcd_row_eco_FINAL)
 	python3 flow/eco/except_list.py $(ECO_REPORTS)/5_4_eco_removed.txt signoff/gcd_row_eco.toml --check
-	-signoff run signoff/gcd_row_eco.toml --record --out $(SIGNOFF_FULL)/gcd_row_eco
+	-signoff run signoff/gcd_row_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)/gcd_row_eco
 
 signoff-full-garonne_gcd_eco: $(garonne_gcd_eco_FINAL) signoff-full-gcd_row_eco
-	-signoff run signoff/garonne_gcd_eco.toml --record --out $(SIGNOFF_FULL)/garonne_gcd_eco
+	-signoff run signoff/garonne_gcd_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)/garonne_gcd_eco
 
 # Picture of the change on the row (new cells red, removed cells' frozen
 # places blue), for the ECO's run record: runs/img/gcd_row_eco_change.png
