@@ -159,10 +159,12 @@ two): the set of 187 nets that make's fifth attempt would route, with the
 same script, threads and database. It ran without a stop; the router's
 count went::
 
-   2014, 592, 530, 3, 0
+   2194, 595, 546, 3, 0
 
-ending after pass 4 at no marker, in 39 minutes. The check over the whole
-row then read::
+ending after pass 4 at no marker, in 39 minutes. (An earlier version of
+this record gave 2014, 592, 530, 3, 0 here, which no log holds: the
+round's log in the main build, the clone's and the release run's read the
+figures above.) The check over the whole row then read::
 
    new_markers: 26 new markers, more than 0
    confirm_markers: 0 of 26 markers stand
