@@ -68,25 +68,30 @@ top and 1% for each partition, at 1.5 mW for each SRAM macro.
 Margins and open risks
 ----------------------
 
-The figures below come from the full sign-off runs of the current layouts
-(top, seventh layout; ``gcd_row``, fifth; ``gcd_outer``, fourth; all three
-SIGNOFF PASS) and from flat
-timing of the whole hierarchy on those runs. Paths into and out of the SRAM
+The figures below come from the release run of release 1.0 (run record
+"Release 1.0: the release run from a clean checkout", commit ``e091ca0``):
+its sign-off runs with ``--release`` (top, seventh layout, with the late
+ECO's row in its four places and with the frozen row; ``gcd_row``, fifth
+layout, and its ECO variant; ``gcd_outer``, fourth; all SIGNOFF PASS) and
+flat timing of the whole hierarchy on those runs. The top's figures are
+the same with the frozen and with the ECO rows unless the table says
+otherwise. Paths into and out of the SRAM
 macros are timed on the macros' abstract views, some of them typical only,
 so those figures are estimates.
 
-=====  ======  =============  ============  =========================
+=====  ======  =============  ============  ===========================================
 mode   corner  top setup      top hold      flat (setup, hold)
-=====  ======  =============  ============  =========================
-func   SS      +13.5 ps       +20.0 ps      +12.0 ps, +20.0 ps
+=====  ======  =============  ============  ===========================================
+func   SS      +13.5 ps       +20.0 ps      +12.0 ps, +20.0 ps (ECO rows +11.5, +19.2)
 func   TT      +190.1 ps      +17.5 ps      not run
-func   FF      +265.5 ps      +10.2 ps      +265.6 ps, +3.4 ps
+func   FF      +265.5 ps      +10.2 ps      +265.6 ps, +3.4 ps (ECO rows +1.6 ps)
 shift  SS      +631.4 ps      +20.0 ps      +847.6 ps, +18.4 ps
 shift  FF      +881.0 ps      +10.2 ps      +979.9 ps, +9.2 ps
-=====  ======  =============  ============  =========================
+=====  ======  =============  ============  ===========================================
 
 Inside the partitions the worst slack is +12.0 ps setup and +7.3 ps hold
-(``gcd_row``) and +55.4 ps and +8.3 ps (``gcd_outer``). Hold inside a
+(``gcd_row``), +11.5 ps and +1.6 ps (``gcd_row`` after the late ECO, the
+hand-off's row) and +55.4 ps and +8.3 ps (``gcd_outer``). Hold inside a
 partition reads a few ps worse in flat timing than alone, which the flow's
 10 ps hold margin covers.
 
@@ -108,23 +113,15 @@ figures.
 
 Open items that matter to integration:
 
-- The frozen block is signed off at every level, and so is the late ECO
-  (run record "Late ECO: a functional match of the cone patch (trial
-  eco-o)"), but release 1.0 has not been made: the release run from a
-  clean checkout has not run on these commits.
-- The late ECO of the list selector: its row database gives SIGNOFF PASS
-  (setup +11.5 ps, hold +1.6 ps, no routing or DRC marker, 4,585 nets
-  rerouted against the ECO's own goal of 5,000), and so does the top with
-  the ECO rows in all four places (setup +13.5 ps, hold +10.2 ps, port skew
-  51.3 ps at SS, IR 0.92%). Flat timing with the ECO rows reads func setup
-  +11.5 ps and hold +19.2 ps at SS, hold +1.6 ps at FF; shift setup
-  +847.6 ps and hold +18.4 ps at SS, hold +9.2 ps at FF (``make
-  flat-timing-eco``, ``runs/flat/eco-o``). The ECO row's hold margin,
-  +1.6 ps at FF inside the row, is the thinnest figure of the design: a
+- Release 1.0 is signed off: the release run rebuilt every level and the
+  late ECO from a clean checkout and passed every item. ``make handoff``
+  gives the design after the ECO: the ECO row (its list selector saturates
+  the candidate metric at 255 and keeps test pattern 0 ahead on equal
+  metrics, as the interface description says), the outer partition, and
+  the top with the ECO row in its four places.
+- The ECO row's hold margin, +1.6 ps at FF inside the row (in its own
+  sign-off and in flat timing), is the thinnest figure of the design: a
   hold path inside a row partition that a different parasitic view or a
-  derate at integration makes worse by 2 ps misses. ``make handoff`` still
-  writes the frozen design's views, whose list selector wraps the candidate
-  metric and orders equal metrics as the interface description says for
-  the frozen RTL. The ECO row's views are built by ``make
-  gcd_row_eco-abstract``, and the top's final layout with them by ``make
-  garonne_gcd_eco-final``; neither is in the hand-off yet.
+  derate at integration makes worse by 2 ps misses.
+- SRAM paths rest on the macros' abstract views (above), and the IR
+  figures on the bump map of the top's sign-off configuration.

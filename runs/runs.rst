@@ -5,65 +5,65 @@ One row per flow run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, from the flow's
 own timing after detailed placement with ideal clocks, in ps.
 
-==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
-run                 level        stage     WNS in2reg  WNS r2r  TNS      hold  overflow  DRC     cells   die (um2)
-==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
-2026-12-22 place-a  gcd_row      detailed  -25         +67      -11,691  --    --        --      42,206  13,721
-2026-12-22 place-b  gcd_row      detailed  -33         +81      -5,844   --    --        --      42,206  13,721
-2026-12-22 place-c  gcd_row      detailed  -53         +59      -15,523  --    --        --      42,206  13,721
-2026-12-22 place-a  gcd_outer    detailed  +24         +258     0        --    --        --      23,573  7,825
-2026-12-22 place-b  gcd_outer    detailed  +21         +240     0        --    --        --      23,573  7,825
-2026-12-22 place-a  garonne_gcd  detailed  -144        +204     -72,665  --    --        --      top     92,293
-2026-12-22 place-b  garonne_gcd  detailed  -173        +195     -57,710  --    --        --      top     92,293
-2026-12-23 cts-a    gcd_outer    cts       -50         met      -7,122   met   --        --      23,573  7,825
-2026-12-23 grt-a    gcd_outer    grt       met         met      0        met   0         --      23,573  7,825
-2026-12-23 route-a  gcd_outer    detailed  --          --       --       --    0         1,294   23,573  7,825
-2026-12-23 cts-a    gcd_row      cts       met         met      0        -53   --        --      42,206  13,721
-2026-12-23 grt-a    gcd_row      grt       --          --       --       --    928       --      42,206  13,721
-2026-12-23 grt-b    gcd_row      grt       met         +7       0        -2.7  0         --      42,206  13,721
-2026-12-23 route-a  gcd_row      detailed  --          --       --       --    0         39,072  42,206  13,721
-2026-12-23 grt-c    gcd_row      place     --          --       --       --    --        --      42,206  13,721
-2026-12-23 grt-a    garonne_gcd  grt       -518        met      -44,270  met   0         --      top     92,293
-2026-12-23 route-a  garonne_gcd  detailed  --          --       --       --    0         4,975   top     92,293
-2026-12-23 grt-e    gcd_row      grt       met         +0.7     0        -24   0         --      41,726  13,624
-2026-12-23 route-e  gcd_row      detailed  --          --       --       --    0         1       41,726  13,624
-2026-12-23 route-b  gcd_outer    detailed  --          --       --       --    0         1       23,926  7,779
-2026-12-23 grt-b    garonne_gcd  grt       met         +1.4     0        met   0         --      top     91,728
-2026-12-23 route-b  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
-2026-12-23 grt-f    gcd_row      grt       met         +13.9    0        met   0         --      41,977  13,624
-2026-12-23 route-f  gcd_row      detailed  --          --       --       --    0         1       41,977  13,624
-2026-12-23 grt-c    gcd_outer    grt       met         +51.3    0        met   0         --      23,946  7,779
-2026-12-23 grt-c    garonne_gcd  grt       met         met      0        met   0         --      top     91,728
-2026-12-23 route-g  gcd_row      detailed  --          --       --       --    0         0       41,977  13,624
-2026-12-23 route-h  gcd_row      detailed  --          --       --       --    0         0       41,977  13,624
-2026-12-23 route-d  gcd_outer    detailed  --          --       --       --    0         0       23,946  7,779
-2026-12-23 grt-d    garonne_gcd  grt       met         +8.0     0        met   0         --      top     91,728
-2026-12-23 route-d  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
-2026-12-24 grt-e    garonne_gcd  grt       met         +3.6     0        met   0         --      top     91,728
-2026-12-24 route-e  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
-2026-12-24 eco-e    garonne_gcd  eco       --          +2.7     0        +4.3  --        0       top     91,728
-2026-12-24 grt-f    garonne_gcd  grt       met         +3.9     0        met   0         --      top     91,728
-2026-12-24 route-f  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
-2026-12-24 eco-f    garonne_gcd  eco       --          +14.3    0        +5.7  --        0       top     91,728
-2026-12-24 route-g  garonne_gcd  detailed  --          --       --       --    0         0       top     91,728
-2026-12-24 eco-g    garonne_gcd  eco       --          +15.1    0        -2.4  --        0       top     91,728
-2026-12-24 eco-g2   garonne_gcd  eco       --          +18.1    0        +10.2 --        0       top     91,728
-2026-12-23 eco-a    gcd_row      eco       --          --       --       --    --        551     --      13,624
-2026-12-24 eco-b    gcd_row      eco       --          --       --       --    --        1,727   --      13,624
-2026-12-24 eco-c    gcd_row      eco       --          --       --       --    --        2,105   --      13,624
-2026-12-24 eco-d    gcd_row      eco       --          --       --       --    --        2,045   --      13,624
-2026-12-24 eco-e    gcd_row      eco       --          --       --       --    --        1,915   --      13,624
-2026-12-24 eco-f    gcd_row      eco       --          --       --       --    --        1,947   --      13,624
-2026-12-24 eco-g    gcd_row      eco       --          --       --       --    --        1,665   --      13,624
-2026-12-24 eco-h    gcd_row      eco       --          --       --       --    --        5       --      13,624
-2026-12-24 eco-i    gcd_row      eco       --          --       --       --    --        84      --      13,624
-2026-12-24 eco-j    gcd_row      eco       --          +10.7    0        +3.5  --        0       --      13,624
-2026-12-24 eco-k    gcd_row      eco       --          --       --       --    --        3,324   --      13,624
-2026-12-25 eco-l    gcd_row      eco       --          --       --       --    --        40      --      13,624
-2026-12-25 eco-m    gcd_row      eco       --          --       --       --    --        21      --      13,624
-2026-12-25 eco-n    gcd_row      eco       --          +10.6    0        +3.5  --        0       --      13,624
-2026-12-25 eco-o    gcd_row      eco       --          +11.5    0        +1.6  --        0       --      13,624
-==================  ===========  ========  ==========  =======  =======  ====  ========  ======  ======  =========
+==================  ===========  ========  ==========  =======  =======  =====  ========  ======  ======  =========
+run                 level        stage     WNS in2reg  WNS r2r  TNS      hold   overflow  DRC     cells   die (um2)
+==================  ===========  ========  ==========  =======  =======  =====  ========  ======  ======  =========
+2026-12-22 place-a  gcd_row      detailed  -25         +67      -11,691  --     --        --      42,206  13,721
+2026-12-22 place-b  gcd_row      detailed  -33         +81      -5,844   --     --        --      42,206  13,721
+2026-12-22 place-c  gcd_row      detailed  -53         +59      -15,523  --     --        --      42,206  13,721
+2026-12-22 place-a  gcd_outer    detailed  +24         +258     0        --     --        --      23,573  7,825
+2026-12-22 place-b  gcd_outer    detailed  +21         +240     0        --     --        --      23,573  7,825
+2026-12-22 place-a  garonne_gcd  detailed  -144        +204     -72,665  --     --        --      top     92,293
+2026-12-22 place-b  garonne_gcd  detailed  -173        +195     -57,710  --     --        --      top     92,293
+2026-12-23 cts-a    gcd_outer    cts       -50         met      -7,122   met    --        --      23,573  7,825
+2026-12-23 grt-a    gcd_outer    grt       met         met      0        met    0         --      23,573  7,825
+2026-12-23 route-a  gcd_outer    detailed  --          --       --       --     0         1,294   23,573  7,825
+2026-12-23 cts-a    gcd_row      cts       met         met      0        -53    --        --      42,206  13,721
+2026-12-23 grt-a    gcd_row      grt       --          --       --       --     928       --      42,206  13,721
+2026-12-23 grt-b    gcd_row      grt       met         +7       0        -2.7   0         --      42,206  13,721
+2026-12-23 route-a  gcd_row      detailed  --          --       --       --     0         39,072  42,206  13,721
+2026-12-23 grt-c    gcd_row      place     --          --       --       --     --        --      42,206  13,721
+2026-12-23 grt-a    garonne_gcd  grt       -518        met      -44,270  met    0         --      top     92,293
+2026-12-23 route-a  garonne_gcd  detailed  --          --       --       --     0         4,975   top     92,293
+2026-12-23 grt-e    gcd_row      grt       met         +0.7     0        -24    0         --      41,726  13,624
+2026-12-23 route-e  gcd_row      detailed  --          --       --       --     0         1       41,726  13,624
+2026-12-23 route-b  gcd_outer    detailed  --          --       --       --     0         1       23,926  7,779
+2026-12-23 grt-b    garonne_gcd  grt       met         +1.4     0        met    0         --      top     91,728
+2026-12-23 route-b  garonne_gcd  detailed  --          --       --       --     0         0       top     91,728
+2026-12-23 grt-f    gcd_row      grt       met         +13.9    0        met    0         --      41,977  13,624
+2026-12-23 route-f  gcd_row      detailed  --          --       --       --     0         1       41,977  13,624
+2026-12-23 grt-c    gcd_outer    grt       met         +51.3    0        met    0         --      23,946  7,779
+2026-12-23 grt-c    garonne_gcd  grt       met         met      0        met    0         --      top     91,728
+2026-12-23 route-g  gcd_row      detailed  --          --       --       --     0         0       41,977  13,624
+2026-12-23 route-h  gcd_row      detailed  --          --       --       --     0         0       41,977  13,624
+2026-12-23 route-d  gcd_outer    detailed  --          --       --       --     0         0       23,946  7,779
+2026-12-23 grt-d    garonne_gcd  grt       met         +8.0     0        met    0         --      top     91,728
+2026-12-23 route-d  garonne_gcd  detailed  --          --       --       --     0         0       top     91,728
+2026-12-24 grt-e    garonne_gcd  grt       met         +3.6     0        met    0         --      top     91,728
+2026-12-24 route-e  garonne_gcd  detailed  --          --       --       --     0         0       top     91,728
+2026-12-24 eco-e    garonne_gcd  eco       --          +2.7     0        +4.3   --        0       top     91,728
+2026-12-24 grt-f    garonne_gcd  grt       met         +3.9     0        met    0         --      top     91,728
+2026-12-24 route-f  garonne_gcd  detailed  --          --       --       --     0         0       top     91,728
+2026-12-24 eco-f    garonne_gcd  eco       --          +14.3    0        +5.7   --        0       top     91,728
+2026-12-24 route-g  garonne_gcd  detailed  --          --       --       --     0         0       top     91,728
+2026-12-24 eco-g    garonne_gcd  eco       --          +15.1    0        -2.4   --        0       top     91,728
+2026-12-24 eco-g2   garonne_gcd  eco       --          +18.1    0        +10.2  --        0       top     91,728
+2026-12-23 eco-a    gcd_row      eco       --          --       --       --     --        551     --      13,624
+2026-12-24 eco-b    gcd_row      eco       --          --       --       --     --        1,727   --      13,624
+2026-12-24 eco-c    gcd_row      eco       --          --       --       --     --        2,105   --      13,624
+2026-12-24 eco-d    gcd_row      eco       --          --       --       --     --        2,045   --      13,624
+2026-12-24 eco-e    gcd_row      eco       --          --       --       --     --        1,915   --      13,624
+2026-12-24 eco-f    gcd_row      eco       --          --       --       --     --        1,947   --      13,624
+2026-12-24 eco-g    gcd_row      eco       --          --       --       --     --        1,665   --      13,624
+2026-12-24 eco-h    gcd_row      eco       --          --       --       --     --        5       --      13,624
+2026-12-24 eco-i    gcd_row      eco       --          --       --       --     --        84      --      13,624
+2026-12-24 eco-j    gcd_row      eco       --          +10.7    0        +3.5   --        0       --      13,624
+2026-12-24 eco-k    gcd_row      eco       --          --       --       --     --        3,324   --      13,624
+2026-12-25 eco-l    gcd_row      eco       --          --       --       --     --        40      --      13,624
+2026-12-25 eco-m    gcd_row      eco       --          --       --       --     --        21      --      13,624
+2026-12-25 eco-n    gcd_row      eco       --          +10.6    0        +3.5   --        0       --      13,624
+2026-12-25 eco-o    gcd_row      eco       --          +11.5    0        +1.6   --        0       --      13,624
+==================  ===========  ========  ==========  =======  =======  =====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
 ``scan_en`` at the functional period so that shift paths get hold repair,
@@ -131,6 +131,15 @@ Records
 - ``2026-12-24-late-eco.rst``: routing of the late ECO's nets on the row,
   held and kept wires, the marker rounds, the first sign-off of the ECO row
   and of the top with it (neither signed off).
+- ``2026-12-25-late-eco-rounds.rst``: marker rounds in the routed
+  database itself (trial eco-n).
+- ``2026-12-25-late-eco-match.rst``: the functional match of the cone
+  patch, its proof, and trial eco-o, whose ECO row and top give SIGNOFF
+  PASS.
+- ``2026-12-25-release.rst``: the release run of release 1.0 from a clean
+  checkout (``make -j4 signoff`` at commit ``e091ca0``): every database the
+  same as before, SIGNOFF PASS with ``--release`` at all five
+  configurations, every own check passed.
 
 Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
 pass, with the frozen RTL (run record "Third pass"): slack is the flow's

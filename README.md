@@ -18,47 +18,47 @@ the south edge, pins of the partition on the east edge, square at 56%
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst` and the run records in
-`runs/` (the latest: `runs/2026-12-24-top-seventh.rst`). Every level was
-built again from committed files in an empty build folder at commit
-`322e3ac` (flow as at `00499b5`): the fifth layout of `gcd_row` and the
-fourth of `gcd_outer` (both the same as before, run record "Closure"). The
-top's seventh layout was built from its tree stage at commit `088d21d` and
-through its routing ECO, in two passes, and final stage at commit
-`30c323d`, on those partitions' final views. The full sign-off runs are
-recorded in `runs/signoff.csv` (commit `66cff4b`; its `gcd_row_eco` and
-`garonne_gcd_eco` rows are trial eco-o's, from commits `228f894` and
-`85f1391`, on the row database that make gives at commit `3942912`). Slack
-is sign-off's with OCV and uncertainty. `gcd_row`, `gcd_outer` and
-`garonne_gcd` are signed off (SIGNOFF PASS), and so are the late ECO's row
-`gcd_row_eco` and the top with it, `garonne_gcd_eco`; release 1.0 is not
-made (Status, below).
+Release 1.0 is made and signed off. Its figures come from the release run
+(run record "Release 1.0: the release run from a clean checkout"): `make
+-j4 signoff` at commit `e091ca0`, in a fresh clone with an empty build
+folder, built every level and the late ECO again from committed files and
+gave SIGNOFF PASS with `signoff run --release` on all five configurations:
+`gcd_row`, `gcd_outer`, `garonne_gcd` (the frozen design), `gcd_row_eco`
+(the row partition after the late ECO) and `garonne_gcd_eco` (the top with
+the ECO row in its four places). Every own check of the run passed (scan
+shift, four-state run, flat timing, SLVT, floorplan, label loop, clock
+tree reports, the ECO's marker check and bench cases, the hand-off views).
+Its databases are byte for byte those of the earlier runs, whose figures
+`runs/signoff.csv` records, so the run records named in `runs/runs.rst`
+still describe how they were reached. The released design is the one
+after the late ECO; the hand-off (`make handoff`) gives it. Slack is
+sign-off's with OCV and uncertainty.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at most 1,024 cycles a codeword | 920 cycles | bench run `test=workload` (`FIGURE codeword_cycles`) |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +12.0 ps, gcd_outer +55.4 ps, top +13.5 ps | full sign-off runs |
-| hold | met at every corner | gcd_row +7.3 ps, gcd_outer +8.3 ps, top +10.2 ps (FF) | same runs |
-| clock slew | 60 ps at TT | gcd_row 25.1 ps, gcd_outer 30.3 ps, top 29.5 ps | same runs |
-| port-register skew | 5% of the period or 30 ps | partitions met; top 51.3 ps at SS, 49.7 ps at TT, 47.7 ps at FF, none of 175 port registers over | same runs |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +12.0 ps (ECO row +11.5 ps), gcd_outer +55.4 ps, top +13.5 ps (also with the ECO rows) | release run's sign-off (`--release`) |
+| hold | met at every corner | gcd_row +7.3 ps (ECO row +1.6 ps), gcd_outer +8.3 ps, top +10.2 ps (also with the ECO rows), all at FF | same runs |
+| clock slew | 60 ps at TT | gcd_row 25.1 ps (ECO row 25.1 ps), gcd_outer 30.3 ps, top 29.5 ps | same runs |
+| port-register skew | 5% of the period or 30 ps | partitions met; top 51.3 ps at SS (also with the ECO rows), 49.7 ps at TT, 47.7 ps at FF, none of 175 port registers over | same runs |
 | slew, capacitance | Liberty and SDC limits | no pin over at any level | same runs |
 | label loop | at most 5 cycles each way | 2 cycles forward, 2 back | bench monitor (`FIGURE label_forward_cycles`, `reliability_return_cycles`), `scripts/check_label_loop.py` |
-| gcd_row size | 44,000 cells in its limits (first estimate 22,000) | 41,977 cells synthesized, 47,133 placed | third layouts: flow synthesis of the frozen RTL as sign-off counts it, and the final netlist (run f) |
+| gcd_row size | 44,000 cells in its limits (first estimate 22,000) | 41,977 cells synthesized, 47,133 placed; after the ECO 41,913 synthesized (patched RTL), 47,724 placed | third layouts: flow synthesis of the frozen RTL as sign-off counts it, and the final netlist (run f); ECO row: release run's sign-off |
 | gcd_outer size | 38,000 cells in its limits (first estimate 19,000) | 23,946 synthesized, 26,103 placed | the same, run c |
 | top's own logic | 22,000 cells in its limits (first estimate 11,000) | 9,716 synthesized, 14,355 placed | top full sign-off run (seventh layout) |
 | whole design | about 118,000 placed cells (first estimate) | 201,579 synthesized, 229,174 placed | the rows above, the row partition four times (third layouts) |
 | starting utilization | 56% in both partitions | 56.1% and 56.0% in the frozen outlines | `flow/*/outline.mk`, specification section "RTL freeze" |
 | die area | fixed at RTL freeze | 145 x 632.61 um = 91,728 um2, at every level's goal | specification section "RTL freeze", sign-off goals |
-| routing | no overflow, no DRC marker | no overflow, no marker at any level | full sign-off runs |
-| DRC, LVS | clean | clean at every level | full sign-off runs |
-| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_row 0.99%, gcd_outer 0.47%, top 0.92% (VDD) and 0.80% (VSS) | full sign-off runs |
-| power | (figure only) | gcd_row 19.9 mW, gcd_outer 10.8 mW, top 101.8 mW (98 mW of it the SRAM macros' figure) on the bench workload | full sign-off runs |
-| SLVT share | at most 28% of cells per level | 0.60% row (280 of 47,038), 0.42% outer, 0.77% top (111 of 14,355), final netlists of the current layouts | `scripts/check_slvt.py` |
-| channels | at most 10 um | 5 um, no cells | `scripts/check_floorplan.py` |
+| routing | no overflow, no DRC marker | no overflow, no marker at any level, the ECO row included | release run's sign-off |
+| DRC, LVS | clean | clean at every level, the ECO row and the top with it included | release run's sign-off |
+| IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_row 0.99% (ECO row 0.99%), gcd_outer 0.47%, top 0.92% (VDD, also with the ECO rows) and 0.80% (VSS) | release run's sign-off |
+| power | (figure only) | gcd_row 19.9 mW (ECO row 20.0 mW), gcd_outer 10.8 mW, top 101.8 mW (102.0 mW with the ECO rows; 98 mW of it the SRAM macros' figure) on the bench workload | release run's sign-off |
+| SLVT share | at most 28% of cells per level | 0.60% row (280 of 47,038), 0.62% ECO row (296 of 47,724), 0.42% outer, 0.77% top (111 of 14,355), final netlists | `scripts/check_slvt.py`, release run |
+| channels | at most 10 um | 5 um, no cells | `scripts/check_floorplan.py`, release run |
 | coverage | 90% of lines and branches | every level passes sign-off's coverage check | `signoff run` at each level, in CI |
-| mutants | sign-off's bars | pass at every level | full sign-off runs |
-| scan | every flop on a chain, chains shift | every level's final netlist of the current layouts shifts | `scripts/scan_shift.py` |
-| flat timing | as each level | met in both modes at SS and FF: func setup +12.0 ps and hold +20.0 ps at SS, hold +3.4 ps at FF | `make flat-timing`, `runs/flat/seventh-pass` |
+| mutants | sign-off's bars | pass at every level, the ECO row included | release run's sign-off |
+| scan | every flop on a chain, chains shift | every level's final netlist shifts, and so do the ECO row's and the top's with it (31,418 flops on chains) | `scripts/scan_shift.py`, release run |
+| flat timing | as each level | met in both modes at SS and FF: func setup +12.0 ps and hold +20.0 ps at SS, hold +3.4 ps at FF; with the ECO rows func setup +11.5 ps, hold +19.2 ps at SS and +1.6 ps at FF | `make flat-timing` and `flat-timing-eco` in the release run, the same reports as `runs/flat/seventh-pass` and `runs/flat/eco-o` |
 
 The design is about twice its first estimate of 118,000 placed cells. The
 lanes are larger than planned (5,652 cells alone against 3,500), the flow
@@ -73,61 +73,56 @@ accepts (run record "Lane count: the workload at three lanes").
 
 ## Status
 
-RTL freeze is declared (specification, section "RTL freeze", from commit
-`d94ba1f`), with one post-freeze change with its report (every unit's
-reset register at the top kept through synthesis). The frozen design is
-signed off at all three levels (SIGNOFF PASS). The late ECO is signed off
-too: its row database and the top with those rows in all four places give
-SIGNOFF PASS (trial eco-o, below). Release 1.0 has not been made: the
-release run (`make signoff`, which rebuilds every level and the ECO from a
-clean checkout) has not run on these commits, and the hand-off views are
-still the frozen design's.
+Release 1.0 is made, and the design is signed off: the release run at
+commit `e091ca0` (run record "Release 1.0: the release run from a clean
+checkout", summary in `runs/release/summary.txt`) rebuilt every level and
+the late ECO from committed files in an empty build folder, gave SIGNOFF
+PASS with `signoff run --release` on `gcd_row`, `gcd_outer`,
+`garonne_gcd`, `gcd_row_eco` and `garonne_gcd_eco`, and passed all 28 of
+its items (`RELEASE PASS: 0 of 28 items failed`). `signoff/pending` has no
+row.
 
 Closed: the specification, interface and design review table; the
 reference model and its vectors; the RTL at full size with all 16 SRAM
-macros; the top-level testbench (twelve runs; with the ECO, the list rule's
-ties, saturation and hard-decision tie cases run as one set, 920 cycles a
-codeword); the four-state run; coverage and
-mutants at every level; constraints for both modes; every level through
-GDS with a full sign-off run, rebuilt from committed files in an empty
-build folder. `gcd_row` (fifth layout), `gcd_outer` (fourth) and the top
-(seventh layout) give SIGNOFF PASS. The top passes setup (+13.5 ps) and
-hold (+10.2 ps) in both modes at every corner, port skew at every corner
-(51.3 ps at SS, no port register over), slew and load, clock slew, IR drop
-(0.92%), routing and DRC with no marker, macros, LVS and levels (run
-records "Top, seventh layout: clock repeaters taken out" and "Top, seventh
-layout: a second routing ECO pass"). Its routing ECO routes every signal
-net again, and runs a second pass when the first leaves a setup or hold
-miss. Flat timing passes in both modes at SS and FF, and scan shift, SLVT
-and floorplan checks pass on every level's final netlist. The hand-off
-views build for every level (`make handoff`); the top's were written from
-its seventh layout. `make signoff` is the release command (below).
+macros, frozen (specification, section "RTL freeze", from commit
+`d94ba1f`, with one post-freeze change with its report: every unit's
+reset register at the top kept through synthesis); the top-level
+testbench (twelve runs; with the ECO, the list rule's ties, saturation and
+hard-decision tie cases run as one set, 920 cycles a codeword); the
+four-state run; coverage and mutants at every level; constraints for both
+modes; every level through GDS with a full sign-off run. The top's
+routing ECO routes every signal net again, and runs a second pass when
+the first leaves a setup or hold miss (run records "Top, seventh layout:
+clock repeaters taken out" and "Top, seventh layout: a second routing ECO
+pass").
 
-Open (each in `signoff/pending`):
+The late ECO of the list selector (run records "Late ECO: a functional
+match of the cone patch (trial eco-o)", "Late ECO: marker rounds in the
+routed database" and "Late ECO: routing of the row partition's changed
+nets") is closed: the cone patch reuses frozen nets by function, proved by
+ABC's `cec` (1,415 cells added, 729 removed, no start cell moved), and
+each marker round runs the router's passes 0 to 6. The ECO row gives
+SIGNOFF PASS with 4,585 nets rerouted against the ECO's own goal of 5,000,
+no routing or DRC marker, setup +11.5 ps, hold +1.6 ps, equivalence with
+the patched RTL, and the frozen outline, pins, pin order and SRAM
+placement; the top with the ECO row in its four places gives SIGNOFF PASS
+(setup +13.5 ps, hold +10.2 ps, port skew 51.3 ps, IR 0.92%). Flat timing
+with the ECO rows is met in both modes at SS and FF; scan shift, SLVT and
+the own marker check pass on the ECO netlists; the saturation and tie
+cases pass on the patched RTL and fail on the frozen one. The hand-off
+(`make handoff`) gives the design after the ECO.
 
-- Release 1.0 (the late ECO itself is closed: run records "Late ECO: a
-  functional match of the cone patch (trial eco-o)", "Late ECO: marker
-  rounds in the routed database" and "Late ECO: routing of the row
-  partition's changed nets"). The cone patch reuses frozen nets by
-  function, proved by ABC's `cec` (1,415 cells added, 729 removed, no start
-  cell moved), and each marker round runs the router's passes 0 to 6.
-  Trial eco-o's row database, which `make gcd_row_eco-route` gives byte for
-  byte at commit `3942912`, gives SIGNOFF PASS: 4,585 nets rerouted against
-  the ECO's own goal of 5,000, routing and DRC with no marker, setup
-  +11.5 ps, hold +1.6 ps (thinner than the frozen row's +7.3 ps),
-  equivalence with the patched RTL, the frozen outline, pins, pin order and
-  SRAM placement. The top with those rows gives SIGNOFF PASS: setup
-  +13.5 ps, hold +10.2 ps, port skew 51.3 ps, IR 0.92%, routing and DRC
-  with no marker, levels. Flat timing with the ECO rows is met in both
-  modes at SS and FF (`runs/flat/eco-o`: func setup +11.5 ps and hold
-  +19.2 ps at SS, hold +1.6 ps at FF; shift setup +847.6 ps, hold +18.4 ps
-  at SS and +9.2 ps at FF); scan shift, SLVT (0.62%) and the own marker
-  check pass on the ECO netlists. Still open: the release run `make
-  signoff` from a clean checkout (every level rebuilt, the ECO included,
-  then `signoff run --release`) has not run on these commits, and `make
-  handoff` still takes the frozen design's views, not the ECO's. The ECO's
-  marker round stopped four times on DRT-1231 at kept scan pins (about two
-  hours of reruns in trial eco-o), so the route stage takes about 4 hours.
+Open (none of them fails a check):
+
+- The ECO row's hold margin is thin: +1.6 ps at FF inside the row, in
+  its own sign-off and in flat timing (the frozen row's is +7.3 ps). A
+  hold path there that a different parasitic view or a derate at
+  integration makes worse by 2 ps misses.
+- The marker round's DRT-1231 stops (kept SDFH scan pins whose wires meet
+  the pin off its access points) are avoided by a list of the four nets
+  known to stop the router (`flow/eco/rip_ahead.txt`), not by a general
+  test: another ECO may stop on other pins, and then the round runs again
+  with each such net added (about 10 to 30 minutes a stop).
 - `N_LANES` 3 is outside the row control's range, so "4 is the fewest
   lanes that meet 1,024 cycles" rests on estimates (run record "Lane count").
 - The outer partition keeps row reliabilities only as erasure-candidate
@@ -196,12 +191,13 @@ row's sign-off), `make gcd_row_eco-route`,
 `-final` and `-abstract` (the late ECO on the routed row; its routing took
 about 4 hours at 6 threads in trial eco-o, two of them reruns of its marker
 round after stops on DRT-1231 at four kept scan pins, whose nets the
-marker round now routes again from the start, `flow/eco/rip_ahead.txt`),
+marker round now routes again from the start, `flow/eco/rip_ahead.txt`:
+about 2 hours in the release run, first round and marker round),
 `make garonne_gcd_eco-final` and `-abstract` (the top with the ECO rows),
 `scripts/bench.sh` (the testbench alone) and `scripts/fourstate.sh`.
 Vectors are regenerated by `python3 model/make_vectors.py`.
 
-The release run, outside CI, which takes hours:
+The release run, outside CI, which took 4 hours 37 minutes on this machine of 15 cores (release 1.0):
 
     make -j4 signoff
 
@@ -258,8 +254,10 @@ of the level's registers, as the SDC chooses it on the final database. The
 budget tables are read from the SDC that the timer wrote, and the reader
 stops at any command or option that it does not know.
 
-The views of the design after the ECO were written at commit `e091ca0`
-from the build that holds trial eco-o's signed-off databases
+The release run wrote the views of the design after the ECO; its
+Liberty, LEF, netlists and budget tables are the same files as those
+written before it at commit `e091ca0` from the build that holds trial
+eco-o's signed-off databases
 (`HANDOFF_WORK` pointed at it, the top's ECO abstract made there with the
 commands of `make garonne_gcd_eco-abstract`): 550 of the ECO row's 551
 ports, 248 of the outer partition's 249 and 187 of the top's 189 have
