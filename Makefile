@@ -42,6 +42,25 @@ LEVELS := garonne_gcd gcd_row gcd_outer
 .PHONY: all
 all: handoff
 
+# Memory
+# Routing, the late ECO's routing rounds and the sign-off runs each take a
+# large part of the machine's memory, and two top-level sign-off runs beside
+# the ECO's rounds ran out of it. They go through scripts/memory_slot.py,
+# which holds them together under the machine's memory less 5 GB: each
+# waits for the share that it needs (its peak as seen in a release run,
+# rounded up, plus a margin). Peak and wall time go to build/memory.
+MEMORY := build/memory
+memory = python3 scripts/memory_slot.py $(1) $(MEMORY)/$(2).txt --
+ROUTE_MEMORY_gcd_row := 18
+ROUTE_MEMORY_gcd_outer := 11
+ROUTE_MEMORY_garonne_gcd := 19
+ECO_MEMORY := 18
+SIGNOFF_MEMORY_gcd_row := 24
+SIGNOFF_MEMORY_gcd_outer := 18
+SIGNOFF_MEMORY_garonne_gcd := 30
+SIGNOFF_MEMORY_gcd_row_eco := 24
+SIGNOFF_MEMORY_garonne_gcd_eco := 30
+
 # Stage stamps
 # A stage reruns when the content of its inputs changes, whatever their dates:
 # each stamp's name carries a hash of its inputs and of the stage before it.
@@ -157,7 +176,7 @@ $$($(1)_GRT): $$($(1)_CTS)
 
 $$($(1)_ROUTE): $$($(1)_GRT)
 	rm -f $(call results,$(1))/5_route_pre_eco.odb
-	$$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call memory,$(ROUTE_MEMORY_$(1)),$(1)-route) env $$(call flow,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $$@
 
 # The routing ECO. With ECO_REROUTE_ALL every net is routed again, so the
@@ -294,6 +313,10 @@ $(LEVELS:%=handoff-%): handoff-%:
 	echo '$(HANDOFF_DESIGN) design, from $(call handoff_results,$*)' > $(HANDOFF)/$*/SOURCE
 	ls $(HANDOFF)/$*
 
+# Hand-off check, budget use, and the corrected SEQ Liberty that flat timing
+# and the clock tree reports read
+include scripts/handoff_check.mk
+
 # Flat timing of the whole hierarchy, from each level's full sign-off run
 # (its final netlist and extracted parasitics), in both modes at the slow and
 # fast corners
@@ -305,18 +328,18 @@ flat_timing = mkdir -p $(1) && \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_RUNS=$(SIGNOFF_FULL) FLAT_SDC=constraints/garonne_gcd.sdc \
-	    FLAT_ROW_RUN=$(2) FLAT_TOP_RUN=$(3) FLAT_REPORT=$(1)/$$mode-$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	    FLAT_ROW_RUN=$(2) FLAT_TOP_RUN=$(3) FLAT_REPORT=$(1)/$$mode-$$corner.txt FLOW_HOME=$(FLOW_HOME) FLAT_SEQ_LIBERTY=$(SEQ_LIBERTY) \
 	    sta -no_splash -exit scripts/flat_timing.tcl > $(1)/$$mode-$$corner.log 2>&1 || \
 	    { tail -n 3 $(1)/$$mode-$$corner.log; exit 1; }; \
 	  done; \
 	done
 
 .PHONY: flat-timing flat-timing-eco
-flat-timing:
+flat-timing: $(SEQ_LIBERTY_FILES)
 	$(call flat_timing,$(FLAT),gcd_row,garonne_gcd)
 
 # The late ECO's row in all four places, under the top's ECO run
-flat-timing-eco:
+flat-timing-eco: $(SEQ_LIBERTY_FILES)
 	$(call flat_timing,$(FLAT_ECO),gcd_row_eco,garonne_gcd_eco)
 
 # Clock arrival and skew from the same runs, at SS, TT and FF, in
@@ -327,19 +350,19 @@ CLOCK_TREE_CORNERS := SS TT FF
 clock_tree = for corner in $(CLOCK_TREE_CORNERS); do \
 	  CLOCK_TREE_DESIGN=$(2) CLOCK_TREE_RUN=$(SIGNOFF_FULL)/$(3) CLOCK_TREE_ROW_RUN=$(SIGNOFF_FULL)/$(4) \
 	  CLOCK_TREE_OUTER_RUN=$(SIGNOFF_FULL)/gcd_outer CLOCK_TREE_CORNER=$$corner \
-	  CLOCK_TREE_REPORT=$(CLOCK_TREE)/$(1)-$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	  CLOCK_TREE_REPORT=$(CLOCK_TREE)/$(1)-$$corner.txt FLOW_HOME=$(FLOW_HOME) FLAT_SEQ_LIBERTY=$(SEQ_LIBERTY) \
 	  sta -no_splash -exit scripts/clock_tree.tcl > $(CLOCK_TREE)/$(1)-$$corner.log 2>&1 || \
 	  { grep '^clock_tree:' $(CLOCK_TREE)/$(1)-$$corner.log; exit 1; }; \
 	done
 
 .PHONY: clock-tree clock-tree-eco
-clock-tree:
+clock-tree: $(SEQ_LIBERTY_FILES)
 	mkdir -p $(CLOCK_TREE)
 	$(call clock_tree,gcd_row,gcd_row,gcd_row,gcd_row)
 	$(call clock_tree,gcd_outer,gcd_outer,gcd_outer,gcd_row)
 	$(call clock_tree,garonne_gcd,garonne_gcd,garonne_gcd,gcd_row)
 
-clock-tree-eco:
+clock-tree-eco: $(SEQ_LIBERTY_FILES)
 	mkdir -p $(CLOCK_TREE)
 	$(call clock_tree,gcd_row_eco,gcd_row,gcd_row_eco,gcd_row_eco)
 	$(call clock_tree,garonne_gcd_eco,garonne_gcd,garonne_gcd_eco,gcd_row_eco)
@@ -356,7 +379,7 @@ signoff-full-gcd_row: $(gcd_row_FINAL)
 signoff-full-gcd_outer: $(gcd_outer_FINAL)
 signoff-full-garonne_gcd: $(garonne_gcd_FINAL) signoff-full-gcd_row signoff-full-gcd_outer
 $(LEVELS:%=signoff-full-%): signoff-full-%:
-	-signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)/$*
+	-$(call memory,$(SIGNOFF_MEMORY_$*),signoff-$*) signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)/$*
 
 # Feed points at the top's bump sites, for sign-off's IR analysis
 # Generated from the final database and committed, since sign-off's
@@ -523,7 +546,9 @@ RELEASE_LAYOUT = $(call release_item,eco-markers,$(RELEASE_MAKE) eco-markers); \
   $(foreach level,$(LEVELS),$(call release_item,slvt-$(level),python3 scripts/check_slvt.py $(level));) \
   $(call release_item,slvt-gcd_row_eco,python3 scripts/check_slvt.py gcd_row --netlist $(ECO_RESULTS)/6_final.v); \
   $(foreach level,$(LEVELS),$(call release_item,floorplan-$(level),python3 scripts/check_floorplan.py $(level));) \
-  $(call release_item,handoff,$(RELEASE_MAKE) handoff)
+  $(call release_item,handoff,$(RELEASE_MAKE) handoff); \
+  $(call release_item,handoff-check,$(RELEASE_MAKE) handoff-check); \
+  $(call release_item,budget-use,$(RELEASE_MAKE) budget-use)
 RELEASE_BENCH = $(call release_item,fourstate,scripts/fourstate.sh); \
   $(call release_item,label-loop,scripts/bench.sh && python3 scripts/check_label_loop.py); \
   $(call release_item,eco-bench,$(RELEASE_MAKE) eco-bench); \
@@ -531,17 +556,18 @@ RELEASE_BENCH = $(call release_item,fourstate,scripts/fourstate.sh); \
 
 RELEASE_ITEMS := build-signoff eco-markers \
   $(LEVELS:%=scan-%) scan-gcd_row_eco scan-garonne_gcd_eco \
-  clock-tree clock-tree-eco $(LEVELS:%=slvt-%) slvt-gcd_row_eco $(LEVELS:%=floorplan-%) handoff \
+  clock-tree clock-tree-eco $(LEVELS:%=slvt-%) slvt-gcd_row_eco $(LEVELS:%=floorplan-%) handoff handoff-check budget-use \
   fourstate label-loop eco-bench eco-cases-frozen
 
 .PHONY: signoff
 signoff:
-	rm -rf $(RELEASE)
+	rm -rf $(RELEASE) $(MEMORY)
 	mkdir -p $(RELEASE)
 	touch $(RELEASE)/start
 	$(call release_item,build-signoff,$(RELEASE_MAKE) SIGNOFF_FLAGS=--release \
 	  signoff-full-garonne_gcd signoff-full-garonne_gcd_eco)
 	( $(RELEASE_SCAN) ) & ( $(RELEASE_LAYOUT) ) & ( $(RELEASE_BENCH) ) & wait
+	-grep -H '^peak\|^wall\|^waited' $(MEMORY)/*.txt > $(RELEASE)/memory.txt
 	python3 scripts/release_summary.py $(RELEASE) $(RELEASE_ITEMS:%=--item %) \
 	  $(RELEASE_LEVELS:%=--signoff $(SIGNOFF_FULL)/%) --flat flat-timing=$(FLAT) --flat flat-timing-eco=$(FLAT_ECO)
 

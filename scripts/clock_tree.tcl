@@ -50,12 +50,17 @@ dict for {module folder} $partition_runs {
 readable $run/parasitics/$corner.spef
 readable $sdc
 
-# Liberty as flat timing reads it
+# Liberty as flat timing reads it, the SEQ files from FLAT_SEQ_LIBERTY
 set lib_dir [setting FLOW_HOME]/platforms/asap7/lib/NLDM
+set seq_dir [setting FLAT_SEQ_LIBERTY]
+if {![file isdirectory $seq_dir]} {
+  fail "FLAT_SEQ_LIBERTY $seq_dir is no folder"
+}
 set release {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_[dict get $release $group].lib*]
+    set folder [expr {$group eq "SEQ" ? $seq_dir : $lib_dir}]
+    set files [glob -nocomplain $folder/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_[dict get $release $group].lib*]
     if {[llength $files] != 1} {
       fail "[llength $files] Liberty files for $group ${vt}VT $corner"
     }

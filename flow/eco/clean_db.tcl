@@ -48,11 +48,14 @@ set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) :
 set layers [expr {[info exists ::env(ECO_SIGNAL_LAYERS)] ? $::env(ECO_SIGNAL_LAYERS) : "M2-M6"}]
 set clock_layers [expr {[info exists ::env(ECO_CLOCK_LAYERS)] ? $::env(ECO_CLOCK_LAYERS) : $layers}]
 set_routing_layers -signal $layers -clock $clock_layers
-# A kept wire that meets its pin off the pin's access points stops the
-# router (DRT-1231) when a pass takes its net in (trial eco-m: a scan enable
-# net of 35 pins); that net's name goes to ECO_NETS.more, and the script
-# ends with status 3 so that flow/eco/clean_rounds.sh runs it again with the
-# net among those routed again.
+# A kept wire whose end meets its pin on a gcell line, with every access
+# point of the pin's class on the other side, stops the router (DRT-1231)
+# as soon as a worker's box has that line as an edge (trial eco-m: a scan
+# enable net of 35 pins). flow/eco/stray_access.py finds such nets ahead of
+# each round; should the router stop all the same, that net's name goes to
+# ECO_NETS.more, and the script ends with status 3 so that
+# flow/eco/clean_rounds.sh runs it again with the net among those routed
+# again.
 set route_log $::env(ECO_DRC).log
 if {[catch {tee -file $route_log [list detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter [expr {[info exists ::env(ECO_CLEAN_END_ITER)] ? $::env(ECO_CLEAN_END_ITER) : 2}] -verbose 1]} message]} {
   set handle [open $route_log]

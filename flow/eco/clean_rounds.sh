@@ -26,14 +26,17 @@
 # while passes 3 to 6 repair the router's own markers, kept wires included
 # (a test on that database: the router's count went 600, 477, 476, 5, 1, 1,
 # 1, 298 nets changed, and 1 of the 19 markers stood).
-# A stop on DRT-1231 (a kept wire on a pin off its access points, met when a
-# later pass takes that net in) adds the pin's net and runs the round again.
-# ECO_RIP_AHEAD, when set, names a file of nets known to stop the router so
-# (one a line, # for comments): each round routes them again from the start
-# unless an earlier round did, which saves the stopped runs.
+# Kept nets whose wires would stop the router on DRT-1231 are routed again
+# from the start: flow/eco/stray_access.py finds them in each round's IN
+# (a kept wire's end on a pin, on a gcell line, with every access point of
+# the pin's class on the other side). A stop on DRT-1231 all the same adds
+# the pin's net and runs the round again.
+# ECO_FIRST_NETS, when set, names nets that an earlier step left without
+# wires (the hold stage's delay cells, flow/eco/hold.tcl): round 0 routes
+# them, ahead of the first check, in the same way.
 # Environment: clean_db.tcl's (ECO_THREADS, ECO_SIGNAL_LAYERS,
 # ECO_CLOCK_LAYERS, ECO_CLEAN_END_ITER: 6 unless set), ECO_CHECK_THREADS
-# (3 unless set) and ECO_RIP_AHEAD.
+# (3 unless set) and ECO_FIRST_NETS.
 set -euo pipefail
 export ECO_CLEAN_END_ITER=${ECO_CLEAN_END_ITER:-6}
 if [ $# -lt 5 ]; then
@@ -70,6 +73,46 @@ check() {  # check ROUND: 0 when IN has no new marker, 1 when it has some
   return 0
 }
 
+route_round() {  # route_round ROUND: routes DIR/roundROUND.nets in IN, whose result becomes IN
+  local round=$1 status=0
+  ECO_THREADS=${ECO_THREADS:-4} openroad -python -no_init -no_splash -exit "$here/stray_access.py" "$in" \
+    "$dir/round$round.stray" "$dir/round$round.nets" > "$dir/round$round.stray.log" 2>&1 \
+    || { tail -n 5 "$dir/round$round.stray.log"; echo "clean_rounds: the access point query of round $round failed"; exit 1; }
+  tail -n 1 "$dir/round$round.stray.log"
+  cat "$dir/round$round.stray" >> "$dir/round$round.nets"
+  # A stop on DRT-1231 names a kept net, which joins the nets routed again
+  # (six times at most)
+  for attempt in 1 2 3 4 5 6 7; do
+    status=0
+    ECO_IN=$in ECO_NETS=$dir/round$round.nets ECO_OUT=$dir/round$round.odb ECO_DRC=$dir/round${round}_drc.rpt \
+      openroad -no_init -no_splash -exit "$here/clean_db.tcl" > "$dir/round$round.log" 2>&1 || status=$?
+    if [ "$status" = 3 ] && [ "$attempt" -lt 7 ]; then
+      grep '^clean_db: DRT-1231' "$dir/round$round.log"
+      cat "$dir/round$round.nets.more" >> "$dir/round$round.nets"
+      rm -f "$dir/round$round.nets.more"
+      continue
+    fi
+    break
+  done
+  if [ "$status" != 0 ] || ! tail -n 1 "$dir/round$round.log" | grep -qx 'clean_db: done'; then
+    tail -n 20 "$dir/round$round.log"
+    echo "clean_rounds: round $round stopped"
+    exit 1
+  fi
+  grep '^clean_db:' "$dir/round$round.log"
+  cat "$dir/round$round.nets" >> "$dir/nets.txt"
+  in=$dir/round$round.odb
+}
+
+# Nets that an earlier step left without wires (ECO_FIRST_NETS) are routed
+# in round 0, ahead of the first check
+if [ -n "${ECO_FIRST_NETS:-}" ]; then
+  [ -s "$ECO_FIRST_NETS" ] || { echo "clean_rounds: no list of nets $ECO_FIRST_NETS"; exit 1; }
+  sort -u "$ECO_FIRST_NETS" > "$dir/round0.nets"
+  echo "clean_rounds: $(wc -l < "$dir/round0.nets") nets of $ECO_FIRST_NETS to route in round 0"
+  route_round 0
+fi
+
 for round in $(seq 1 "$rounds"); do
   if check "$round"; then
     cp "$in" "$out"
@@ -95,39 +138,7 @@ for sources in re.findall(r"srcs: (.*)", open(report).read()):
 open(out, "w").write("\n".join(sorted(chosen)) + "\n")
 print(f"clean_rounds: {len(chosen)} nets to route again, {len(kept)} of them kept by the ECO until now")
 PY
-  if [ -n "${ECO_RIP_AHEAD:-}" ]; then
-    [ -s "$ECO_RIP_AHEAD" ] || { echo "clean_rounds: no list of nets $ECO_RIP_AHEAD"; exit 1; }
-    added=0
-    for net in $(grep -v '^ *#' "$ECO_RIP_AHEAD"); do
-      if ! grep -qxF "$net" "$dir/nets.txt" "$dir/round$round.nets"; then
-        echo "$net" >> "$dir/round$round.nets"
-        added=$((added + 1))
-      fi
-    done
-    echo "clean_rounds: $added nets of $ECO_RIP_AHEAD routed again ahead"
-  fi
-  # A stop on DRT-1231 names a kept net, which joins the nets routed again
-  # (six times at most)
-  for attempt in 1 2 3 4 5 6 7; do
-    status=0
-    ECO_IN=$in ECO_NETS=$dir/round$round.nets ECO_OUT=$dir/round$round.odb ECO_DRC=$dir/round${round}_drc.rpt \
-      openroad -no_init -no_splash -exit "$here/clean_db.tcl" > "$dir/round$round.log" 2>&1 || status=$?
-    if [ "$status" = 3 ] && [ "$attempt" -lt 7 ]; then
-      grep '^clean_db: DRT-1231' "$dir/round$round.log"
-      cat "$dir/round$round.nets.more" >> "$dir/round$round.nets"
-      rm -f "$dir/round$round.nets.more"
-      continue
-    fi
-    break
-  done
-  if [ "$status" != 0 ] || ! tail -n 1 "$dir/round$round.log" | grep -qx 'clean_db: done'; then
-    tail -n 20 "$dir/round$round.log"
-    echo "clean_rounds: round $round stopped"
-    exit 1
-  fi
-  grep '^clean_db:' "$dir/round$round.log"
-  cat "$dir/round$round.nets" >> "$dir/nets.txt"
-  in=$dir/round$round.odb
+  route_round "$round"
 done
 if check final; then
   cp "$in" "$out"

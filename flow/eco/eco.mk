@@ -33,14 +33,18 @@ eco_flow = $(call flow,gcd_row,$(1)) FLOW_VARIANT=$(ECO_VARIANT)
 gcd_row_eco_SYNTH := $(STAMPS)/gcd_row_eco-synth-$(call digest,$(ECO_RTL_PATCHES) $(ROW_RTL) $(SYNTH_INPUTS) flow/gcd_row/config.mk constraints/gcd_row.sdc,$(SYNTH_DONT_USE))
 gcd_row_eco_PATCH := $(STAMPS)/gcd_row_eco-patch-$(call digest,flow/eco/cones.py flow/eco/functions.py flow/eco/cells.tcl,$(gcd_row_eco_SYNTH) $(gcd_row_FINAL))
 gcd_row_eco_ROUTE1 := $(STAMPS)/gcd_row_eco-route1-$(call digest,flow/eco/extract.tcl flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/route_row.py,$(gcd_row_eco_PATCH))
-gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,flow/eco/clean_rounds.sh flow/eco/rip_ahead.txt flow/eco/check_markers.tcl flow/eco/new_markers.py flow/eco/confirm_markers.tcl flow/eco/clean_db.tcl flow/eco/finish.tcl,$(gcd_row_eco_ROUTE1))
-gcd_row_eco_FINAL := $(STAMPS)/gcd_row_eco-final-$(call digest,$(FINAL_INPUTS),$(gcd_row_eco_ROUTE))
+ECO_ROUNDS_INPUTS := flow/eco/clean_rounds.sh flow/eco/stray_access.py flow/eco/check_markers.tcl flow/eco/new_markers.py \
+  flow/eco/confirm_markers.tcl flow/eco/clean_db.tcl flow/eco/route_nets.py
+gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,$(ECO_ROUNDS_INPUTS),$(gcd_row_eco_ROUTE1))
+gcd_row_eco_HOLD := $(STAMPS)/gcd_row_eco-hold-$(call digest,flow/eco/extract.tcl flow/eco/hold.tcl flow/eco/finish.tcl,$(gcd_row_eco_ROUTE))
+gcd_row_eco_FINAL := $(STAMPS)/gcd_row_eco-final-$(call digest,$(FINAL_INPUTS),$(gcd_row_eco_HOLD))
 
-.PHONY: gcd_row_eco-synth gcd_row_eco-patch gcd_row_eco-route1 gcd_row_eco-route gcd_row_eco-final
+.PHONY: gcd_row_eco-synth gcd_row_eco-patch gcd_row_eco-route1 gcd_row_eco-route gcd_row_eco-hold gcd_row_eco-final
 gcd_row_eco-synth: $(gcd_row_eco_SYNTH)
 gcd_row_eco-patch: $(gcd_row_eco_PATCH)
 gcd_row_eco-route1: $(gcd_row_eco_ROUTE1)
 gcd_row_eco-route: $(gcd_row_eco_ROUTE)
+gcd_row_eco-hold: $(gcd_row_eco_HOLD)
 gcd_row_eco-final: $(gcd_row_eco_FINAL)
 
 # The patched copy must exist, and is made again when a patch changes; only
@@ -108,26 +112,57 @@ $(gcd_row_eco_ROUTE1): $(gcd_row_eco_PATCH)
 	tail -n 1 $(ECO_LOGS)/5_4_eco_extract.log | grep -qx 'eco: done'
 	$(call eco_flow) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/row_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	tail -n 1 $(ECO_LOGS)/5_4_eco.log | grep -qx 'eco: done'
-	$(ECO_ROUTE_ENV) ECO_NEW_CELLS=$(ECO_RESULTS)/5_4_eco_cells.txt ECO_OVER_CELLS=keep ECO_END_ITER=20 ECO_MARKERS_LEFT=50 \
+	$(call memory,$(ECO_MEMORY),gcd_row_eco-route1) env $(ECO_ROUTE_ENV) ECO_NEW_CELLS=$(ECO_RESULTS)/5_4_eco_cells.txt ECO_OVER_CELLS=keep ECO_END_ITER=20 ECO_MARKERS_LEFT=50 \
 	  openroad -python -no_init -no_splash -exit flow/eco/route_row.py $(ECO_RESULTS)/5_4_eco_unrouted.odb \
 	  $(ECO_RESULTS)/5_4_eco_unrouted.def \
 	  $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_REPORTS)/5_4_eco_drc.rpt \
 	  > $(ECO_LOGS)/5_4_eco_route.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_route.log; exit 1; }
 	@touch $@
 
-# Marker rounds, fill and timing
+# Marker rounds
+ECO_ROUNDS_ENV = ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6
+
 $(gcd_row_eco_ROUTE): $(gcd_row_eco_ROUTE1) $(gcd_row_eco_FROZEN_MARKERS)
 	rm -rf $(ECO_REPORTS)/5_4_eco_clean
 	cat $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed1_nets.txt > $(ECO_RESULTS)/5_4_eco_changed_nets.txt
-	ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6 ECO_RIP_AHEAD=flow/eco/rip_ahead.txt flow/eco/clean_rounds.sh \
+	$(call memory,$(ECO_MEMORY),gcd_row_eco-route) env $(ECO_ROUNDS_ENV) flow/eco/clean_rounds.sh \
 	  $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_FROZEN_MARKERS) $(ECO_RESULTS)/5_4_eco_changed_nets.txt \
 	  $(ECO_REPORTS)/5_4_eco_clean $(ECO_RESULTS)/5_4_eco_routed.odb 3 \
 	  > $(ECO_LOGS)/5_4_eco_clean.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_clean.log; exit 1; }
-	$(call eco_flow) NUM_CORES=$(THREADS_ECO) ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish run
-	tail -n 1 $(ECO_LOGS)/5_4_eco_finish.log | grep -qx 'eco: done'
 	@touch $@
 
-$(gcd_row_eco_FINAL): $(gcd_row_eco_ROUTE)
+# Hold at FF on the routed row, then fill and timing
+# The stage works in ECO_HOLD, which stands as the flow's results folder
+# for its three sessions: extraction of the routed row, the delay cells
+# (flow/eco/hold.tcl), and fill and timing (flow/eco/finish.tcl) after the
+# marker rounds have routed the changed nets (round 0) and cleared their
+# markers. Its 5_route.odb and 5_route.sdc go to the variant's results
+# for the final stage.
+ECO_HOLD := $(ECO_RESULTS)/hold
+ECO_HOLD_REPORTS := $(ECO_REPORTS)/hold
+hold_flow = $(call eco_flow) RESULTS_DIR=$(CURDIR)/$(ECO_HOLD) REPORTS_DIR=$(CURDIR)/$(ECO_HOLD_REPORTS)
+
+$(gcd_row_eco_HOLD): $(gcd_row_eco_ROUTE)
+	rm -rf $(ECO_HOLD) $(ECO_HOLD_REPORTS)
+	mkdir -p $(ECO_HOLD) $(ECO_HOLD_REPORTS)
+	cp $(ECO_RESULTS)/5_4_eco_routed.odb $(ECO_HOLD)/5_5_hold_in.odb
+	cp $(ECO_RESULTS)/frozen.sdc $(ECO_RESULTS)/1_synth.sdc $(ECO_HOLD)/
+	$(hold_flow) ECO_SOURCE=5_5_hold_in.odb ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_5_hold_extract run
+	tail -n 1 $(ECO_LOGS)/5_5_hold_extract.log | grep -qx 'eco: done'
+	$(hold_flow) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/hold.tcl RUN_LOG_NAME_STEM=5_5_hold run
+	tail -n 1 $(ECO_LOGS)/5_5_hold.log | grep -qx 'hold: done'
+	cat $(ECO_RESULTS)/5_4_eco_changed_nets.txt $(ECO_REPORTS)/5_4_eco_clean/nets.txt $(ECO_HOLD)/5_5_hold_nets.txt \
+	  > $(ECO_HOLD)/5_5_hold_changed_nets.txt
+	$(call memory,$(ECO_MEMORY),gcd_row_eco-hold) env $(ECO_ROUNDS_ENV) ECO_FIRST_NETS=$(ECO_HOLD)/5_5_hold_nets.txt flow/eco/clean_rounds.sh \
+	  $(ECO_HOLD)/5_5_hold_unrouted.odb $(ECO_FROZEN_MARKERS) $(ECO_HOLD)/5_5_hold_changed_nets.txt \
+	  $(ECO_HOLD_REPORTS)/clean $(ECO_HOLD)/5_4_eco_routed.odb 3 \
+	  > $(ECO_LOGS)/5_5_hold_clean.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_5_hold_clean.log; exit 1; }
+	$(hold_flow) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_5_hold_finish run
+	tail -n 1 $(ECO_LOGS)/5_5_hold_finish.log | grep -qx 'eco: done'
+	cp $(ECO_HOLD)/5_route.odb $(ECO_HOLD)/5_route.sdc $(ECO_RESULTS)/
+	@touch $@
+
+$(gcd_row_eco_FINAL): $(gcd_row_eco_HOLD)
 	$(call eco_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
 
@@ -192,16 +227,17 @@ gcd_row_eco-except: $(gcd_row_eco_ROUTE1)
 .PHONY: signoff-full-gcd_row_eco signoff-full-garonne_gcd_eco
 signoff-full-gcd_row_eco: $(gcd_row_eco_FINAL)
 	python3 flow/eco/except_list.py $(ECO_REPORTS)/5_4_eco_removed.txt signoff/gcd_row_eco.toml --check
-	-signoff run signoff/gcd_row_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)/gcd_row_eco
+	-$(call memory,$(SIGNOFF_MEMORY_gcd_row_eco),signoff-gcd_row_eco) signoff run signoff/gcd_row_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)/gcd_row_eco
 
 signoff-full-garonne_gcd_eco: $(garonne_gcd_eco_FINAL) signoff-full-gcd_row_eco
-	-signoff run signoff/garonne_gcd_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)/garonne_gcd_eco
+	-$(call memory,$(SIGNOFF_MEMORY_garonne_gcd_eco),signoff-garonne_gcd_eco) signoff run signoff/garonne_gcd_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL)/garonne_gcd_eco
 
 # Picture of the change on the row (new cells red, removed cells' frozen
 # places blue), for the ECO's run record: runs/img/gcd_row_eco_change.png
 .PHONY: eco-picture
-eco-picture: $(gcd_row_eco_ROUTE)
-	ECO_DB=$(ECO_RESULTS)/5_route.odb ECO_FROZEN=$(ECO_RESULTS)/frozen.odb ECO_NEW=$(ECO_RESULTS)/5_4_eco_cells.txt \
+eco-picture: $(gcd_row_eco_HOLD)
+	cat $(ECO_RESULTS)/5_4_eco_cells.txt $(ECO_HOLD)/5_5_hold_cells.txt > $(WORK)/eco-picture.cells
+	ECO_DB=$(ECO_RESULTS)/5_route.odb ECO_FROZEN=$(ECO_RESULTS)/frozen.odb ECO_NEW=$(WORK)/eco-picture.cells \
 	  ECO_REMOVED=$(ECO_REPORTS)/5_4_eco_removed.txt ECO_BOXES=$(WORK)/eco-picture.boxes \
 	  openroad -no_init -no_splash -exit -threads 1 flow/eco/picture_boxes.tcl
 	klayout -zz -r flow/eco/picture.py -rd boxes=$(WORK)/eco-picture.boxes -rd png=runs/img/gcd_row_eco_change.png
@@ -216,16 +252,16 @@ eco-picture: $(gcd_row_eco_ROUTE)
 ECO_MARKERS := $(WORK)/checks/eco-markers
 
 .PHONY: eco-markers
-eco-markers: $(gcd_row_eco_ROUTE) $(gcd_row_eco_FROZEN_MARKERS)
+eco-markers: $(gcd_row_eco_HOLD) $(gcd_row_eco_FROZEN_MARKERS)
 	rm -rf $(ECO_MARKERS)
 	mkdir -p $(ECO_MARKERS)
-	ECO_IN=$(ECO_RESULTS)/5_4_eco_routed.odb ECO_OUT=$(ECO_MARKERS)/eco.rpt \
+	ECO_IN=$(ECO_HOLD)/5_4_eco_routed.odb ECO_OUT=$(ECO_MARKERS)/eco.rpt \
 	  openroad -no_init -no_splash -exit -threads 3 flow/eco/check_markers.tcl > $(ECO_MARKERS)/eco.log 2>&1
 	tail -n 1 $(ECO_MARKERS)/eco.log | grep -qx 'check_markers: done'
 	python3 flow/eco/new_markers.py $(ECO_MARKERS)/eco.rpt $(ECO_FROZEN_MARKERS) $(ECO_MARKERS)/found.rpt --pairs \
 	  > $(ECO_MARKERS)/found.log 2>&1 || grep -q 'new markers, more than' $(ECO_MARKERS)/found.log
 	cat $(ECO_MARKERS)/found.log
-	ECO_IN=$(ECO_RESULTS)/5_4_eco_routed.odb ECO_MARKERS=$(ECO_MARKERS)/found.rpt ECO_OUT=$(ECO_MARKERS)/new.rpt \
+	ECO_IN=$(ECO_HOLD)/5_4_eco_routed.odb ECO_MARKERS=$(ECO_MARKERS)/found.rpt ECO_OUT=$(ECO_MARKERS)/new.rpt \
 	  openroad -no_init -no_splash -exit -threads 3 flow/eco/confirm_markers.tcl > $(ECO_MARKERS)/confirm.log 2>&1
 	tail -n 1 $(ECO_MARKERS)/confirm.log | grep -qx 'confirm_markers: done'
 	grep '^confirm_markers: [0-9]* of' $(ECO_MARKERS)/confirm.log
