@@ -47,19 +47,21 @@ all: handoff
 # large part of the machine's memory, and two top-level sign-off runs beside
 # the ECO's rounds ran out of it. They go through scripts/memory_slot.py,
 # which holds them together under the machine's memory less 5 GB: each
-# waits for the share that it needs (its peak as seen in a release run,
-# rounded up, plus a margin). Peak and wall time go to build/memory.
+# waits for its share, the peak of its process tree as measured (flow logs
+# and build/memory records of the release 1.1 runs) plus a margin. The
+# flow's other stages stay under 3 GB each. Peak and wall time go to
+# build/memory.
 MEMORY := build/memory
 memory = python3 scripts/memory_slot.py $(1) $(MEMORY)/$(2).txt --
 ROUTE_MEMORY_gcd_row := 18
 ROUTE_MEMORY_gcd_outer := 11
 ROUTE_MEMORY_garonne_gcd := 19
-ECO_MEMORY := 18
-SIGNOFF_MEMORY_gcd_row := 24
+ECO_MEMORY := 20
+SIGNOFF_MEMORY_gcd_row := 22
 SIGNOFF_MEMORY_gcd_outer := 18
-SIGNOFF_MEMORY_garonne_gcd := 30
-SIGNOFF_MEMORY_gcd_row_eco := 24
-SIGNOFF_MEMORY_garonne_gcd_eco := 30
+SIGNOFF_MEMORY_garonne_gcd := 23
+SIGNOFF_MEMORY_gcd_row_eco := 22
+SIGNOFF_MEMORY_garonne_gcd_eco := 23
 
 # Stage stamps
 # A stage reruns when the content of its inputs changes, whatever their dates:

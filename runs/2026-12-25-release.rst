@@ -150,6 +150,34 @@ flat timing            frozen hierarchy: setup +12.0 ps, hold +3.4 ps;
                        ``runs/flat/seventh-pass`` and ``runs/flat/eco-o``
 =====================  ====================================================
 
+A second clean run, out of memory
+---------------------------------
+
+The same command at commit ``d4502ea`` (a fresh clone with an empty build
+folder on a machine of the same kind, 15 cores and 47 GB, 20:28 to 00:46
+UTC) ended ``RELEASE FAIL: 1 of 28 items failed``. Every other item passed,
+and the figures of the five sign-off runs equalled the ones above. The one
+failure was the frozen top's routing check, whose rule-check process the
+kernel stopped for memory while the two top-level sign-off runs and the
+ECO's last steps ran side by side (load about 30)::
+
+   SIGNOFF FAIL garonne_gcd (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, antenna, rebuilt, faults
+   ERROR routing      5 of 6 items passed, 290 s
+           error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 260 STEP 2428 ;; see build/signoff-full/garonne_gcd/routing/tile17-1.log
+   Out of memory: Killed process (openroad.bin) total-vm:12258188kB, anon-rss:11838736kB
+
+``garonne_gcd_eco``'s routing check passed in the same run (576 s). So
+``make -j4 signoff`` scheduled more memory than the machine has whenever
+the heavy steps of the two top-level sign-off runs met, and whether it
+passed depended on their timing. (``lock`` was not applicable in that
+clone, which had no specification folder beside it; ``signoff lock``
+passed there on its own.)
+
+The fix is in release 1.1: routing, the ECO's routing rounds and every
+sign-off run go through ``scripts/memory_slot.py``, which holds them
+together under the machine's memory less 5 GB, each with a share set from
+its measured peak (run record "Release 1.1").
+
 What was not run
 ----------------
 

@@ -39,6 +39,7 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold   
 2026-12-23 route-d  gcd_outer    detailed  --          --       --       --     0         0       23,946  7,779
 2026-12-23 grt-d    garonne_gcd  grt       met         +8.0     0        met    0         --      top     91,728
 2026-12-23 route-d  garonne_gcd  detailed  --          --       --       --     0         0       top     91,728
+2026-12-23 eco-a    gcd_row      eco       --          --       --       --     --        551     --      13,624
 2026-12-24 grt-e    garonne_gcd  grt       met         +3.6     0        met    0         --      top     91,728
 2026-12-24 route-e  garonne_gcd  detailed  --          --       --       --     0         0       top     91,728
 2026-12-24 eco-e    garonne_gcd  eco       --          +2.7     0        +4.3   --        0       top     91,728
@@ -48,7 +49,6 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold   
 2026-12-24 route-g  garonne_gcd  detailed  --          --       --       --     0         0       top     91,728
 2026-12-24 eco-g    garonne_gcd  eco       --          +15.1    0        -2.4   --        0       top     91,728
 2026-12-24 eco-g2   garonne_gcd  eco       --          +18.1    0        +10.2  --        0       top     91,728
-2026-12-23 eco-a    gcd_row      eco       --          --       --       --     --        551     --      13,624
 2026-12-24 eco-b    gcd_row      eco       --          --       --       --     --        1,727   --      13,624
 2026-12-24 eco-c    gcd_row      eco       --          --       --       --     --        2,105   --      13,624
 2026-12-24 eco-d    gcd_row      eco       --          --       --       --     --        2,045   --      13,624
@@ -63,6 +63,8 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold   
 2026-12-25 eco-m    gcd_row      eco       --          --       --       --     --        21      --      13,624
 2026-12-25 eco-n    gcd_row      eco       --          +10.6    0        +3.5   --        0       --      13,624
 2026-12-25 eco-o    gcd_row      eco       --          +11.5    0        +1.6   --        0       --      13,624
+2026-12-26 hold-a   gcd_row      eco       --          +11.4    0        +9.2   --        --      --      13,624
+2026-12-26 hold-b   gcd_row      eco       --          +11.5    0        +8.1   --        0       --      13,624
 ==================  ===========  ========  ==========  =======  =======  =====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -139,7 +141,11 @@ Records
 - ``2026-12-25-release.rst``: the release run of release 1.0 from a clean
   checkout (``make -j4 signoff`` at commit ``e091ca0``): every database the
   same as before, SIGNOFF PASS with ``--release`` at all five
-  configurations, every own check passed.
+  configurations, every own check passed. A second clean run at commit ``d4502ea`` ran
+  out of memory in the frozen top's routing check.
+- ``2026-12-26-hold-eco.rst``: the hold stage on the routed ECO row
+  (trials hold-a and hold-b; hold at FF from +1.6 to +8.1 ps), and the
+  query that finds the kept nets that would stop the router on DRT-1231.
 
 Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
 pass, with the frozen RTL (run record "Third pass"): slack is the flow's
@@ -184,3 +190,9 @@ router's count and none standing in the own check; its DRC figure is
 sign-off's routing check, and slack and hold are the flow's after the fill
 and timing step, equal to sign-off's (run record "Late ECO: a functional
 match of the cone patch (trial eco-o)").
+
+Runs hold-a and hold-b are the hold stage on the release run's routed ECO
+row (run record "Late ECO: hold at FF in the row partition"). Slack and
+hold are the flow's after the stage's fill and timing step; hold-b's DRC
+figure is sign-off's routing check, and hold-a was not signed off (its
+marker check left no standing marker).

@@ -22,7 +22,7 @@ garonne_gcd_eco,exceptions,10
 garonne_gcd_eco,hold_slack_ns,0.010158
 garonne_gcd_eco,max_delays_ns,11.176
 garonne_gcd_eco,period_ns,1.176
-garonne_gcd_eco,power_mw,101.973
+garonne_gcd_eco,power_mw,101.978
 garonne_gcd_eco,setup_slack_ns,0.013489
 garonne_gcd_eco,synth_cells,9716
 garonne_gcd_eco,timed_endpoints,12178
@@ -54,15 +54,15 @@ gcd_row,synth_cells,41977
 gcd_row,timed_endpoints,27088
 gcd_row,wire_length_um,265308
 gcd_row_eco,bench_codeword_cycles,920
-gcd_row_eco,cell_area_um2,6660.09
+gcd_row_eco,cell_area_um2,6664.01
 gcd_row_eco,core_area_um2,13372.3
 gcd_row_eco,die_area_um2,13624.2
 gcd_row_eco,excepted_endpoints,0
 gcd_row_eco,exceptions,2
-gcd_row_eco,hold_slack_ns,0.001554
+gcd_row_eco,hold_slack_ns,0.008126
 gcd_row_eco,period_ns,1.176
-gcd_row_eco,power_mw,19.9579
-gcd_row_eco,setup_slack_ns,0.011547
+gcd_row_eco,power_mw,19.9592
+gcd_row_eco,setup_slack_ns,0.011517
 gcd_row_eco,synth_cells,41913
 gcd_row_eco,timed_endpoints,27088
-gcd_row_eco,wire_length_um,281742
+gcd_row_eco,wire_length_um,281789
