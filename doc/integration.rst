@@ -68,32 +68,41 @@ top and 1% for each partition, at 1.5 mW for each SRAM macro.
 Margins and open risks
 ----------------------
 
-The figures below come from the release run of release 1.0 (run record
-"Release 1.0: the release run from a clean checkout", commit ``e091ca0``):
-its sign-off runs with ``--release`` (top, seventh layout, with the late
-ECO's row in its four places and with the frozen row; ``gcd_row``, fifth
-layout, and its ECO variant; ``gcd_outer``, fourth; all SIGNOFF PASS) and
-flat timing of the whole hierarchy on those runs. The top's figures are
-the same with the frozen and with the ECO rows unless the table says
-otherwise. Paths into and out of the SRAM
-macros are timed on the macros' abstract views, some of them typical only,
-so those figures are estimates.
+The figures below come from the full sign-off runs of the design that the
+hand-off gives (``gcd_row`` after the late ECO and its hold stage, trial
+hold-b; the top with that row in its four places; ``gcd_outer``, fourth
+layout; all SIGNOFF PASS), the top's frozen run of release 1.0, and flat
+timing of the whole hierarchy on those runs (``runs/flat/hold-b``, and
+``make flat-timing`` on the frozen runs), all from commit ``5a7946d``'s
+scripts. The top's own figures are the same with the frozen and with the
+ECO rows. Paths into and out of the SRAM macros are timed on the macros'
+abstract views, some of them typical only, so those figures are
+estimates.
 
-=====  ======  =============  ============  ===========================================
+=====  ======  =============  ============  =====================================================
 mode   corner  top setup      top hold      flat (setup, hold)
-=====  ======  =============  ============  ===========================================
-func   SS      +13.5 ps       +20.0 ps      +12.0 ps, +20.0 ps (ECO rows +11.5, +19.2)
+=====  ======  =============  ============  =====================================================
+func   SS      +13.5 ps       +20.0 ps      +11.5 ps, +20.0 ps (frozen rows +12.0, +20.0)
 func   TT      +190.1 ps      +17.5 ps      not run
-func   FF      +265.5 ps      +10.2 ps      +265.6 ps, +3.4 ps (ECO rows +1.6 ps)
-shift  SS      +631.4 ps      +20.0 ps      +847.6 ps, +18.4 ps
-shift  FF      +881.0 ps      +10.2 ps      +979.9 ps, +9.2 ps
-=====  ======  =============  ============  ===========================================
+func   FF      +265.5 ps      +10.2 ps      +265.6 ps, +3.7 ps (frozen rows +265.6, +3.4)
+shift  SS      +631.4 ps      +20.0 ps      +631.4 ps, +20.0 ps
+shift  FF      +881.0 ps      +10.2 ps      +881.0 ps, +3.7 ps
+=====  ======  =============  ============  =====================================================
+
+Until this release, flat timing in shift read the kit's SEQ Liberty, in
+which a condition on the clock gates' clock arc made sta lose the clock at
+every gate once ``scan_en`` is held high: 28,625 of 31,434 register clock
+pins went unclocked and shift paths behind gates were not timed. Flat
+timing now reads copies without that condition, as sign-off does with its
+own, and every register is clocked in both modes.
 
 Inside the partitions the worst slack is +12.0 ps setup and +7.3 ps hold
-(``gcd_row``), +11.5 ps and +1.6 ps (``gcd_row`` after the late ECO, the
+(``gcd_row``), +11.5 ps and +8.1 ps (``gcd_row`` after the late ECO, the
 hand-off's row) and +55.4 ps and +8.3 ps (``gcd_outer``). Hold inside a
-partition reads a few ps worse in flat timing than alone, which the flow's
-10 ps hold margin covers.
+partition reads a few ps worse in flat timing than alone, because the
+top's clock reaches each row at its own latency: the worst flat hold is
++3.7 ps at ``u_row2/label_choice[9]/SI``, a scan link, which has more
+than the flow's 10 ps margin in the row's own timing.
 
 Port budgets count from the mean clock arrival at the top's registers:
 0.621 ns at SS, 0.465 ns at TT and 0.376 ns at FF from the ``clk`` pin.
@@ -111,17 +120,112 @@ feed at the bump sites that the top's sign-off configuration names (two
 columns, one 16 um pad every 25 um). A different bump map changes these
 figures.
 
+Hand-off views against flat timing
+----------------------------------
+
+``make handoff-check`` reads the hand-off folders as an integrator would:
+in a fresh sta session for each mode and corner it links the top's
+netlist against the partitions' Liberty models, the standard cells and the
+SRAMs, reads the top's SPEF and the mode's hand-off SDC, and times every
+partition pin. It then times the same pins flat, from the sign-off runs'
+netlists and parasitics. It fails on a missing view, an unlinked instance,
+a warning while reading Liberty, netlist, SPEF or SDC, and a partition pin
+that is constrained flat but not through the models. On the views of this
+release it compares 2,403 pins in each mode and corner with no problem.
+
+The models are optimistic at the top's inputs into the row partitions.
+Their setup and hold constraints are scalar, so they miss the input slew,
+and the top drives some of its long broadcast nets with slow edges. The
+worst slack of each group, model against flat, in ps (func mode; shift
+gives the same differences on a 10 ns period):
+
+===============  ====  ================  ================  =============  =============
+group            pins  setup SS          setup FF          hold SS        hold FF
+===============  ====  ================  ================  =============  =============
+outer ``cfg_``   24    710.0 / 697.7     929.9 / 922.0     275.7 / 244.8  130.3 / 108.9
+outer ``lbl_``   87    618.5 / 593.7     828.1 / 813.7     45.0 / 53.6    27.9 / 34.9
+outer ``rel_``   120   612.4 / 542.7     833.1 / 772.9     199.0 / 161.4  91.2 / 68.8
+outer ``scan_``  2     176.3 / 175.5     351.1 / 351.0     135.2 / 138.8  65.0 / 66.2
+outer ``seq_``   5     688.0 / 673.5     909.2 / 901.1     89.1 / 97.1    39.4 / 45.1
+row ``cfg_``     128   389.9 / 360.6     710.5 / 670.8     201.2 / 191.7  87.7 / 79.2
+row ``cw_``      732   501.8 / 468.4     728.1 / 712.7     43.9 / 57.6    37.8 / 33.1
+row ``lbl_``     348   480.9 / 297.8     673.7 / 537.7     187.9 / 162.7  81.8 / 67.0
+row ``llr_``     800   323.9 / 120.5     580.6 / 398.9     234.9 / 209.8  95.2 / 81.9
+row ``rel_``     124   637.1 / 542.7     833.1 / 772.9     53.8 / 48.7    53.0 / 48.0
+row ``scan_``    8     201.7 / 196.8     360.7 / 358.0     64.9 / 61.1    27.9 / 11.2
+row ``seq_``     20    566.5 / 559.0     850.1 / 791.4     138.5 / 138.3  62.7 / 59.0
+===============  ====  ================  ================  =============  =============
+
+The largest optimism at one pin is +246.3 ps of setup at
+``u_row3/llr_data[92]`` at SS (flat path ``u_bcast.fill_data_q[92]`` to
+``u_row3/fill_data[92]/D``), where the top's net reaches the pin with a
+1,158 ps edge, and +66.5 ps of hold at ``u_row1/llr_data[139]`` (from
+``u_merge.fill_data[139]``). The reset and configuration pins read up to
+57.6 ps optimistic for hold. Every flat figure is met, so the block
+closes, but a chip-level timing run on the models alone reads the row
+inputs too well.
+
+The same flat sessions find 332 cell pins over the kit's 320 ps
+max_transition at SS, all on the top's nets into the row partitions:
+329 on ``llr_`` nets, two on ``seq_start`` and one on ``lbl_valid``. The
+worst LLR nets each feed ``u_row2`` and ``u_row3`` from one INVx4 in the
+top, whose edge is 102 ps at the driver and about 1.1 ns at the far row's
+input hold buffer. The partitions' models carry no transition limit on
+their inputs, so the top's own sign-off does not see these. No pin is
+over max_capacitance.
+
+Budgets against use
+-------------------
+
+``make budget-use`` compares each partition port's budget (70% of the
+cycle outside the partition in func, 823 ps; 4 ns in shift; a minimum of 0
+for hold) with what the top uses in flat timing: the arrival at an input
+and the required time at an output, against the clock at the port's
+reference register. Each group's worst port, in ps (budget less use on the
+setup side, use on the hold side, where the budget is 0):
+
+===============  =================================  ===================================  ===============================
+group            func SS setup                      shift SS setup                       func FF hold
+===============  =================================  ===================================  ===============================
+outer ``lbl_``   ``lbl_valid``, 340.1, +482.9       ``lbl_valid``, 359.9, +3,640.1       ``lbl_label[59]``, +22.6
+outer ``rel_``   ``rel2_valid``, 285.5, +537.5      ``rel2_valid``, 266.7, +3,733.3      ``rel3_valid``, +72.2
+outer ``scan_``  ``scan_in``, 705.1, +117.9         ``scan_in``, 4,117.5, -117.5         ``scan_out``, +48.7
+row ``cfg_``     ``cfg_weight[24]``, 480.5, +342.5  ``cfg_weight[24]``, 459.2, +3,540.8  ``cfg_weight[25]``, +47.0
+row ``cw_``      ``cw_valid``, 469.6, +353.4        ``cw_valid``, 491.5, +3,508.5        ``cw_ready``, +23.1
+row ``lbl_``     ``lbl_valid``, 470.2, +352.8       ``lbl_valid``, 449.7, +3,550.3       ``lbl_label[5]``, +41.4
+row ``llr_``     ``llr_data[143]``, 561.0, +262.0   ``llr_data[143]``, 540.5, +3,459.5   ``llr_data[63]``, +47.4
+row ``rel_``     ``rel_second[1]``, 348.6, +474.4   ``rel_second[1]``, 370.5, +3,629.5   ``rel_row[2]``, +50.5
+row ``scan_``    ``scan_in``, 692.8, +130.2         ``scan_in``, 4,103.6, -103.6         ``scan_in`` of ``u_row1``, -4.5
+row ``seq_``     ``seq_start``, 294.9, +528.1       ``seq_start``, 274.4, +3,725.6       ``seq_level[0]``, +49.0
+===============  =================================  ===================================  ===============================
+
+The run lists 12 misses. Ten are in shift. Nine are partition scan
+inputs: the top's own ``scan_in`` ports already take 4 ns outside the
+block, the same as each partition's budget, so the top's wire to a
+partition's ``scan_in`` exceeds it (by 6.0 to 117.5 ps). The tenth is
+``u_row1/scan_out``, which uses 4,004.8 ps at FF. Flat timing of these paths has about 5.5 ns of setup slack at a 10
+ns shift period. The other two are ``u_row1/scan_in`` at FF, whose data
+reaches the pin 4.5 ps (func) and 4.4 ps (shift) ahead of the partition's
+reference clock, where the partition assumed 0; flat hold on those paths
+is met. ``cw_row[4:0]`` is left open at the top, and 13 pins are held
+constant in each mode.
+
 Open items that matter to integration:
 
-- Release 1.0 is signed off: the release run rebuilt every level and the
-  late ECO from a clean checkout and passed every item. ``make handoff``
-  gives the design after the ECO: the ECO row (its list selector saturates
-  the candidate metric at 255 and keeps test pattern 0 ahead on equal
-  metrics, as the interface description says), the outer partition, and
-  the top with the ECO row in its four places.
-- The ECO row's hold margin, +1.6 ps at FF inside the row (in its own
-  sign-off and in flat timing), is the thinnest figure of the design: a
-  hold path inside a row partition that a different parasitic view or a
-  derate at integration makes worse by 2 ps misses.
+- ``make handoff`` gives the design after the late ECO and its hold stage:
+  the ECO row (its list selector saturates the candidate metric at 255 and
+  keeps test pattern 0 ahead on equal metrics, as the interface
+  description says), the outer partition, and the top with the ECO row in
+  its four places. Release 1.1's clean release run is named in the README.
+- The top's nets into the row partitions leave 332 input pins over the
+  320 ps transition limit in flat timing (above); the top needs buffering
+  on those nets or a transition limit on the partition inputs in its
+  constraints.
+- The partition models are optimistic by up to 246 ps of setup at the row
+  inputs (above). Chip-level timing should use flat timing for the row
+  inputs, or derate them.
+- Six ``out_flip_w`` flops inside the ECO row keep 8.1 to 10.0 ps of hold at
+  FF, under the flow's 10 ps margin: a delay cell there costs setup on the
+  row's worst path beside them.
 - SRAM paths rest on the macros' abstract views (above), and the IR
   figures on the bump map of the top's sign-off configuration.

@@ -18,32 +18,29 @@ the south edge, pins of the partition on the east edge, square at 56%
 
 ## Targets and results
 
-Release 1.0 is made and signed off. Its figures come from the release run
-(run record "Release 1.0: the release run from a clean checkout"): `make
--j4 signoff` at commit `e091ca0`, in a fresh clone with an empty build
-folder, built every level and the late ECO again from committed files and
-gave SIGNOFF PASS with `signoff run --release` on all five configurations:
-`gcd_row`, `gcd_outer`, `garonne_gcd` (the frozen design), `gcd_row_eco`
-(the row partition after the late ECO) and `garonne_gcd_eco` (the top with
-the ECO row in its four places). Every own check of the run passed (scan
-shift, four-state run, flat timing, SLVT, floorplan, label loop, clock
-tree reports, the ECO's marker check and bench cases, the hand-off views).
-Its databases are byte for byte those of the earlier runs, whose figures
-`runs/signoff.csv` records, so the run records named in `runs/runs.rst`
-still describe how they were reached. The released design is the one
-after the late ECO; the hand-off (`make handoff`) gives it. Slack is
-sign-off's with OCV and uncertainty.
+Release 1.0 is made and signed off: its release run (run record
+"Release 1.0: the release run from a clean checkout"), `make -j4 signoff`
+at commit `e091ca0` in a fresh clone with an empty build folder, gave
+SIGNOFF PASS with `signoff run --release` on all five configurations and
+passed every own check. Release 1.1 adds a hold stage to the late ECO,
+and its figures for the ECO row and the top with it come from trial
+hold-b (run record "Late ECO: hold at FF in the row partition"): the
+sign-off runs of `gcd_row_eco` and `garonne_gcd_eco` with `--record` on a
+build at commit `5a7946d`, whose ECO row is release 1.0's routed ECO row
+through the new stage. The other figures are release 1.0's, whose
+databases release 1.1 does not change. Release 1.1's own release run is
+named under Status. Slack is sign-off's with OCV and uncertainty.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at most 1,024 cycles a codeword | 920 cycles | bench run `test=workload` (`FIGURE codeword_cycles`) |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +12.0 ps (ECO row +11.5 ps), gcd_outer +55.4 ps, top +13.5 ps (also with the ECO rows) | release run's sign-off (`--release`) |
-| hold | met at every corner | gcd_row +7.3 ps (ECO row +1.6 ps), gcd_outer +8.3 ps, top +10.2 ps (also with the ECO rows), all at FF | same runs |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +12.0 ps (ECO row +11.5 ps), gcd_outer +55.4 ps, top +13.5 ps (also with the ECO rows) | release 1.0's sign-off (`--release`); ECO row and top with it: trial hold-b's sign-off |
+| hold | met at every corner | gcd_row +7.3 ps (ECO row +8.1 ps, +1.6 ps before the hold stage), gcd_outer +8.3 ps, top +10.2 ps (also with the ECO rows), all at FF | same runs |
 | clock slew | 60 ps at TT | gcd_row 25.1 ps (ECO row 25.1 ps), gcd_outer 30.3 ps, top 29.5 ps | same runs |
 | port-register skew | 5% of the period or 30 ps | partitions met; top 51.3 ps at SS (also with the ECO rows), 49.7 ps at TT, 47.7 ps at FF, none of 175 port registers over | same runs |
 | slew, capacitance | Liberty and SDC limits | no pin over at any level | same runs |
 | label loop | at most 5 cycles each way | 2 cycles forward, 2 back | bench monitor (`FIGURE label_forward_cycles`, `reliability_return_cycles`), `scripts/check_label_loop.py` |
-| gcd_row size | 44,000 cells in its limits (first estimate 22,000) | 41,977 cells synthesized, 47,133 placed; after the ECO 41,913 synthesized (patched RTL), 47,724 placed | third layouts: flow synthesis of the frozen RTL as sign-off counts it, and the final netlist (run f); ECO row: release run's sign-off |
+| gcd_row size | 44,000 cells in its limits (first estimate 22,000) | 41,977 cells synthesized, 47,133 placed; after the ECO 41,913 synthesized (patched RTL), 47,791 placed (1,482 cells added, 67 of them the hold stage's delay cells) | third layouts: flow synthesis of the frozen RTL as sign-off counts it, and the final netlist (run f); ECO row: release run's sign-off |
 | gcd_outer size | 38,000 cells in its limits (first estimate 19,000) | 23,946 synthesized, 26,103 placed | the same, run c |
 | top's own logic | 22,000 cells in its limits (first estimate 11,000) | 9,716 synthesized, 14,355 placed | top full sign-off run (seventh layout) |
 | whole design | about 118,000 placed cells (first estimate) | 201,579 synthesized, 229,174 placed | the rows above, the row partition four times (third layouts) |
@@ -53,12 +50,15 @@ sign-off's with OCV and uncertainty.
 | DRC, LVS | clean | clean at every level, the ECO row and the top with it included | release run's sign-off |
 | IR drop | top 2%, partitions 1% (3% per rail in all) | gcd_row 0.99% (ECO row 0.99%), gcd_outer 0.47%, top 0.92% (VDD, also with the ECO rows) and 0.80% (VSS) | release run's sign-off |
 | power | (figure only) | gcd_row 19.9 mW, of which 11.9 mW in its three SRAMs (ECO row 20.0 mW); gcd_outer 10.8 mW, of which 7.9 mW in its SRAMs; top 101.8 mW (102.0 mW with the ECO rows), of which 98.3 mW is what sign-off counts as macros there: the four row partitions, the outer partition and the two stash SRAMs (4.9 mW); the top's own cells 3.5 mW; all on the bench workload at TT | release run's sign-off (`macro_power_mw` and its instance list) |
-| SLVT share | at most 28% of cells per level | 0.60% row (280 of 47,038), 0.62% ECO row (296 of 47,724), 0.42% outer, 0.77% top (111 of 14,355), final netlists | `scripts/check_slvt.py`, release run |
+| SLVT share | at most 28% of cells per level | 0.60% row (280 of 47,038), 0.62% ECO row (296 of 47,791), 0.42% outer, 0.77% top (111 of 14,355), final netlists | `scripts/check_slvt.py`, release run |
 | channels | at most 10 um | 5 um, no cells | `scripts/check_floorplan.py`, release run |
 | coverage | 90% of lines and branches | every level passes sign-off's coverage check | `signoff run` at each level, in CI |
 | mutants | sign-off's bars | pass at every level, the ECO row included | release run's sign-off |
 | scan | every flop on a chain, chains shift | every level's final netlist shifts, and so do the ECO row's and the top's with it (31,418 flops on chains) | `scripts/scan_shift.py`, release run |
-| flat timing | as each level | met in both modes at SS and FF: func setup +12.0 ps and hold +20.0 ps at SS, hold +3.4 ps at FF; with the ECO rows func setup +11.5 ps, hold +19.2 ps at SS and +1.6 ps at FF | `make flat-timing` and `flat-timing-eco` in the release run, the same reports as `runs/flat/seventh-pass` and `runs/flat/eco-o` |
+| flat timing | as each level | met in both modes at SS and FF, every register clocked in both: func setup +12.0 ps and hold +20.0 ps at SS, hold +3.4 ps at FF; with the ECO rows func setup +11.5 ps, hold +20.0 ps at SS and +3.7 ps at FF; shift setup +631.4 ps and hold +20.0 ps at SS, +881.0 ps and +3.7 ps at FF (+3.4 ps with the frozen rows) | `make flat-timing` and `flat-timing-eco` at commit `5a7946d` on trial hold-b's and release 1.0's sign-off runs (`runs/flat/hold-b`) |
+| hand-off views | read back as an integrator reads them | 2,403 partition pins timed through the models and flat in each mode and corner, no missing view, unlinked instance, unread line or unconstrained pin; models up to 246.3 ps optimistic (setup, `u_row3/llr_data[92]`) | `make handoff-check`, same build |
+| budgets against use | every partition port within its budget | 12 misses: nine `scan_in` and one `scan_out` in shift by 4.8 to 117.5 ps, `u_row1/scan_in` hold 4.5 ps (func) and 4.4 ps (shift) at FF; flat timing met on all | `make budget-use`, same build |
+| flat slew | Liberty limits (320 ps) | 332 row input pins over at SS (worst 1,158 ps at `u_row3/llr_data[92]`), none over capacitance | `make handoff-check`, same build; open |
 
 The design is about twice its first estimate of 118,000 placed cells. The
 lanes are larger than planned (5,652 cells alone against 3,500), the flow
@@ -73,14 +73,25 @@ accepts (run record "Lane count: the workload at three lanes").
 
 ## Status
 
-Release 1.0 is made, and the design is signed off: the release run at
-commit `e091ca0` (run record "Release 1.0: the release run from a clean
-checkout", summary in `runs/release/summary.txt`) rebuilt every level and
-the late ECO from committed files in an empty build folder, gave SIGNOFF
-PASS with `signoff run --release` on `gcd_row`, `gcd_outer`,
-`garonne_gcd`, `gcd_row_eco` and `garonne_gcd_eco`, and passed all 28 of
-its items (`RELEASE PASS: 0 of 28 items failed`). `signoff/pending` has no
-row.
+Release 1.0 is made and signed off: the release run at commit `e091ca0`
+(run record "Release 1.0: the release run from a clean checkout", summary
+in `runs/release/summary.txt`) rebuilt every level and the late ECO from
+committed files in an empty build folder, gave SIGNOFF PASS with `signoff
+run --release` on `gcd_row`, `gcd_outer`, `garonne_gcd`, `gcd_row_eco`
+and `garonne_gcd_eco`, and passed all 28 of its items. A second clean run
+of the same command at `d4502ea` failed one item when the kernel stopped
+the frozen top's routing check for memory; release 1.1 holds the heavy
+steps to the machine's memory.
+
+Release 1.1 is in progress. Landed: the hold stage of the late ECO (ECO
+row SIGNOFF PASS with hold +8.1 ps at FF, 4,778 nets rerouted, the top
+with it SIGNOFF PASS), the query that replaces the list of nets known to
+stop the router, memory shares for the release run, `make handoff-check`
+and `make budget-use`, and flat timing that clocks every register in
+shift. Its release run (`make -j4 signoff` at commit `d5d785a` in a fresh
+clone with an empty build folder) started at 03:03 UTC on 2026-12-26;
+until its summary lands here, the figures above for the ECO row come from
+trial hold-b. `signoff/pending` has no row.
 
 Closed: the specification, interface and design review table; the
 reference model and its vectors; the RTL at full size with all 16 SRAM
@@ -98,31 +109,49 @@ pass").
 
 The late ECO of the list selector (run records "Late ECO: a functional
 match of the cone patch (trial eco-o)", "Late ECO: marker rounds in the
-routed database" and "Late ECO: routing of the row partition's changed
-nets") is closed: the cone patch reuses frozen nets by function, proved by
-ABC's `cec` (1,415 cells added, 729 removed, no start cell moved), and
-each marker round runs the router's passes 0 to 6. The ECO row gives
-SIGNOFF PASS with 4,585 nets rerouted against the ECO's own goal of 5,000,
-no routing or DRC marker, setup +11.5 ps, hold +1.6 ps, equivalence with
-the patched RTL, and the frozen outline, pins, pin order and SRAM
-placement; the top with the ECO row in its four places gives SIGNOFF PASS
-(setup +13.5 ps, hold +10.2 ps, port skew 51.3 ps, IR 0.92%). Flat timing
-with the ECO rows is met in both modes at SS and FF; scan shift, SLVT and
-the own marker check pass on the ECO netlists; the saturation and tie
-cases pass on the patched RTL and fail on the frozen one. The hand-off
-(`make handoff`) gives the design after the ECO.
+routed database", "Late ECO: routing of the row partition's changed
+nets" and "Late ECO: hold at FF in the row partition") is closed: the
+cone patch reuses frozen nets by function, proved by ABC's `cec`, each
+marker round runs the router's passes 0 to 6 after routing again the kept
+nets that `flow/eco/stray_access.py` finds would stop it on DRT-1231, and
+a hold stage puts a delay cell before every endpoint under the flow's 10
+ps margin at FF on the routed row's extracted parasitics. The ECO row
+gives SIGNOFF PASS with 1,482 cells added, 729 removed, none moved, 4,778
+nets rerouted against the ECO's own goal of 5,000, no routing or DRC
+marker, setup +11.5 ps, hold +8.1 ps (goal +7.3 ps, the frozen row's),
+equivalence with the patched RTL, and the frozen outline, pins, pin order
+and SRAM placement; the top with the ECO row in its four places gives
+SIGNOFF PASS (setup +13.5 ps, hold +10.2 ps, port skew 51.3 ps, IR
+0.92%). Flat timing with the ECO rows is met in both modes at SS and FF
+(hold +3.7 ps at FF, frozen rows +3.4 ps); scan shift, SLVT and the own
+marker check pass on the ECO netlists; the saturation and tie cases pass
+on the patched RTL and fail on the frozen one. The hand-off (`make
+handoff`) gives the design after the ECO, and `make handoff-check` reads
+its views back with no problem.
 
 Open (none of them fails a check):
 
-- The ECO row's hold margin is thin: +1.6 ps at FF inside the row, in
-  its own sign-off and in flat timing (the frozen row's is +7.3 ps). A
-  hold path there that a different parasitic view or a derate at
-  integration makes worse by 2 ps misses.
-- The marker round's DRT-1231 stops (kept SDFH scan pins whose wires meet
-  the pin off its access points) are avoided by a list of the four nets
-  known to stop the router (`flow/eco/rip_ahead.txt`), not by a general
-  test: another ECO may stop on other pins, and then the round runs again
-  with each such net added (about 10 to 30 minutes a stop).
+- Flat timing finds 332 input pins of the row partitions over the kit's
+  320 ps transition limit at SS (329 on `llr_` nets, worst 1,158 ps at
+  `u_row3/llr_data[92]`, from one INVx4 in the top that feeds `u_row2`
+  and `u_row3`). The partitions' models carry no transition limit on their
+  inputs, so the top's sign-off does not see them. The top needs buffering
+  on those nets (a transition limit on the partition pins in its
+  constraints, then a new top layout); doc/integration.rst has the table.
+- The partitions' Liberty models have scalar setup and hold constraints,
+  so they read the row inputs up to 246.3 ps too well where the top's edges
+  are slow (same pins). Flat timing is met.
+- Twelve budget misses, none a timing miss: nine partition `scan_in` pins
+  and `u_row1/scan_out` use more than the 4 ns shift budget (the top's own
+  `scan_in` ports take 4 ns outside), and `u_row1/scan_in` takes 4.5 ps of
+  hold below the partition's budget of 0 at FF.
+- Six `out_flip_w` flops in the ECO row keep 8.1 to 10.0 ps of hold at FF,
+  under the flow's 10 ps margin: a delay cell there cost 0.16 ps of setup
+  on the row's worst path beside them (trial hold-a).
+- The DRT-1231 query covers the case that stopped the router so far (a
+  kept wire's end on a pin, on a gcell line, with the pin's access points
+  on the other side); a stop of another kind would still fall to the
+  retry loop, 10 to 30 minutes a stop.
 - `N_LANES` 3 is outside the row control's range, so "4 is the fewest
   lanes that meet 1,024 cycles" rests on estimates (run record "Lane count").
 - The outer partition keeps row reliabilities only as erasure-candidate
@@ -207,9 +236,18 @@ the hold stage),
 `scripts/bench.sh` (the testbench alone) and `scripts/fourstate.sh`.
 Vectors are regenerated by `python3 model/make_vectors.py`.
 
-The release run, outside CI, which took 4 hours 37 minutes on this machine of 15 cores (release 1.0):
+The release run, outside CI, which took 4 hours 37 minutes on this machine of 15 cores and 47 GB (release 1.0):
 
     make -j4 signoff
+
+Its heavy steps run through `scripts/memory_slot.py`, which holds the sum
+of their shares under the machine's memory less 5 GB and records each
+step's peak and wall time in `build/memory` (`build/release/memory.txt`).
+Measured peaks: detailed routing 16 GB (`gcd_row`), 9 GB (`gcd_outer`)
+and 17 GB (top); the ECO's marker and hold rounds 15 GB; sign-off 19.7 GB
+(`gcd_row_eco`), 15.9 GB (`gcd_outer`) and 20.8 GB (`garonne_gcd_eco`).
+The largest share is 23 GB, so the run needs a machine of at least 28 GB;
+on 47 GB two top-level sign-off runs never run side by side.
 
 It rebuilds every level through GDS, the late ECO's row and top included,
 and runs the full sign-off of all five (`signoff-full-gcd_row`,
