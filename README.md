@@ -302,23 +302,21 @@ of the level's registers, as the SDC chooses it on the final database. The
 budget tables are read from the SDC that the timer wrote, and the reader
 stops at any command or option that it does not know.
 
-The release run wrote the views of the design after the ECO; its
-Liberty, LEF, netlists and budget tables are the same files as those
-written before it at commit `e091ca0` from the build that holds trial
-eco-o's signed-off databases
-(`HANDOFF_WORK` pointed at it, the top's ECO abstract made there with the
-commands of `make garonne_gcd_eco-abstract`): 550 of the ECO row's 551
+The views of release 1.1 were written by `make handoff` from trial
+hold-b's build (commit `5a7946d`): the ECO row after the hold stage, the
+outer partition and the top with the ECO row. 550 of the ECO row's 551
 ports, 248 of the outer partition's 249 and 187 of the top's 189 have
-budgets (the clock ports, `clk` and at the top also `rr_clk`, have none), and
-the top's timing models differ by corner as they should (its first
-clock-to-output arc reads 722 ps at SS, 534 ps at TT and 429 ps at FF at
-the smallest load). Before that, both frozen partitions' views had been
-written from a clean build of their final databases. The port budgets read
+budgets (the clock ports, `clk` and at the top also `rr_clk`, have none),
 823 ps in func and 4 ns in shift at every port but the clock, as the
 partitions' SDC sets them, and the pin order of each agrees with its final
 LEF (551 pins of `gcd_row` and 249 of `gcd_outer`, all on M4 on the east
-edge). The top's views were written from its seventh layout, the signed-off
-one (`make handoff-garonne_gcd`): 189 signal and clock ports in each
-budget table and in the pin order, with 590 ps outside the block at the
-`hs_` ports, as the top's SDC sets them. They were not read
-back by another tool.
+edge; 189 ports at the top, with 590 ps outside the block at the `hs_`
+ports). The top's timing models differ by corner.
+
+`make handoff-check` reads them back as an integrator would (sta, one
+session per mode and corner, the top's netlist linked against the
+partitions' Liberty, the top's SPEF and the hand-off SDC) and compares
+every partition pin with flat timing; `make budget-use` compares every
+partition port's budget with what the top uses. Their tables, and what
+they found (model optimism at the row inputs, 12 budget misses, slow edges
+into the rows), are in `doc/integration.rst`.
