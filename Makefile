@@ -525,10 +525,11 @@ endif
 # written after this run's start counts.
 # The builds and sign-off runs of every level are one make call, so that
 # the ECO runs beside the top under this make's -j (make -j4 signoff: the
-# partitions side by side, then the ECO beside the top). The checks then run
-# in three lanes side by side, each item on its own; only the second lane
-# calls make on flow stages (none is left to build after the first item,
-# unless it failed).
+# partitions side by side, then the ECO beside the top); it also writes the
+# corrected SEQ Liberty and the top's ECO abstract, which the lanes read.
+# The checks then run in four lanes side by side, each item on its own: the
+# two lanes that call make find nothing left to build, unless the first
+# item failed.
 RELEASE := build/release
 RELEASE_MAKE = $(MAKE) -k --no-print-directory
 RELEASE_LEVELS := gcd_row gcd_outer garonne_gcd gcd_row_eco garonne_gcd_eco
@@ -547,8 +548,8 @@ RELEASE_LAYOUT = $(call release_item,eco-markers,$(RELEASE_MAKE) eco-markers); \
   $(call release_item,clock-tree-eco,$(RELEASE_MAKE) clock-tree-eco); \
   $(foreach level,$(LEVELS),$(call release_item,slvt-$(level),python3 scripts/check_slvt.py $(level));) \
   $(call release_item,slvt-gcd_row_eco,python3 scripts/check_slvt.py gcd_row --netlist $(ECO_RESULTS)/6_final.v); \
-  $(foreach level,$(LEVELS),$(call release_item,floorplan-$(level),python3 scripts/check_floorplan.py $(level));) \
-  $(call release_item,handoff,$(RELEASE_MAKE) handoff); \
+  $(foreach level,$(LEVELS),$(call release_item,floorplan-$(level),python3 scripts/check_floorplan.py $(level));)
+RELEASE_HANDOFF = $(call release_item,handoff,$(RELEASE_MAKE) handoff); \
   $(call release_item,handoff-check,$(RELEASE_MAKE) handoff-check); \
   $(call release_item,budget-use,$(RELEASE_MAKE) budget-use)
 RELEASE_BENCH = $(call release_item,fourstate,scripts/fourstate.sh); \
@@ -567,8 +568,8 @@ signoff:
 	mkdir -p $(RELEASE)
 	touch $(RELEASE)/start
 	$(call release_item,build-signoff,$(RELEASE_MAKE) SIGNOFF_FLAGS=--release \
-	  signoff-full-garonne_gcd signoff-full-garonne_gcd_eco)
-	( $(RELEASE_SCAN) ) & ( $(RELEASE_LAYOUT) ) & ( $(RELEASE_BENCH) ) & wait
+	  signoff-full-garonne_gcd signoff-full-garonne_gcd_eco seq-liberty garonne_gcd_eco-abstract)
+	( $(RELEASE_SCAN) ) & ( $(RELEASE_LAYOUT) ) & ( $(RELEASE_HANDOFF) ) & ( $(RELEASE_BENCH) ) & wait
 	-grep -H '^peak\|^wall\|^waited' $(MEMORY)/*.txt > $(RELEASE)/memory.txt
 	python3 scripts/release_summary.py $(RELEASE) $(RELEASE_ITEMS:%=--item %) \
 	  $(RELEASE_LEVELS:%=--signoff $(SIGNOFF_FULL)/%) --flat flat-timing=$(FLAT) --flat flat-timing-eco=$(FLAT_ECO)

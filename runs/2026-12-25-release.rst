@@ -176,7 +176,24 @@ passed there on its own.)
 The fix is in release 1.1: routing, the ECO's routing rounds and every
 sign-off run go through ``scripts/memory_slot.py``, which holds them
 together under the machine's memory less 5 GB, each with a share set from
-its measured peak (run record "Release 1.1").
+its measured peak. The peaks, summed over each step's process tree:
+
+=====================================  =======  =========================================
+step                                   peak     measured in
+=====================================  =======  =========================================
+``gcd_row`` detailed routing           16.3 GB  release 1.1's first release run
+``gcd_outer`` detailed routing         9.6 GB   same
+top detailed routing                   16.9 GB  same
+ECO first round                        15.9 GB  same
+ECO hold stage's routing round         15.0 GB  working build, trial hold-b
+``gcd_row`` sign-off                   16.7 GB  release 1.1's first release run
+``gcd_outer`` sign-off                 16.1 GB  same
+``gcd_row_eco`` sign-off               19.7 GB  working build, trial hold-b
+``garonne_gcd_eco`` sign-off           20.8 GB  same
+=====================================  =======  =========================================
+
+Two top-level sign-off runs (23 GB each in the shares) can no longer run
+side by side on this machine.
 
 What was not run
 ----------------

@@ -1,5 +1,5 @@
-Late ECO: hold at FF in the row partition (trial hold-b)
-=======================================================
+Late ECO: hold at FF in the row partition
+=========================================
 
 The late ECO's row signed off at +1.6 ps of hold at FF, against +7.3 ps in
 the frozen row. The worst path was a scan link in the list selector,
@@ -128,13 +128,23 @@ query reads the pin access classes through ctypes, since the Python
 binding gives them only as a pointer, and it stops if any pointer or
 preferred access point does not check out.
 
+In the first release run of release 1.1 (commit ``d5d785a``, a fresh
+clone with an empty build folder, started at 03:03 UTC), the route stage
+with the query found the same four nets in the marker round's input::
+
+   stray_access: 4 of 47527 kept nets can stop the router: 167092 contacts with a pin, 4 off their class's access points, 4 with none in a gcell around them (167753 preferred access points checked)
+
+The router's count went 2194, 595, 546, 3, 0 with no stop, and the
+round's database is byte for byte the one of release 1.0, which is the
+start of trials hold-a and hold-b. That run was stopped with the session
+before its hold stage ended (run record "Release 1.0: the release run
+from a clean checkout" has the memory it measured until then).
+
 What was not run
 ----------------
 
-- The route stage with the query in place of the list did not run again.
-  On the release run's first round it would route the same 187 nets, and
-  the marker round sorts its list, so the same database is expected; the
-  next release run will show it. The working build's route stage stamp
-  was renewed by hand for that reason.
+- The working build's route stage was not run again with the query; its
+  stamp was renewed by hand, and the release run above then gave the same
+  database.
 - The follow-up router run that should stop in its third pass on
   ``net4036`` was not made.

@@ -88,10 +88,13 @@ row SIGNOFF PASS with hold +8.1 ps at FF, 4,778 nets rerouted, the top
 with it SIGNOFF PASS), the query that replaces the list of nets known to
 stop the router, memory shares for the release run, `make handoff-check`
 and `make budget-use`, and flat timing that clocks every register in
-shift. Its release run (`make -j4 signoff` at commit `d5d785a` in a fresh
-clone with an empty build folder) started at 03:03 UTC on 2026-12-26;
-until its summary lands here, the figures above for the ECO row come from
-trial hold-b. `signoff/pending` has no row.
+shift. Release 1.1 is not made: its first release run (`make -j4
+signoff` at commit `d5d785a` in a fresh clone with an empty build folder,
+from 03:03 UTC on 2026-12-26) was stopped with the session during the
+hold stage. Until then it gave SIGNOFF PASS with `--release` at `gcd_row`
+and `gcd_outer`, and its ECO route stage, with the query in place of the
+list, gave release 1.0's database byte for byte. The figures above for
+the ECO row come from trial hold-b. `signoff/pending` has no row.
 
 Closed: the specification, interface and design review table; the
 reference model and its vectors; the RTL at full size with all 16 SRAM
@@ -253,11 +256,11 @@ It rebuilds every level through GDS, the late ECO's row and top included,
 and runs the full sign-off of all five (`signoff-full-gcd_row`,
 `-gcd_outer`, `-garonne_gcd`, `-gcd_row_eco`, `-garonne_gcd_eco`) with
 `signoff run --release`, in one make call under its `-j`, so that the two
-partitions build side by side and the ECO beside the top. Then three lanes
+partitions build side by side and the ECO beside the top. Then four lanes
 run side by side: scan shift at every level and on the ECO netlists; the
 own marker check of the ECO (`eco-markers`), flat timing of the frozen and
-the ECO hierarchy, the clock tree reports, the SLVT and floorplan checks
-and the hand-off views; the four-state run, the label loop check, every
+the ECO hierarchy, the clock tree reports, the SLVT and floorplan checks;
+the hand-off views, `handoff-check` and `budget-use`; the four-state run, the label loop check, every
 bench run on the ECO's RTL (`eco-bench`) and the ECO cases against the
 frozen RTL (`eco-cases-frozen`). A failing item does not stop the others. Each item's log and exit
 status go to `build/release/`, and the run ends with a table of every
