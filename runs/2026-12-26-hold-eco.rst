@@ -136,8 +136,10 @@ with the query found the same four nets in the marker round's input::
 
 The router's count went 2194, 595, 546, 3, 0 with no stop, and the
 round's database is byte for byte the one of release 1.0, which is the
-start of trials hold-a and hold-b. That run was stopped with the session
-before its hold stage ended (run record "Release 1.0: the release run
+start of trials hold-a and hold-b. Its hold step then wrote the same log
+as trial hold-b, line for line (73 endpoints, 67 delay cells, six kept).
+That run was stopped with the session during the hold stage's routing
+round (run record "Release 1.0: the release run
 from a clean checkout" has the memory it measured until then).
 
 What was not run

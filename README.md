@@ -92,8 +92,9 @@ shift. Release 1.1 is not made: its first release run (`make -j4
 signoff` at commit `d5d785a` in a fresh clone with an empty build folder,
 from 03:03 UTC on 2026-12-26) was stopped with the session during the
 hold stage. Until then it gave SIGNOFF PASS with `--release` at `gcd_row`
-and `gcd_outer`, and its ECO route stage, with the query in place of the
-list, gave release 1.0's database byte for byte. The figures above for
+and `gcd_outer`, its ECO route stage, with the query in place of the
+list, gave release 1.0's database byte for byte, and its hold step wrote
+the same log as trial hold-b. The figures above for
 the ECO row come from trial hold-b. `signoff/pending` has no row.
 
 Closed: the specification, interface and design review table; the
