@@ -74,7 +74,9 @@ hold-b; the top with that row in its four places; ``gcd_outer``, fourth
 layout; all SIGNOFF PASS), the top's frozen run of release 1.0, and flat
 timing of the whole hierarchy on those runs (``runs/flat/hold-b``, and
 ``make flat-timing`` on the frozen runs), all from commit ``5a7946d``'s
-scripts. The top's own figures are the same with the frozen and with the
+scripts. Release 1.1's release run (commit ``58eeba6``) gave the same
+sign-off figures, and its flat timing, hand-off check and budget tables
+are the same files as these, byte for byte. The top's own figures are the same with the frozen and with the
 ECO rows. Paths into and out of the SRAM macros are timed on the macros'
 abstract views, some of them typical only, so those figures are
 estimates.
@@ -216,11 +218,14 @@ Open items that matter to integration:
   the ECO row (its list selector saturates the candidate metric at 255 and
   keeps test pattern 0 ahead on equal metrics, as the interface
   description says), the outer partition, and the top with the ECO row in
-  its four places. Release 1.1's clean release run is named in the README.
+  its four places, as release 1.1 (README, section "Status").
 - The top's nets into the row partitions leave 332 input pins over the
   320 ps transition limit in flat timing (above); the top needs buffering
   on those nets or a transition limit on the partition inputs in its
-  constraints.
+  constraints. A trial top with the kit's 320 ps as a limit on every pin
+  of its level left none over at global route; it is not routed or signed
+  off (run record "Top: a transition limit on the partitions' input
+  pins").
 - The partition models are optimistic by up to 246 ps of setup at the row
   inputs (above). Chip-level timing should use flat timing for the row
   inputs, or derate them.

@@ -1,4 +1,4 @@
-Top: a transition limit on the partitions' input pins (trial top-slew, to global route)
+Top: a transition limit on the partitions' input pins (trial slew-a, to global route)
 =======================================================================================
 
 This record covers one trial of the top level, run to global route only,
@@ -48,7 +48,7 @@ estimated from the global route (``scripts/pin_slew.tcl``, run on both
 databases):
 
 ==========================================  ====================  =================
-figure                                      released top (grt)    trial top-slew
+figure                                      released top (grt)    trial slew-a
 ==========================================  ====================  =================
 partition input pins over 320 ps            277 (u_row2 107,      0
                                             u_row3 170)

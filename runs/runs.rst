@@ -65,7 +65,7 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold   
 2026-12-25 eco-o    gcd_row      eco       --          +11.5    0        +1.6   --        0       --      13,624
 2026-12-26 hold-a   gcd_row      eco       --          +11.4    0        +9.2   --        --      --      13,624
 2026-12-26 hold-b   gcd_row      eco       --          +11.5    0        +8.1   --        0       --      13,624
-2026-12-26 top-slew garonne_gcd  grt       --          --       --       --     0         --      top     92,293
+2026-12-26 slew-a   garonne_gcd  grt       --          --       --       --     0         --      top     92,293
 ==================  ===========  ========  ==========  =======  =======  =====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -147,8 +147,12 @@ Records
 - ``2026-12-26-hold-eco.rst``: the hold stage on the routed ECO row
   (trials hold-a and hold-b; hold at FF from +1.6 to +8.1 ps), and the
   query that finds the kept nets that would stop the router on DRT-1231.
+- ``2026-12-26-release-1.1.rst``: the release run of release 1.1 from a
+  clean checkout (``make -j4 signoff`` at commit ``58eeba6``): SIGNOFF
+  PASS with ``--release`` at all five configurations, the ECO row the same
+  database as trial hold-b's, the heavy steps within the machine's memory.
 - ``2026-12-26-top-slew.rst``: the top with a transition limit on the
-  partitions' input pins, to global route (trial top-slew): no partition
+  partitions' input pins, to global route (trial slew-a): no partition
   input pin over 320 ps there, against 277.
 
 Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
@@ -201,7 +205,7 @@ hold are the flow's after the stage's fill and timing step; hold-b's DRC
 figure is sign-off's routing check, and hold-a was not signed off (its
 marker check left no standing marker).
 
-Run top-slew is the top with a transition limit on every pin of its
+Run slew-a is the top with a transition limit on every pin of its
 level, the partitions' model pins included, to global route only, at 4
 threads (run record "Top: a transition limit on the partitions' input
 pins"). The flow's slack after repair at global route was +9.6 ps (the

@@ -18,29 +18,25 @@ the south edge, pins of the partition on the east edge, square at 56%
 
 ## Targets and results
 
-Release 1.0 is made and signed off: its release run (run record
-"Release 1.0: the release run from a clean checkout"), `make -j4 signoff`
-at commit `e091ca0` in a fresh clone with an empty build folder, gave
+Release 1.1 is made and signed off: its release run (run record
+"Release 1.1: the release run from a clean checkout"), `make -j4 signoff`
+at commit `58eeba6` in a fresh clone with an empty build folder, gave
 SIGNOFF PASS with `signoff run --release` on all five configurations and
-passed every own check. Release 1.1 adds a hold stage to the late ECO,
-and its figures for the ECO row and the top with it come from trial
-hold-b (run record "Late ECO: hold at FF in the row partition"): the
-sign-off runs of `gcd_row_eco` and `garonne_gcd_eco` with `--record` on a
-build at commit `5a7946d`, whose ECO row is release 1.0's routed ECO row
-through the new stage. The other figures are release 1.0's, whose
-databases release 1.1 does not change. Release 1.1's own release run is
-named under Status. Slack is sign-off's with OCV and uncertainty.
+passed every own check (`RELEASE PASS: 0 of 30 items failed`). The figures below come from that run unless a row names
+another source. What changed from release 1.0 (commit `d4502ea`, its
+release run at `e091ca0`) is in `doc/release_notes.rst`. Slack is
+sign-off's with OCV and uncertainty.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | at most 1,024 cycles a codeword | 920 cycles | bench run `test=workload` (`FIGURE codeword_cycles`) |
-| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +12.0 ps (ECO row +11.5 ps), gcd_outer +55.4 ps, top +13.5 ps (also with the ECO rows) | release 1.0's sign-off (`--release`); ECO row and top with it: trial hold-b's sign-off |
+| core clock | 1.176 ns at SS, 5% OCV, 35 ps setup uncertainty | gcd_row +12.0 ps (ECO row +11.5 ps), gcd_outer +55.4 ps, top +13.5 ps (also with the ECO rows) | release 1.1 run's sign-off (`--release`) |
 | hold | met at every corner | gcd_row +7.3 ps (ECO row +8.1 ps, +1.6 ps before the hold stage), gcd_outer +8.3 ps, top +10.2 ps (also with the ECO rows), all at FF | same runs |
 | clock slew | 60 ps at TT | gcd_row 25.1 ps (ECO row 25.1 ps), gcd_outer 30.3 ps, top 29.5 ps | same runs |
 | port-register skew | 5% of the period or 30 ps | partitions met; top 51.3 ps at SS (also with the ECO rows), 49.7 ps at TT, 47.7 ps at FF, none of 175 port registers over | same runs |
 | slew, capacitance | Liberty and SDC limits | no pin over at any level | same runs |
 | label loop | at most 5 cycles each way | 2 cycles forward, 2 back | bench monitor (`FIGURE label_forward_cycles`, `reliability_return_cycles`), `scripts/check_label_loop.py` |
-| gcd_row size | 44,000 cells in its limits (first estimate 22,000) | 41,977 cells synthesized, 47,133 placed; after the ECO 41,913 synthesized (patched RTL), 47,791 placed (1,482 cells added, 67 of them the hold stage's delay cells) | third layouts: flow synthesis of the frozen RTL as sign-off counts it, and the final netlist (run f); ECO row: release run's sign-off |
+| gcd_row size | 44,000 cells in its limits (first estimate 22,000) | 41,977 cells synthesized, 47,133 placed; after the ECO 41,913 synthesized (patched RTL), 47,791 placed (1,482 cells added, 67 of them the hold stage's delay cells) | third layouts: flow synthesis of the frozen RTL as sign-off counts it, and the final netlist (run f); ECO row: release 1.1 run's sign-off |
 | gcd_outer size | 38,000 cells in its limits (first estimate 19,000) | 23,946 synthesized, 26,103 placed | the same, run c |
 | top's own logic | 22,000 cells in its limits (first estimate 11,000) | 9,716 synthesized, 14,355 placed | top full sign-off run (seventh layout) |
 | whole design | about 118,000 placed cells (first estimate) | 201,579 synthesized, 229,174 placed | the rows above, the row partition four times (third layouts) |
@@ -55,10 +51,10 @@ named under Status. Slack is sign-off's with OCV and uncertainty.
 | coverage | 90% of lines and branches | every level passes sign-off's coverage check | `signoff run` at each level, in CI |
 | mutants | sign-off's bars | pass at every level, the ECO row included | release run's sign-off |
 | scan | every flop on a chain, chains shift | every level's final netlist shifts, and so do the ECO row's and the top's with it (31,418 flops on chains) | `scripts/scan_shift.py`, release run |
-| flat timing | as each level | met in both modes at SS and FF, every register clocked in both: func setup +12.0 ps and hold +20.0 ps at SS, hold +3.4 ps at FF; with the ECO rows func setup +11.5 ps, hold +20.0 ps at SS and +3.7 ps at FF; shift setup +631.4 ps and hold +20.0 ps at SS, +881.0 ps and +3.7 ps at FF (+3.4 ps with the frozen rows) | `make flat-timing` and `flat-timing-eco` at commit `5a7946d` on trial hold-b's and release 1.0's sign-off runs (`runs/flat/hold-b`) |
-| hand-off views | read back as an integrator reads them | 2,403 partition pins timed through the models and flat in each mode and corner, no missing view, unlinked instance, unread line or unconstrained pin; models up to 246.3 ps optimistic (setup, `u_row3/llr_data[92]`) | `make handoff-check`, same build |
-| budgets against use | every partition port within its budget | 12 misses: nine `scan_in` and one `scan_out` in shift by 4.8 to 117.5 ps, `u_row1/scan_in` hold 4.5 ps (func) and 4.4 ps (shift) at FF; flat timing met on all | `make budget-use`, same build |
-| flat slew | Liberty limits (320 ps) | 332 row input pins over at SS (worst 1,158 ps at `u_row3/llr_data[92]`), none over capacitance | `make handoff-check`, same build; open |
+| flat timing | as each level | met in both modes at SS and FF, every register clocked in both: func setup +12.0 ps and hold +20.0 ps at SS, hold +3.4 ps at FF; with the ECO rows func setup +11.5 ps, hold +20.0 ps at SS and +3.7 ps at FF; shift setup +631.4 ps and hold +20.0 ps at SS, +881.0 ps and +3.7 ps at FF (+3.4 ps with the frozen rows) | `make flat-timing` and `flat-timing-eco` in the release 1.1 run (`runs/flat/release-1.1`; its ECO reports are the same files as `runs/flat/hold-b`) |
+| hand-off views | read back as an integrator reads them | 2,403 partition pins timed through the models and flat in each mode and corner, no missing view, unlinked instance, unread line or unconstrained pin; models up to 246.3 ps optimistic (setup, `u_row3/llr_data[92]`) | `make handoff-check` in the release 1.1 run |
+| budgets against use | every partition port within its budget | 12 misses: nine `scan_in` and one `scan_out` in shift by 4.8 to 117.5 ps, `u_row1/scan_in` hold 4.5 ps (func) and 4.4 ps (shift) at FF; flat timing met on all | `make budget-use` in the release 1.1 run |
+| flat slew | Liberty limits (320 ps) | 332 row input pins over at SS (worst 1,158 ps at `u_row3/llr_data[92]`), none over capacitance | `make handoff-check` in the release 1.1 run; open |
 
 The design is about twice its first estimate of 118,000 placed cells. The
 lanes are larger than planned (5,652 cells alone against 3,500), the flow
@@ -73,29 +69,22 @@ accepts (run record "Lane count: the workload at three lanes").
 
 ## Status
 
-Release 1.0 is made and signed off: the release run at commit `e091ca0`
-(run record "Release 1.0: the release run from a clean checkout", summary
-in `runs/release/summary.txt`) rebuilt every level and the late ECO from
-committed files in an empty build folder, gave SIGNOFF PASS with `signoff
-run --release` on `gcd_row`, `gcd_outer`, `garonne_gcd`, `gcd_row_eco`
-and `garonne_gcd_eco`, and passed all 28 of its items. A second clean run
-of the same command at `d4502ea` failed one item when the kernel stopped
-the frozen top's routing check for memory; release 1.1 holds the heavy
-steps to the machine's memory.
-
-Release 1.1 is in progress. Landed: the hold stage of the late ECO (ECO
-row SIGNOFF PASS with hold +8.1 ps at FF, 4,778 nets rerouted, the top
-with it SIGNOFF PASS), the query that replaces the list of nets known to
-stop the router, memory shares for the release run, `make handoff-check`
-and `make budget-use`, and flat timing that clocks every register in
-shift. Release 1.1 is not made: its first release run (`make -j4
-signoff` at commit `d5d785a` in a fresh clone with an empty build folder,
-from 03:03 UTC on 2026-12-26) was stopped with the session during the
-hold stage. Until then it gave SIGNOFF PASS with `--release` at `gcd_row`
-and `gcd_outer`, its ECO route stage, with the query in place of the
-list, gave release 1.0's database byte for byte, and its hold step wrote
-the same log as trial hold-b. The figures above for
-the ECO row come from trial hold-b. `signoff/pending` has no row.
+Release 1.1 is made and signed off: the release run at commit `58eeba6`
+(run record "Release 1.1: the release run from a clean checkout", summary
+in `runs/release/1.1/summary.txt`, release note in
+`doc/release_notes.rst`) rebuilt every level, the late ECO and its hold
+stage from committed files in an empty build folder, gave SIGNOFF PASS
+with `signoff run --release` on `gcd_row`, `gcd_outer`, `garonne_gcd`,
+`gcd_row_eco` and `garonne_gcd_eco`, and passed all 30 of its items. It ran from 06:43 to
+12:27 UTC on 2026-12-26 (5 hours 43 minutes) with its heavy steps held to the
+machine's memory (largest peak 21.3 GB, the frozen top's sign-off). Its
+ECO row is the same database, byte for byte, as trial hold-b's, and its
+partitions are release 1.0's. Release 1.0 (commit `d4502ea`, release run
+at `e091ca0`, run record "Release 1.0: the release run from a clean
+checkout") stays buildable from its commit; a second clean run of it at
+`d4502ea` failed one item when the kernel stopped the frozen top's
+routing check for memory, which release 1.1's memory shares prevent.
+`signoff/pending` has no row.
 
 Closed: the specification, interface and design review table; the
 reference model and its vectors; the RTL at full size with all 16 SRAM
@@ -139,9 +128,13 @@ Open (none of them fails a check):
   320 ps transition limit at SS (329 on `llr_` nets, worst 1,158 ps at
   `u_row3/llr_data[92]`, from one INVx4 in the top that feeds `u_row2`
   and `u_row3`). The partitions' models carry no transition limit on their
-  inputs, so the top's sign-off does not see them. The top needs buffering
-  on those nets (a transition limit on the partition pins in its
-  constraints, then a new top layout); doc/integration.rst has the table.
+  inputs, so the top's sign-off does not see them. The cause is the top's
+  long nets (the worst 66 fF and 10.9 kOhm of wire from one INVx4). Trial
+  slew-a (run record "Top: a transition limit on the partitions' input
+  pins") set the kit's 320 ps as a limit on every pin of the top and left
+  no partition pin over it at global route (277 in the released top's
+  database there); it is not routed or signed off, and it needs a new top
+  layout and release. doc/integration.rst has the table.
 - The partitions' Liberty models have scalar setup and hold constraints,
   so they read the row inputs up to 246.3 ps too well where the top's edges
   are slow (same pins). Flat timing is met.
@@ -175,7 +168,7 @@ Open (none of them fails a check):
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts of each level |
 | `signoff/` | sign-off configuration of each level, the specification's limits, and the pending list |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `runs/` | run table, run records and layout pictures |
 | `scripts/` | the project's own checks and helper scripts |
 
@@ -240,18 +233,21 @@ the hold stage),
 `scripts/bench.sh` (the testbench alone) and `scripts/fourstate.sh`.
 Vectors are regenerated by `python3 model/make_vectors.py`.
 
-The release run, outside CI, which took 4 hours 37 minutes on this machine of 15 cores and 47 GB (release 1.0):
+The release run, outside CI, which took 5 hours 43 minutes on this machine of 15 cores and 47 GB (release 1.1; release 1.0's, without the hold stage, 4 hours 37 minutes):
 
     make -j4 signoff
 
 Its heavy steps run through `scripts/memory_slot.py`, which holds the sum
 of their shares under the machine's memory less 5 GB and records each
 step's peak and wall time in `build/memory` (`build/release/memory.txt`).
-Measured peaks: detailed routing 16 GB (`gcd_row`), 9 GB (`gcd_outer`)
-and 17 GB (top); the ECO's marker and hold rounds 15 GB; sign-off 19.7 GB
-(`gcd_row_eco`), 15.9 GB (`gcd_outer`) and 20.8 GB (`garonne_gcd_eco`).
+Peaks in release 1.1's run: detailed routing 16.2 GB (`gcd_row`), 9.5 GB
+(`gcd_outer`) and 16.8 GB (top); the ECO's rounds and hold stage 15.0 to
+15.9 GB; sign-off 16.7 GB (`gcd_row`), 17.4 GB (`gcd_outer`), 21.3 GB
+(`garonne_gcd`), 19.3 GB (`gcd_row_eco`) and 20.7 GB (`garonne_gcd_eco`).
 The largest share is 23 GB, so the run needs a machine of at least 28 GB;
-on 47 GB two top-level sign-off runs never run side by side.
+on 47 GB two top-level sign-off runs never run side by side. Waiting for
+its share, the ECO row's sign-off stood 19 minutes behind the frozen
+top's, on the run's longest chain.
 
 It rebuilds every level through GDS, the late ECO's row and top included,
 and runs the full sign-off of all five (`signoff-full-gcd_row`,
@@ -306,9 +302,11 @@ of the level's registers, as the SDC chooses it on the final database. The
 budget tables are read from the SDC that the timer wrote, and the reader
 stops at any command or option that it does not know.
 
-The views of release 1.1 were written by `make handoff` from trial
-hold-b's build (commit `5a7946d`): the ECO row after the hold stage, the
-outer partition and the top with the ECO row. 550 of the ECO row's 551
+The views of release 1.1 were written by `make handoff` in its release
+run (commit `58eeba6`): the ECO row after the hold stage, the outer
+partition and the top with the ECO row. The counts below were taken on
+the same views from trial hold-b's build (commit `5a7946d`); the release
+run's hand-off check wrote the same tables, file for file. 550 of the ECO row's 551
 ports, 248 of the outer partition's 249 and 187 of the top's 189 have
 budgets (the clock ports, `clk` and at the top also `rr_clk`, have none),
 823 ps in func and 4 ns in shift at every port but the clock, as the
