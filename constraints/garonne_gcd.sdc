@@ -41,9 +41,13 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM views are typical only, so they take 10%
+# The SRAM views are typical only, so they take 10%: on their delays, and
+# on their setup and hold checks, which grow at both ends (a hold check
+# takes the early derate)
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
