@@ -46,12 +46,14 @@ engine waits for a codeword's first word, a word with ``nd_sof`` low is
 accepted and dropped, and the ``FRAME_ERRORS`` register counts it. Within a
 codeword ``nd_sof`` is ignored.
 
-``nd_ready`` is low while ``rst_n`` is low and at the first four rising
-edges of ``clk`` after ``rst_n`` rises, and at the first word of read 3
-until a slot is free. All ports are quiet (``nd_ready``, ``hs_valid`` and
+``nd_ready`` is low at the rising edges of ``clk`` from the fourth after
+``rst_n`` falls to the fourth after it rises, and at the first word of read
+3 until a slot is free. It is high at every other time. A word accepted at
+the first three edges after ``rst_n`` falls belongs to a codeword in flight
+and is dropped with it. All ports are quiet (``nd_ready``, ``hs_valid`` and
 ``rr_dout_valid`` low) from the fourth rising edge of their clock after
-their reset falls. It may also drop
-for other internal reasons, and the host must not rely on it staying high.
+their reset falls. The host may lower ``nd_valid``, or change ``nd_data``
+and ``nd_sof``, while its word is not accepted.
 
 Egress
 ~~~~~~
@@ -80,7 +82,9 @@ decreased by one, and forwards a response (byte 0 bit 7 set) unchanged. A
 node that receives hop count 0 serves the request and sends a response in
 its place. Response byte 0 is ``0x80``, or ``0xC0`` when the access failed;
 byte 1 is the request's; bytes 2 and 3 are the register value after the
-access (read data for a read, the new value for a write).
+access (read data for a read, the new value for a write). For a failed
+access, bytes 2 and 3 are the register's value for a write to a read-only
+register, and 0 otherwise.
 
 An access fails when the address is not mapped, when a write hits a
 read-only register, or when the core is in reset. A failed write changes
@@ -88,15 +92,19 @@ nothing. The ring master keeps one frame in flight on the whole ring and
 sends the next only after the response has returned. Bytes are counted from
 the last ring reset, so a frame always starts on a fourth byte.
 
+A node forwards each byte three ``rr_clk`` cycles after it arrives, and
+sends the last byte of its own response within 11 cycles of the request's
+last byte, with both clocks at their rated frequencies.
+
 Registers
 ~~~~~~~~~
 
 All registers are 16 bits and live in the core (``clk``) domain. ``rst_n``
 restores their reset values.
 
-=======  ============  ====  ======  ==============================================
+=======  ============  ====  ======  ============================================================
 address  name          type  reset   content
-=======  ============  ====  ======  ==============================================
+=======  ============  ====  ======  ============================================================
 0x00     ID            RO    0x4744  block identifier
 0x02     LLR_LO        RW    0x084B  LLR entries 0 to 3, entry k at bits 3k+2:3k
 0x03     LLR_HI        RW    0x0F68  LLR entries 4 to 7, entry k at bits 3(k-4)+2:3(k-4)
@@ -105,9 +113,9 @@ address  name          type  reset   content
 0x06     THRESH12      RW    0x0202  thr[1] bits 7:0, thr[2] bits 15:8
 0x07     THRESH3       RW    0x0002  thr[3] bits 7:0
 0x08     CW_COUNT      RO    0       codewords delivered, modulo 2^16
-0x09     FAIL_COUNT    RO    0       codewords delivered with status bit 11 set
-0x0A     FRAME_ERRORS  RO    0       ingress words dropped while waiting for nd_sof
-=======  ============  ====  ======  ==============================================
+0x09     FAIL_COUNT    RO    0       codewords delivered with status bit 11 set, modulo 2^16
+0x0A     FRAME_ERRORS  RO    0       ingress words dropped while waiting for nd_sof, modulo 2^16
+=======  ============  ====  ======  ============================================================
 
 Unused bits read 0 and ignore writes. The reset LLR table maps index 0
 (all reads 0) to a strong 0 and index 7 to a strong 1.
@@ -117,8 +125,10 @@ Which codeword a write affects
 
 LLR table, weights and thresholds are sampled when a codeword's first word
 is accepted. A write whose response has left the node before the host offers
-that word affects the codeword. A write that is acknowledged later affects
-only later codewords. The counters count at the last word's transfer.
+that word affects the codeword. A write whose last request byte reaches the
+node after that word is accepted affects only later codewords. For a write
+between the two, the codeword uses either the old or the new value of the
+register, never a mix. The counters count at the last word's transfer.
 
 Resets
 ------
@@ -142,7 +152,9 @@ rr_rst_n    8 ``rr_clk`` cycles      the ring node drops any frame in progress a
 needs to see the core's reset. While ``rst_n`` is low, both clocks run.
 
 After ``rst_n`` rises, the first ingress word can be accepted at the fifth
-rising edge of ``clk``, and that word must carry ``nd_sof``. After ``rr_rst_n`` rises,
+rising edge of ``clk``, and that word must carry ``nd_sof``. A ring access
+whose first byte arrives after ``rst_n`` rises is served. Ring bytes that
+arrive while ``rr_rst_n`` is low are dropped. After ``rr_rst_n`` rises,
 the first ring byte may arrive in the next ``rr_clk`` cycle and is byte 0 of
 a frame. A ring access that is under way in the core when ``rr_rst_n`` falls
 completes in the core, and its response is lost.

@@ -212,8 +212,9 @@ The failure bit is also set on erasure overflow, as described above.
 
 The RTL finds the codeword with an inversionless Berlekamp-Massey key
 equation, a Chien search and Forney's formula. It declares failure when the
-errata locator's degree exceeds ``(n - k + f) / 2`` or its count of distinct
-roots among positions 0 to 127 differs from its degree.
+errata locator's length ``L`` (the key equation's register length) exceeds
+``(n - k + f) / 2`` or its count of distinct roots among positions 0 to 127
+differs from ``L``.
 
 Choices
 ~~~~~~~
@@ -242,7 +243,7 @@ carries the status. Every other word has ``hs_status = 0``.
 ===========  ===============================================================
 bits         status on the last word
 ===========  ===============================================================
-7:0          rows with choice neither (0 to 128)
+7:0          rows whose level-3 choice is neither (0 to 128)
 8            level-1 RS decoding failed
 9            level-2 RS decoding failed
 10           level-3 RS decoding failed
@@ -256,10 +257,8 @@ Configuration
 Ring writes land in shadow registers in the core. The LLR table, the weights
 and the thresholds are sampled together when a codeword's first word
 (``nd_sof``) is accepted, and that codeword uses the sample for all its
-reads and levels. A write whose ring response has left the node before the
-host offers the first word of a codeword therefore affects that codeword and
-all later ones. A write acknowledged after the first word is accepted
-affects the next codeword on.
+reads and levels. Which codeword a write affects is given in the interface
+description, section "Which codeword a write affects".
 
 Operation
 ---------
@@ -305,6 +304,12 @@ go on while codeword n decodes. With four lanes (``N_LANES = 4``) a row takes
 four cycles in the lanes, and the sustained interval between codewords is at
 most 1,024 cycles, which the testbench measures as
 ``FIGURE codeword_cycles``.
+
+Latency is not specified beyond the interval. Typically, a codeword that
+finds the engine idle, with a word offered in every cycle and egress open,
+leaves its last word 1,993 cycles after its first word is accepted, and one
+in a stream at the sustained interval 2,502 cycles after (run record
+"Ports: codeword latency and ring response time on the bench").
 
 ``N_LANES`` must be at least 4. The least reliable position finder takes
 four cycles a row, and the row control issues all 16 test patterns of a row
