@@ -69,6 +69,14 @@ accepts (run record "Lane count: the workload at three lanes").
 
 ## Status
 
+Since release 1.1, every level's SDC derates the SRAM views' setup and
+hold checks by 10% as well as their delays (commit `5c19405`); release
+1.1's SDC derated only the delays, so its figures at SRAM inputs are up to
+5 ps better than the constraint says. The figures in this file are still
+release 1.1's until release 1.2, the release run of the derated
+constraints from a clean checkout, is made; that run started at commit
+`5c19405` and has not finished.
+
 Release 1.1 is made and signed off: the release run at commit `58eeba6`
 (run record "Release 1.1: the release run from a clean checkout", summary
 in `runs/release/1.1/summary.txt`, release note in
