@@ -10,8 +10,15 @@ STAMPS := $(WORK)/stamps
 THREADS_gcd_row := 8
 THREADS_gcd_outer := 4
 THREADS_garonne_gcd := 8
-# The routing ECO and the late ECO take 6 threads, pinned as well.
+# The top's routing ECO takes 6 threads, pinned as well. The late ECO of
+# the row is the release run's longest chain, so each of its stages takes
+# what the 15 cores leave beside it: its first round runs beside the top's
+# route (8), its marker round beside the top's routing ECO (6), and its
+# hold stage beside sign-off runs, which are mostly single-threaded.
 THREADS_ECO := 6
+THREADS_ROW_ECO_ROUTE1 := 7
+THREADS_ROW_ECO_ROUNDS := 9
+THREADS_ROW_ECO_HOLD := 10
 
 # The platform's own list is replaced on the command line. DFFHQx4 is barred
 # so that every flop maps to DFFHQN, which has a scan twin. SDFH stays free so
@@ -48,17 +55,19 @@ all: handoff
 # the ECO's rounds ran out of it. They go through scripts/memory_slot.py,
 # which holds them together under the machine's memory less 5 GB: each
 # waits for its share, the peak of its process tree as measured (flow logs
-# and build/memory records of the release 1.1 runs) plus a margin. The
-# flow's other stages stay under 3 GB each. Peak and wall time go to
-# build/memory.
+# and build/memory records of the release 1.1 runs and of the run of commit
+# 5c19405) plus a margin. The flow's other stages stay under 3 GB each.
+# Peak and wall time go to build/memory. The late ECO's share and the top's
+# sign-off share fit the budget together, so that the frozen top's sign-off
+# need not wait for the ECO's hold stage, nor the ECO row's sign-off for it.
 MEMORY := build/memory
 memory = python3 scripts/memory_slot.py $(1) $(MEMORY)/$(2).txt --
 ROUTE_MEMORY_gcd_row := 18
 ROUTE_MEMORY_gcd_outer := 11
 ROUTE_MEMORY_garonne_gcd := 19
-ECO_MEMORY := 20
+ECO_MEMORY := 19
 SIGNOFF_MEMORY_gcd_row := 22
-SIGNOFF_MEMORY_gcd_outer := 18
+SIGNOFF_MEMORY_gcd_outer := 20
 SIGNOFF_MEMORY_garonne_gcd := 23
 SIGNOFF_MEMORY_gcd_row_eco := 22
 SIGNOFF_MEMORY_garonne_gcd_eco := 23
@@ -527,34 +536,44 @@ endif
 # the ECO runs beside the top under this make's -j (make -j4 signoff: the
 # partitions side by side, then the ECO beside the top); it also writes the
 # corrected SEQ Liberty and the top's ECO abstract, which the lanes read.
-# The checks then run in four lanes side by side, each item on its own: the
-# two lanes that call make find nothing left to build, unless the first
-# item failed.
+# The items that read only the RTL run beside that call from the start, and
+# those that read only the frozen design run inside it, one after another,
+# once the frozen top is signed off, while the late ECO is still being
+# built; each of those goes through its memory share, since the ECO's
+# rounds and sign-off runs are beside them. The items of the ECO's design
+# then run in five lanes side by side, each item on its own: the lanes that
+# call make find nothing left to build, unless the first item failed.
 RELEASE := build/release
 RELEASE_MAKE = $(MAKE) -k --no-print-directory
 RELEASE_LEVELS := gcd_row gcd_outer garonne_gcd gcd_row_eco garonne_gcd_eco
 
 release_item = ( $(2) ) > $(RELEASE)/$(1).log 2>&1; echo $$? > $(RELEASE)/$(1).status
 
-RELEASE_SCAN = $(foreach level,$(LEVELS),$(call release_item,scan-$(level),python3 scripts/scan_shift.py $(level));) \
-  $(call release_item,scan-gcd_row_eco,python3 scripts/scan_shift.py gcd_row --netlist $(ECO_RESULTS)/6_final.v \
+# Memory shares of the frozen design's items (set before their peaks were
+# measured beside a release's build)
+RELEASE_MEMORY_scan := 6
+RELEASE_MEMORY_flat := 10
+RELEASE_MEMORY_clock := 10
+RELEASE_FROZEN = $(foreach level,$(LEVELS),$(call release_item,scan-$(level),\
+    $(call memory,$(RELEASE_MEMORY_scan),release-scan-$(level)) python3 scripts/scan_shift.py $(level));) \
+  $(call release_item,flat-timing,$(call memory,$(RELEASE_MEMORY_flat),release-flat-timing) $(RELEASE_MAKE) flat-timing); \
+  $(call release_item,clock-tree,$(call memory,$(RELEASE_MEMORY_clock),release-clock-tree) $(RELEASE_MAKE) clock-tree); \
+  $(foreach level,$(LEVELS),$(call release_item,slvt-$(level),python3 scripts/check_slvt.py $(level));) \
+  $(foreach level,$(LEVELS),$(call release_item,floorplan-$(level),python3 scripts/check_floorplan.py $(level));)
+RELEASE_SCAN = $(call release_item,scan-gcd_row_eco,python3 scripts/scan_shift.py gcd_row --netlist $(ECO_RESULTS)/6_final.v \
     --work build/checks/scan/gcd_row_eco); \
   $(call release_item,scan-garonne_gcd_eco,python3 scripts/scan_shift.py garonne_gcd --netlist $(ECO_TOP_RESULTS)/6_final.v \
     --partition gcd_row=$(ECO_RESULTS)/6_final.v --work build/checks/scan/garonne_gcd_eco)
 RELEASE_LAYOUT = $(call release_item,eco-markers,$(RELEASE_MAKE) eco-markers); \
-  $(call release_item,flat-timing,$(RELEASE_MAKE) flat-timing); \
   $(call release_item,flat-timing-eco,$(RELEASE_MAKE) flat-timing-eco); \
-  $(call release_item,clock-tree,$(RELEASE_MAKE) clock-tree); \
   $(call release_item,clock-tree-eco,$(RELEASE_MAKE) clock-tree-eco); \
-  $(foreach level,$(LEVELS),$(call release_item,slvt-$(level),python3 scripts/check_slvt.py $(level));) \
-  $(call release_item,slvt-gcd_row_eco,python3 scripts/check_slvt.py gcd_row --netlist $(ECO_RESULTS)/6_final.v); \
-  $(foreach level,$(LEVELS),$(call release_item,floorplan-$(level),python3 scripts/check_floorplan.py $(level));)
-RELEASE_HANDOFF = $(call release_item,handoff,$(RELEASE_MAKE) handoff); \
-  $(call release_item,handoff-check,$(RELEASE_MAKE) handoff-check); \
-  $(call release_item,budget-use,$(RELEASE_MAKE) budget-use)
-RELEASE_BENCH = $(call release_item,fourstate,scripts/fourstate.sh); \
-  $(call release_item,label-loop,scripts/bench.sh && python3 scripts/check_label_loop.py); \
-  $(call release_item,eco-bench,$(RELEASE_MAKE) eco-bench); \
+  $(call release_item,slvt-gcd_row_eco,python3 scripts/check_slvt.py gcd_row --netlist $(ECO_RESULTS)/6_final.v)
+RELEASE_HANDOFF = $(call release_item,handoff,$(RELEASE_MAKE) handoff) && \
+  { ( $(call release_item,handoff-check,$(RELEASE_MAKE) handoff-check) ) & \
+    ( $(call release_item,budget-use,$(RELEASE_MAKE) budget-use) ) & wait; }
+RELEASE_BENCH_RTL = $(call release_item,fourstate,scripts/fourstate.sh); \
+  $(call release_item,label-loop,scripts/bench.sh && python3 scripts/check_label_loop.py)
+RELEASE_BENCH_ECO = $(call release_item,eco-bench,$(RELEASE_MAKE) eco-bench); \
   $(call release_item,eco-cases-frozen,$(RELEASE_MAKE) eco-cases-frozen)
 
 RELEASE_ITEMS := build-signoff eco-markers \
@@ -562,14 +581,21 @@ RELEASE_ITEMS := build-signoff eco-markers \
   clock-tree clock-tree-eco $(LEVELS:%=slvt-%) slvt-gcd_row_eco $(LEVELS:%=floorplan-%) handoff handoff-check budget-use \
   fourstate label-loop eco-bench eco-cases-frozen
 
+# The frozen design's items, inside the release's build call only
+.PHONY: release-frozen
+release-frozen: signoff-full-garonne_gcd $(SEQ_LIBERTY_FILES)
+	@test -f $(RELEASE)/start || { echo "release-frozen: only make signoff runs it"; exit 1; }
+	$(RELEASE_FROZEN)
+
 .PHONY: signoff
 signoff:
 	rm -rf $(RELEASE) $(MEMORY)
 	mkdir -p $(RELEASE)
 	touch $(RELEASE)/start
-	$(call release_item,build-signoff,$(RELEASE_MAKE) SIGNOFF_FLAGS=--release \
-	  signoff-full-garonne_gcd signoff-full-garonne_gcd_eco seq-liberty garonne_gcd_eco-abstract)
-	( $(RELEASE_SCAN) ) & ( $(RELEASE_LAYOUT) ) & ( $(RELEASE_HANDOFF) ) & ( $(RELEASE_BENCH) ) & wait
+	( $(RELEASE_BENCH_RTL) ) & \
+	( $(call release_item,build-signoff,$(RELEASE_MAKE) SIGNOFF_FLAGS=--release \
+	  signoff-full-garonne_gcd signoff-full-garonne_gcd_eco seq-liberty garonne_gcd_eco-abstract release-frozen) ) & wait
+	( $(RELEASE_SCAN) ) & ( $(RELEASE_LAYOUT) ) & ( $(RELEASE_HANDOFF) ) & ( $(RELEASE_BENCH_ECO) ) & wait
 	-grep -H '^peak\|^wall\|^waited' $(MEMORY)/*.txt > $(RELEASE)/memory.txt
 	python3 scripts/release_summary.py $(RELEASE) $(RELEASE_ITEMS:%=--item %) \
 	  $(RELEASE_LEVELS:%=--signoff $(SIGNOFF_FULL)/%) --flat flat-timing=$(FLAT) --flat flat-timing-eco=$(FLAT_ECO)

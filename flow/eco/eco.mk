@@ -87,7 +87,7 @@ $(gcd_row_eco_PATCH): $(gcd_row_eco_SYNTH) $(gcd_row_FINAL)
 # misses corner-spacing markers against held wires (the 9 that sign-off
 # failed in trial eco-j), so only the check over the whole row ends the
 # rounds.
-ECO_ROUTE_ENV = ECO_LEFS='$(ECO_LEFS_gcd_row)' ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6
+ECO_ROUTE_ENV = ECO_LEFS='$(ECO_LEFS_gcd_row)' ECO_THREADS=$(THREADS_ROW_ECO_ROUTE1) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6
 ECO_REPORTS := $(WORK)/reports/asap7/gcd_row/$(ECO_VARIANT)
 
 # The router's check over the frozen row, for the marker rounds and make eco-markers
@@ -110,7 +110,7 @@ $(gcd_row_eco_ROUTE1): $(gcd_row_eco_PATCH)
 	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	$(call eco_flow) ECO_SOURCE=frozen.odb ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	tail -n 1 $(ECO_LOGS)/5_4_eco_extract.log | grep -qx 'eco: done'
-	$(call eco_flow) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/row_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(call eco_flow) NUM_CORES=$(THREADS_ROW_ECO_ROUTE1) RUN_SCRIPT=$(CURDIR)/flow/eco/row_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	tail -n 1 $(ECO_LOGS)/5_4_eco.log | grep -qx 'eco: done'
 	$(call memory,$(ECO_MEMORY),gcd_row_eco-route1) env $(ECO_ROUTE_ENV) ECO_NEW_CELLS=$(ECO_RESULTS)/5_4_eco_cells.txt ECO_OVER_CELLS=keep ECO_END_ITER=20 ECO_MARKERS_LEFT=50 \
 	  openroad -python -no_init -no_splash -exit flow/eco/route_row.py $(ECO_RESULTS)/5_4_eco_unrouted.odb \
@@ -120,7 +120,7 @@ $(gcd_row_eco_ROUTE1): $(gcd_row_eco_PATCH)
 	@touch $@
 
 # Marker rounds
-ECO_ROUNDS_ENV = ECO_THREADS=$(THREADS_ECO) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6
+ECO_ROUNDS_ENV = ECO_THREADS=$(THREADS_ROW_ECO_ROUNDS) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6
 
 $(gcd_row_eco_ROUTE): $(gcd_row_eco_ROUTE1) $(gcd_row_eco_FROZEN_MARKERS)
 	rm -rf $(ECO_REPORTS)/5_4_eco_clean
@@ -149,15 +149,15 @@ $(gcd_row_eco_HOLD): $(gcd_row_eco_ROUTE)
 	cp $(ECO_RESULTS)/frozen.sdc $(ECO_RESULTS)/1_synth.sdc $(ECO_HOLD)/
 	$(hold_flow) ECO_SOURCE=5_5_hold_in.odb ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_5_hold_extract run
 	tail -n 1 $(ECO_LOGS)/5_5_hold_extract.log | grep -qx 'eco: done'
-	$(hold_flow) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/hold.tcl RUN_LOG_NAME_STEM=5_5_hold run
+	$(hold_flow) NUM_CORES=$(THREADS_ROW_ECO_HOLD) RUN_SCRIPT=$(CURDIR)/flow/eco/hold.tcl RUN_LOG_NAME_STEM=5_5_hold run
 	tail -n 1 $(ECO_LOGS)/5_5_hold.log | grep -qx 'hold: done'
 	cat $(ECO_RESULTS)/5_4_eco_changed_nets.txt $(ECO_REPORTS)/5_4_eco_clean/nets.txt $(ECO_HOLD)/5_5_hold_nets.txt \
 	  > $(ECO_HOLD)/5_5_hold_changed_nets.txt
-	$(call memory,$(ECO_MEMORY),gcd_row_eco-hold) env $(ECO_ROUNDS_ENV) ECO_FIRST_NETS=$(ECO_HOLD)/5_5_hold_nets.txt flow/eco/clean_rounds.sh \
+	$(call memory,$(ECO_MEMORY),gcd_row_eco-hold) env $(ECO_ROUNDS_ENV) ECO_THREADS=$(THREADS_ROW_ECO_HOLD) ECO_FIRST_NETS=$(ECO_HOLD)/5_5_hold_nets.txt flow/eco/clean_rounds.sh \
 	  $(ECO_HOLD)/5_5_hold_unrouted.odb $(ECO_FROZEN_MARKERS) $(ECO_HOLD)/5_5_hold_changed_nets.txt \
 	  $(ECO_HOLD_REPORTS)/clean $(ECO_HOLD)/5_4_eco_routed.odb 3 \
 	  > $(ECO_LOGS)/5_5_hold_clean.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_5_hold_clean.log; exit 1; }
-	$(hold_flow) NUM_CORES=$(THREADS_ECO) RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_5_hold_finish run
+	$(hold_flow) NUM_CORES=$(THREADS_ROW_ECO_HOLD) RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_5_hold_finish run
 	tail -n 1 $(ECO_LOGS)/5_5_hold_finish.log | grep -qx 'eco: done'
 	cp $(ECO_HOLD)/5_route.odb $(ECO_HOLD)/5_route.sdc $(ECO_RESULTS)/
 	@touch $@
