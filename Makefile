@@ -536,41 +536,46 @@ endif
 # the ECO runs beside the top under this make's -j (make -j4 signoff: the
 # partitions side by side, then the ECO beside the top); it also writes the
 # corrected SEQ Liberty and the top's ECO abstract, which the lanes read.
-# The items that read only the RTL run beside that call from the start, and
-# those that read only the frozen design run inside it, one after another,
-# once the frozen top is signed off, while the late ECO is still being
-# built; each of those goes through its memory share, since the ECO's
-# rounds and sign-off runs are beside them. The items of the ECO's design
-# then run in five lanes side by side, each item on its own: the lanes that
-# call make find nothing left to build, unless the first item failed.
+# The items that read only the RTL run beside that call from the start.
+# Inside it run, one after another, the frozen design's items once the
+# frozen top is signed off (while the late ECO is still being built), and
+# the ECO design's items that need no sign-off run once the ECO's layouts
+# and views are done (while the ECO row and the top with it are signed
+# off); the heavy ones go through their memory shares, since sign-off runs
+# and the ECO's rounds are beside them. The items that read the ECO's
+# sign-off runs then run in four lanes side by side, each item on its own:
+# those that call make find nothing left to build, unless the first item
+# failed.
 RELEASE := build/release
 RELEASE_MAKE = $(MAKE) -k --no-print-directory
 RELEASE_LEVELS := gcd_row gcd_outer garonne_gcd gcd_row_eco garonne_gcd_eco
 
 release_item = ( $(2) ) > $(RELEASE)/$(1).log 2>&1; echo $$? > $(RELEASE)/$(1).status
 
-# Memory shares of the frozen design's items (set before their peaks were
-# measured beside a release's build)
+# Memory shares of the items that run beside the builds (set before their
+# peaks were measured beside a release's build)
 RELEASE_MEMORY_scan := 6
 RELEASE_MEMORY_flat := 10
 RELEASE_MEMORY_clock := 10
+RELEASE_MEMORY_markers := 12
+RELEASE_MEMORY_handoff := 8
+release_memory = $(call memory,$(RELEASE_MEMORY_$(1)),release-$(2))
 RELEASE_FROZEN = $(foreach level,$(LEVELS),$(call release_item,scan-$(level),\
-    $(call memory,$(RELEASE_MEMORY_scan),release-scan-$(level)) python3 scripts/scan_shift.py $(level));) \
-  $(call release_item,flat-timing,$(call memory,$(RELEASE_MEMORY_flat),release-flat-timing) $(RELEASE_MAKE) flat-timing); \
-  $(call release_item,clock-tree,$(call memory,$(RELEASE_MEMORY_clock),release-clock-tree) $(RELEASE_MAKE) clock-tree); \
+    $(call release_memory,scan,scan-$(level)) python3 scripts/scan_shift.py $(level));) \
+  $(call release_item,flat-timing,$(call release_memory,flat,flat-timing) $(RELEASE_MAKE) flat-timing); \
+  $(call release_item,clock-tree,$(call release_memory,clock,clock-tree) $(RELEASE_MAKE) clock-tree); \
   $(foreach level,$(LEVELS),$(call release_item,slvt-$(level),python3 scripts/check_slvt.py $(level));) \
   $(foreach level,$(LEVELS),$(call release_item,floorplan-$(level),python3 scripts/check_floorplan.py $(level));)
-RELEASE_SCAN = $(call release_item,scan-gcd_row_eco,python3 scripts/scan_shift.py gcd_row --netlist $(ECO_RESULTS)/6_final.v \
-    --work build/checks/scan/gcd_row_eco); \
-  $(call release_item,scan-garonne_gcd_eco,python3 scripts/scan_shift.py garonne_gcd --netlist $(ECO_TOP_RESULTS)/6_final.v \
-    --partition gcd_row=$(ECO_RESULTS)/6_final.v --work build/checks/scan/garonne_gcd_eco)
-RELEASE_LAYOUT = $(call release_item,eco-markers,$(RELEASE_MAKE) eco-markers); \
-  $(call release_item,flat-timing-eco,$(RELEASE_MAKE) flat-timing-eco); \
-  $(call release_item,clock-tree-eco,$(RELEASE_MAKE) clock-tree-eco); \
-  $(call release_item,slvt-gcd_row_eco,python3 scripts/check_slvt.py gcd_row --netlist $(ECO_RESULTS)/6_final.v)
-RELEASE_HANDOFF = $(call release_item,handoff,$(RELEASE_MAKE) handoff) && \
-  { ( $(call release_item,handoff-check,$(RELEASE_MAKE) handoff-check) ) & \
-    ( $(call release_item,budget-use,$(RELEASE_MAKE) budget-use) ) & wait; }
+RELEASE_ECO_LAYOUT = $(call release_item,scan-gcd_row_eco,$(call release_memory,scan,scan-gcd_row_eco) \
+    python3 scripts/scan_shift.py gcd_row --netlist $(ECO_RESULTS)/6_final.v --work build/checks/scan/gcd_row_eco); \
+  $(call release_item,scan-garonne_gcd_eco,$(call release_memory,scan,scan-garonne_gcd_eco) \
+    python3 scripts/scan_shift.py garonne_gcd --netlist $(ECO_TOP_RESULTS)/6_final.v \
+    --partition gcd_row=$(ECO_RESULTS)/6_final.v --work build/checks/scan/garonne_gcd_eco); \
+  $(call release_item,slvt-gcd_row_eco,python3 scripts/check_slvt.py gcd_row --netlist $(ECO_RESULTS)/6_final.v); \
+  $(call release_item,eco-markers,$(call release_memory,markers,eco-markers) $(RELEASE_MAKE) eco-markers); \
+  $(call release_item,handoff,$(call release_memory,handoff,handoff) $(RELEASE_MAKE) handoff)
+RELEASE_TIMING = $(call release_item,flat-timing-eco,$(RELEASE_MAKE) flat-timing-eco); \
+  $(call release_item,clock-tree-eco,$(RELEASE_MAKE) clock-tree-eco)
 RELEASE_BENCH_RTL = $(call release_item,fourstate,scripts/fourstate.sh); \
   $(call release_item,label-loop,scripts/bench.sh && python3 scripts/check_label_loop.py)
 RELEASE_BENCH_ECO = $(call release_item,eco-bench,$(RELEASE_MAKE) eco-bench); \
@@ -581,11 +586,16 @@ RELEASE_ITEMS := build-signoff eco-markers \
   clock-tree clock-tree-eco $(LEVELS:%=slvt-%) slvt-gcd_row_eco $(LEVELS:%=floorplan-%) handoff handoff-check budget-use \
   fourstate label-loop eco-bench eco-cases-frozen
 
-# The frozen design's items, inside the release's build call only
-.PHONY: release-frozen
+# Items inside the release's build call only
+.PHONY: release-frozen release-eco-layout
 release-frozen: signoff-full-garonne_gcd $(SEQ_LIBERTY_FILES)
-	@test -f $(RELEASE)/start || { echo "release-frozen: only make signoff runs it"; exit 1; }
+	@test -f $(RELEASE)/start || { echo "$@: only make signoff runs it"; exit 1; }
 	$(RELEASE_FROZEN)
+
+release-eco-layout: $(gcd_row_eco_FINAL) $(gcd_row_eco_HOLD) $(gcd_row_eco_FROZEN_MARKERS) $(garonne_gcd_eco_FINAL) \
+  $(gcd_row_eco_ABSTRACT) $(garonne_gcd_eco_ABSTRACT) $(gcd_outer_ABSTRACT)
+	@test -f $(RELEASE)/start || { echo "$@: only make signoff runs it"; exit 1; }
+	$(RELEASE_ECO_LAYOUT)
 
 .PHONY: signoff
 signoff:
@@ -594,8 +604,10 @@ signoff:
 	touch $(RELEASE)/start
 	( $(RELEASE_BENCH_RTL) ) & \
 	( $(call release_item,build-signoff,$(RELEASE_MAKE) SIGNOFF_FLAGS=--release \
-	  signoff-full-garonne_gcd signoff-full-garonne_gcd_eco seq-liberty garonne_gcd_eco-abstract release-frozen) ) & wait
-	( $(RELEASE_SCAN) ) & ( $(RELEASE_LAYOUT) ) & ( $(RELEASE_HANDOFF) ) & ( $(RELEASE_BENCH_ECO) ) & wait
+	  signoff-full-garonne_gcd signoff-full-garonne_gcd_eco seq-liberty garonne_gcd_eco-abstract \
+	  release-frozen release-eco-layout) ) & wait
+	( $(RELEASE_TIMING) ) & ( $(call release_item,handoff-check,$(RELEASE_MAKE) handoff-check) ) & \
+	  ( $(call release_item,budget-use,$(RELEASE_MAKE) budget-use) ) & ( $(RELEASE_BENCH_ECO) ) & wait
 	-grep -H '^peak\|^wall\|^waited' $(MEMORY)/*.txt > $(RELEASE)/memory.txt
 	python3 scripts/release_summary.py $(RELEASE) $(RELEASE_ITEMS:%=--item %) \
 	  $(RELEASE_LEVELS:%=--signoff $(SIGNOFF_FULL)/%) --flat flat-timing=$(FLAT) --flat flat-timing-eco=$(FLAT_ECO)
