@@ -5,6 +5,29 @@ Figures are sign-off's (``signoff run --release``) from each release's own
 release run, ``make -j4 signoff`` in a fresh clone with an empty build
 folder, unless a line says otherwise.
 
+Since release 1.1 (not released)
+---------------------------------
+
+- Constraints: every level's SDC derates the SRAM views' setup and hold
+  checks by 10% (``-cell_check``, 1.10 early and late), as well as their
+  delays; release 1.1 derated only the delays, so its figures at SRAM
+  inputs are up to 5 ps better than the constraint says. The flow reads
+  the SDC from synthesis on, so every layout changes. Sign-off of the
+  frozen levels built under it: run record "Constraints: the SRAM views'
+  checks derated".
+- Interface description and specification: twelve corrections and gaps at
+  the ports (which codeword a ring write affects, ``nd_ready`` around
+  ``rst_n`` and at other times, withdrawing an ingress offer, status bits
+  7:0, counters modulo 2^16, value bytes of a failed access, ring accesses
+  and bytes around the resets, ring response time, codeword latency, the
+  RS failure test's length ``L``). No change to the RTL.
+- Release run: the items that read only the RTL run from the start, those
+  of the frozen design while the late ECO is built, and those of the ECO
+  design that need no sign-off while the ECO's levels are signed off; the
+  late ECO's stages run at 7, 9 and 10 threads instead of 6; the late
+  ECO's memory share is 19 GB (20) and the outer partition's sign-off
+  share 20 GB (18).
+
 Release 1.1
 -----------
 
