@@ -554,7 +554,7 @@ release_item = ( $(2) ) > $(RELEASE)/$(1).log 2>&1; echo $$? > $(RELEASE)/$(1).s
 
 # Memory shares of the items that run beside the builds (set before their
 # peaks were measured beside a release's build)
-RELEASE_MEMORY_scan := 6
+RELEASE_MEMORY_scan := 7
 RELEASE_MEMORY_flat := 10
 RELEASE_MEMORY_clock := 10
 RELEASE_MEMORY_markers := 12

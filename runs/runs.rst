@@ -154,6 +154,14 @@ Records
 - ``2026-12-26-top-slew.rst``: the top with a transition limit on the
   partitions' input pins, to global route (trial slew-a): no partition
   input pin over 320 ps there, against 277.
+- ``2026-12-26-port-latency.rst``: codeword latency and ring response
+  time from the bench (1,993 cycles from an idle engine; ring response
+  ten ``rr_clk`` cycles after the request's last byte).
+- ``2026-12-26-sram-derate.rst``: the SRAM views' checks derated in every
+  SDC, and the first build under it (``make -j4 signoff`` at ``5c19405``,
+  stopped in the late ECO's hold stage): SIGNOFF PASS on both partitions,
+  the top fails its port-register skew (75.1 ps at SS); every SRAM input's
+  worst slack 5 ps less, none missing.
 
 Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
 pass, with the frozen RTL (run record "Third pass"): slack is the flow's

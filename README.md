@@ -73,9 +73,19 @@ Since release 1.1, every level's SDC derates the SRAM views' setup and
 hold checks by 10% as well as their delays (commit `5c19405`); release
 1.1's SDC derated only the delays, so its figures at SRAM inputs are up to
 5 ps better than the constraint says. The figures in this file are still
-release 1.1's until release 1.2, the release run of the derated
-constraints from a clean checkout, is made; that run started at commit
-`5c19405` and has not finished.
+release 1.1's: no release of the derated constraints is made. Their first
+build, `make -j4 signoff` at `5c19405` in a fresh clone (run record
+"Constraints: the SRAM views' checks derated"), changed every layout and
+gave SIGNOFF PASS with `--release` on `gcd_row` (setup +11.9 ps, hold
++2.5 ps) and `gcd_outer` (+59.4 ps, +7.3 ps), and SIGNOFF FAIL on the
+top: one port register, `u_egress.fail_q[0]` (the end of scan chain 5),
+has its clock 75.1 ps after the port registers' mean at SS, against 58.8
+ps. The run was stopped by the session's end in the late ECO's hold
+stage. At every level each SRAM input's worst slack moved by the 5 ps of
+the check and none misses. On this machine the release run takes longer
+than a session leaves for it (the builds ran 1.3 to 1.5 times slower than
+release 1.1's), so the release run now starts its items earlier and gives
+the late ECO more threads (commits `45785c0`, `b2a9e0c`).
 
 Release 1.1 is made and signed off: the release run at commit `58eeba6`
 (run record "Release 1.1: the release run from a clean checkout", summary
@@ -130,7 +140,15 @@ on the patched RTL and fail on the frozen one. The hand-off (`make
 handoff`) gives the design after the ECO, and `make handoff-check` reads
 its views back with no problem.
 
-Open (none of them fails a check):
+Open:
+
+- Release 1.2 (the derated constraints) is not made. Before its release
+  run, the top's port-register skew in the new top layout must be
+  repaired (75.1 ps at SS against 58.8 ps), and the late ECO, the top
+  with the ECO rows and flat timing of both hierarchies are still to be
+  run under the derated constraints.
+
+Open in release 1.1 (none of them fails a check):
 
 - Flat timing finds 332 input pins of the row partitions over the kit's
   320 ps transition limit at SS (329 on `llr_` nets, worst 1,158 ps at
