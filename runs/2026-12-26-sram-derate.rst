@@ -105,8 +105,15 @@ The top's one failed item is the port registers' clock skew::
 ``u_egress.fail_q[0]`` is the last flop of scan chain 5, so it counts as
 the register of the port ``scan_out[5]``; its clock arrives 75.1 ps after
 the port registers' mean at SS, against the 58.8 ps allowed (release 1.1:
-51.3 ps, ``u_merge.word_data_q[29]``). The new top layout needs a repair
-of that leaf before a release; none was made in this run.
+51.3 ps, ``u_merge.word_data_q[29]``). Its clock path (sta on the
+sign-off run's netlist and parasitics, SS, with the OCV derate): after the
+tree's delay chain (``delaybuf_21`` to ``delaybuf_30``, then
+``delaybuf_0`` to ``delaybuf_3`` ahead of the clock gate) it passes
+``u_egress.u_fail_gate`` and then two levels of BUFx12 that the tree
+builder put on the gated clock, which has two sinks (``clkbuf_0_`` and
+``clkbuf_1_0__f_u_egress.fail_clock``, 53 ps together); the flop's clock
+pin is at 755.7 ps. The new top layout needs a repair of that branch
+before a release; none was made in this run.
 
 Against release 1.1 (its run record):
 
