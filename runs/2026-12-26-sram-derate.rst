@@ -179,11 +179,37 @@ hold (+7.3 ps at FF), in the row its worst setup (+11.9 ps at SS). The
 top's figures are its own level's, with the partitions as macros; the
 partitions' SRAMs are in their own rows.
 
+Flat timing of the frozen hierarchy
+-----------------------------------
+
+``make flat-timing`` from the working tree (commit ``5fdaa1c``'s
+``scripts/flat_timing.tcl``, unchanged since release 1.1) on this build's
+sign-off runs, through the build's memory slots, while the ECO's hold
+stage ran (``SIGNOFF_FULL``, ``SEQ_LIBERTY`` and ``FLAT`` pointed at the
+build and a scratch folder)::
+
+   func  SS: worst slack max 11.9, min 10.7, tns 0.0 and 0.0
+   func  FF: worst slack max 221.8, min -14.9, tns max 0.0, min -152.3
+   shift SS: worst slack max 637.1, min 10.7, tns 0.0 and 0.0
+
+Hold at FF in func mode misses: the ten worst endpoints are all in
+``u_row1``, the worst ``scan_in[1]`` to
+``u_row1/g_lane[2].u_lane/scale_weight[9]/SI`` at -14.9 ps, then
+``u_row1/reset_n/D`` at -11.8 ps and scan links into
+``u_row1/fill_data[*]/SI`` from -8.8 ps (release 1.1: +3.4 ps with the
+frozen rows). The row's own sign-off has +2.5 ps on
+``u_store/half0[160]`` to ``fill_data[103]/SI`` (release 1.1's row: +7.3
+ps), and in flat timing the top's clock reaches ``u_row1`` at its own
+latency. Shift at FF had not finished when the session stopped. So the
+new row layout needs more hold margin at its port and scan-link
+endpoints (or the top's path to ``u_row1`` more delay) before a release;
+this run repaired nothing.
+
 Not reached
 -----------
 
 The run was stopped in the late ECO's hold stage, so the ECO row, the top
-with the ECO rows, flat timing of either hierarchy, the hand-off views and
+with the ECO rows, flat timing of the ECO hierarchy, the hand-off views and
 their check, the budget tables and the release's own items were not run
 on this build, and nothing here is a release. Release 1.1's figures stand
 in the README until a release run of the derated constraints passes. A

@@ -80,8 +80,9 @@ gave SIGNOFF PASS with `--release` on `gcd_row` (setup +11.9 ps, hold
 +2.5 ps) and `gcd_outer` (+59.4 ps, +7.3 ps), and SIGNOFF FAIL on the
 top: one port register, `u_egress.fail_q[0]` (the end of scan chain 5),
 has its clock 75.1 ps after the port registers' mean at SS, against 58.8
-ps. The run was stopped by the session's end in the late ECO's hold
-stage. At every level each SRAM input's worst slack moved by the 5 ps of
+ps. Flat timing of the frozen hierarchy on its sign-off runs misses hold
+at FF in func mode (-14.9 ps, in `u_row1`). The run was stopped at the
+session's end in the late ECO's hold stage. At every level each SRAM input's worst slack moved by the 5 ps of
 the check and none misses. On this machine the release run takes longer
 than a session leaves for it (the builds ran 1.3 to 1.5 times slower than
 release 1.1's), so the release run now starts its items earlier and gives
@@ -142,11 +143,14 @@ its views back with no problem.
 
 Open:
 
-- Release 1.2 (the derated constraints) is not made. Before its release
-  run, the top's port-register skew in the new top layout must be
-  repaired (75.1 ps at SS against 58.8 ps), and the late ECO, the top
-  with the ECO rows and flat timing of both hierarchies are still to be
-  run under the derated constraints.
+- Release 1.2 (the derated constraints) is not made. Two misses in the
+  new layouts must be repaired before its release run: the top's
+  port-register skew (75.1 ps at SS against 58.8 ps, one register behind
+  a clock gate) and flat hold at FF in func mode with the frozen rows
+  (-14.9 ps, TNS -152.3 ps, all of the ten worst endpoints in `u_row1`,
+  port and scan-link endpoints; the row alone has +2.5 ps). The late ECO,
+  the top with the ECO rows and flat timing of the ECO hierarchy are still
+  to be run under the derated constraints.
 
 Open in release 1.1 (none of them fails a check):
 
