@@ -44,8 +44,8 @@ The run of commit 5c19405
 Since the flow reads the SDC from synthesis on, every layout was built
 again: ``make -j4 signoff`` at commit ``5c19405`` in a fresh clone with no
 build folder, the release run's command, started at 20:48 UTC on
-2026-12-26. It did not finish: the session's stop ended it at 02:35, in the late ECO's hold stage
-(below). What it finished is recorded here; it is not a release.
+2026-12-26. It did not finish: it was stopped at 02:04 on 2026-12-27, in round 0 of
+the late ECO's hold stage, ahead of the session's end (below). What it finished is recorded here; it is not a release.
 
 The layouts differ from release 1.1's. With the larger hold check at the
 SRAM inputs, hold repair after the clock tree put more buffers on the
@@ -200,7 +200,7 @@ Hold at FF in func mode misses: the ten worst endpoints are all in
 frozen rows). The row's own sign-off has +2.5 ps on
 ``u_store/half0[160]`` to ``fill_data[103]/SI`` (release 1.1's row: +7.3
 ps), and in flat timing the top's clock reaches ``u_row1`` at its own
-latency. Shift at FF had not finished when the session stopped. So the
+latency. Shift at FF had not finished when it was stopped with the run. So the
 new row layout needs more hold margin at its port and scan-link
 endpoints (or the top's path to ``u_row1`` more delay) before a release;
 this run repaired nothing.

@@ -81,8 +81,8 @@ gave SIGNOFF PASS with `--release` on `gcd_row` (setup +11.9 ps, hold
 top: one port register, `u_egress.fail_q[0]` (the end of scan chain 5),
 has its clock 75.1 ps after the port registers' mean at SS, against 58.8
 ps. Flat timing of the frozen hierarchy on its sign-off runs misses hold
-at FF in func mode (-14.9 ps, in `u_row1`). The run was stopped at the
-session's end in the late ECO's hold stage. At every level each SRAM input's worst slack moved by the 5 ps of
+at FF in func mode (-14.9 ps, in `u_row1`). The run was stopped in the
+late ECO's hold stage ahead of the session's end. At every level each SRAM input's worst slack moved by the 5 ps of
 the check and none misses. On this machine the release run takes longer
 than a session leaves for it (the builds ran 1.3 to 1.5 times slower than
 release 1.1's), so the release run now starts its items earlier and gives
