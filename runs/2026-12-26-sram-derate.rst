@@ -205,6 +205,9 @@ new row layout needs more hold margin at its port and scan-link
 endpoints (or the top's path to ``u_row1`` more delay) before a release;
 this run repaired nothing.
 
+The reports are in ``runs/flat/derate-a`` and the probe's summaries in
+``runs/sram-checks/derate-a``.
+
 Not reached
 -----------
 
