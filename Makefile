@@ -536,14 +536,15 @@ endif
 # the ECO runs beside the top under this make's -j (make -j4 signoff: the
 # partitions side by side, then the ECO beside the top); it also writes the
 # corrected SEQ Liberty and the top's ECO abstract, which the lanes read.
-# The items that read only the RTL run beside that call from the start.
+# The items that read only the RTL or the ECO's patches run beside that
+# call from the start.
 # Inside it run, one after another, the frozen design's items once the
 # frozen top is signed off (while the late ECO is still being built), and
 # the ECO design's items that need no sign-off run once the ECO's layouts
 # and views are done (while the ECO row and the top with it are signed
 # off); the heavy ones go through their memory shares, since sign-off runs
 # and the ECO's rounds are beside them. The items that read the ECO's
-# sign-off runs then run in four lanes side by side, each item on its own:
+# sign-off runs then run in three lanes side by side, each item on its own:
 # those that call make find nothing left to build, unless the first item
 # failed.
 RELEASE := build/release
@@ -578,8 +579,12 @@ RELEASE_TIMING = $(call release_item,flat-timing-eco,$(RELEASE_MAKE) flat-timing
   $(call release_item,clock-tree-eco,$(RELEASE_MAKE) clock-tree-eco)
 RELEASE_BENCH_RTL = $(call release_item,fourstate,scripts/fourstate.sh); \
   $(call release_item,label-loop,scripts/bench.sh && python3 scripts/check_label_loop.py)
-RELEASE_BENCH_ECO = $(call release_item,eco-bench,$(RELEASE_MAKE) eco-bench); \
-  $(call release_item,eco-cases-frozen,$(RELEASE_MAKE) eco-cases-frozen)
+# The ECO's bench items read only the patches and the RTL, so they run from
+# the start, beside the build, in copies of their own: the build's ECO
+# synthesis reads build/eco, which their eco-rtl would lay anew.
+RELEASE_ECO_COPIES := ECO_COPY=build/release-eco ECO_FROZEN_COPY=build/release-eco-frozen
+RELEASE_BENCH_ECO = $(call release_item,eco-bench,$(RELEASE_MAKE) eco-bench $(RELEASE_ECO_COPIES)); \
+  $(call release_item,eco-cases-frozen,$(RELEASE_MAKE) eco-cases-frozen $(RELEASE_ECO_COPIES))
 
 RELEASE_ITEMS := build-signoff eco-markers \
   $(LEVELS:%=scan-%) scan-gcd_row_eco scan-garonne_gcd_eco \
@@ -602,12 +607,12 @@ signoff:
 	rm -rf $(RELEASE) $(MEMORY)
 	mkdir -p $(RELEASE)
 	touch $(RELEASE)/start
-	( $(RELEASE_BENCH_RTL) ) & \
+	( $(RELEASE_BENCH_RTL); $(RELEASE_BENCH_ECO) ) & \
 	( $(call release_item,build-signoff,$(RELEASE_MAKE) SIGNOFF_FLAGS=--release \
 	  signoff-full-garonne_gcd signoff-full-garonne_gcd_eco seq-liberty garonne_gcd_eco-abstract \
 	  release-frozen release-eco-layout) ) & wait
 	( $(RELEASE_TIMING) ) & ( $(call release_item,handoff-check,$(RELEASE_MAKE) handoff-check) ) & \
-	  ( $(call release_item,budget-use,$(RELEASE_MAKE) budget-use) ) & ( $(RELEASE_BENCH_ECO) ) & wait
+	  ( $(call release_item,budget-use,$(RELEASE_MAKE) budget-use) ) & wait
 	-grep -H '^peak\|^wall\|^waited' $(MEMORY)/*.txt > $(RELEASE)/memory.txt
 	python3 scripts/release_summary.py $(RELEASE) $(RELEASE_ITEMS:%=--item %) \
 	  $(RELEASE_LEVELS:%=--signoff $(SIGNOFF_FULL)/%) --flat flat-timing=$(FLAT) --flat flat-timing-eco=$(FLAT_ECO)
