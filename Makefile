@@ -13,12 +13,11 @@ THREADS_garonne_gcd := 8
 # The top's routing ECO takes 6 threads, pinned as well. The late ECO of
 # the row is the release run's longest chain, so each of its stages takes
 # what the 15 cores leave beside it: its first round runs beside the top's
-# route (8), its marker round beside the top's routing ECO (6), and its
-# hold stage beside sign-off runs, which are mostly single-threaded.
+# route (8), and its hold stage with the marker rounds beside the top's
+# routing ECO (6).
 THREADS_ECO := 6
 THREADS_ROW_ECO_ROUTE1 := 7
 THREADS_ROW_ECO_ROUNDS := 9
-THREADS_ROW_ECO_HOLD := 10
 
 # The platform's own list is replaced on the command line. DFFHQx4 is barred
 # so that every flop maps to DFFHQN, which has a scan twin. SDFH stays free so

@@ -33,10 +33,14 @@
 # the pin's net and runs the round again.
 # ECO_FIRST_NETS, when set, names nets that an earlier step left without
 # wires (the hold stage's delay cells, flow/eco/hold.tcl): round 0 routes
-# them, ahead of the first check, in the same way.
+# them, ahead of the first check, in the same way. With ECO_FIRST_CHECK=1
+# the check runs once before round 0, on IN as it stands, and the nets of
+# its standing markers are routed in round 0 with them, so that the
+# markers of the first routing round and the delay cells' nets take one
+# round between them.
 # Environment: clean_db.tcl's (ECO_THREADS, ECO_SIGNAL_LAYERS,
 # ECO_CLOCK_LAYERS, ECO_CLEAN_END_ITER: 6 unless set), ECO_CHECK_THREADS
-# (3 unless set) and ECO_FIRST_NETS.
+# (3 unless set), ECO_FIRST_NETS and ECO_FIRST_CHECK.
 set -euo pipefail
 export ECO_CLEAN_END_ITER=${ECO_CLEAN_END_ITER:-6}
 if [ $# -lt 5 ]; then
@@ -104,23 +108,8 @@ route_round() {  # route_round ROUND: routes DIR/roundROUND.nets in IN, whose re
   in=$dir/round$round.odb
 }
 
-# Nets that an earlier step left without wires (ECO_FIRST_NETS) are routed
-# in round 0, ahead of the first check
-if [ -n "${ECO_FIRST_NETS:-}" ]; then
-  [ -s "$ECO_FIRST_NETS" ] || { echo "clean_rounds: no list of nets $ECO_FIRST_NETS"; exit 1; }
-  sort -u "$ECO_FIRST_NETS" > "$dir/round0.nets"
-  echo "clean_rounds: $(wc -l < "$dir/round0.nets") nets of $ECO_FIRST_NETS to route in round 0"
-  route_round 0
-fi
-
-for round in $(seq 1 "$rounds"); do
-  if check "$round"; then
-    cp "$in" "$out"
-    echo "clean_rounds: no new marker after $((round - 1)) rounds"
-    exit 0
-  fi
-  # The nets to route again: those of each marker that the ECO changed
-  python3 - "$dir/new$round.rpt" "$changed" "$dir/nets.txt" "$dir/round$round.nets" <<'PY'
+marker_nets() {  # marker_nets ROUND OUT: the signal nets of round ROUND's standing markers, into OUT
+  python3 - "$dir/new$1.rpt" "$changed" "$dir/nets.txt" "$2" <<'PY'
 import re, sys
 report, changed, earlier, out = sys.argv[1:]
 known = set()
@@ -138,6 +127,33 @@ for sources in re.findall(r"srcs: (.*)", open(report).read()):
 open(out, "w").write("\n".join(sorted(chosen)) + "\n")
 print(f"clean_rounds: {len(chosen)} nets to route again, {len(kept)} of them kept by the ECO until now")
 PY
+}
+
+# Nets that an earlier step left without wires (ECO_FIRST_NETS) are routed
+# in round 0, ahead of the first check
+if [ -n "${ECO_FIRST_NETS:-}" ]; then
+  [ -s "$ECO_FIRST_NETS" ] || { echo "clean_rounds: no list of nets $ECO_FIRST_NETS"; exit 1; }
+  sort -u "$ECO_FIRST_NETS" > "$dir/round0.nets"
+  echo "clean_rounds: $(wc -l < "$dir/round0.nets") nets of $ECO_FIRST_NETS to route in round 0"
+  # With ECO_FIRST_CHECK=1 the check runs first, on IN as it stands, and
+  # the nets of its standing markers join round 0
+  if [ "${ECO_FIRST_CHECK:-0}" = 1 ] && ! check 0; then
+    marker_nets 0 "$dir/round0.markers"
+    sort -u "$dir/round0.nets" "$dir/round0.markers" > "$dir/round0.all"
+    mv "$dir/round0.all" "$dir/round0.nets"
+    echo "clean_rounds: $(wc -l < "$dir/round0.nets") nets to route in round 0 with those of the standing markers"
+  fi
+  route_round 0
+fi
+
+for round in $(seq 1 "$rounds"); do
+  if check "$round"; then
+    cp "$in" "$out"
+    echo "clean_rounds: no new marker after $((round - 1)) rounds"
+    exit 0
+  fi
+  # The nets to route again: both nets of each standing marker
+  marker_nets "$round" "$dir/round$round.nets"
   route_round "$round"
 done
 if check final; then

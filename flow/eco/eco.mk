@@ -35,15 +35,14 @@ gcd_row_eco_PATCH := $(STAMPS)/gcd_row_eco-patch-$(call digest,flow/eco/cones.py
 gcd_row_eco_ROUTE1 := $(STAMPS)/gcd_row_eco-route1-$(call digest,flow/eco/extract.tcl flow/eco/row_eco.tcl flow/eco/route_nets.py flow/eco/route_row.py,$(gcd_row_eco_PATCH))
 ECO_ROUNDS_INPUTS := flow/eco/clean_rounds.sh flow/eco/stray_access.py flow/eco/check_markers.tcl flow/eco/new_markers.py \
   flow/eco/confirm_markers.tcl flow/eco/clean_db.tcl flow/eco/route_nets.py
-gcd_row_eco_ROUTE := $(STAMPS)/gcd_row_eco-route-$(call digest,$(ECO_ROUNDS_INPUTS),$(gcd_row_eco_ROUTE1))
-gcd_row_eco_HOLD := $(STAMPS)/gcd_row_eco-hold-$(call digest,flow/eco/extract.tcl flow/eco/hold.tcl flow/eco/finish.tcl,$(gcd_row_eco_ROUTE))
+gcd_row_eco_FROZEN_MARKERS := $(STAMPS)/gcd_row_eco-frozen_markers-$(call digest,flow/eco/check_markers.tcl,$(gcd_row_FINAL))
+gcd_row_eco_HOLD := $(STAMPS)/gcd_row_eco-hold-$(call digest,$(ECO_ROUNDS_INPUTS) flow/eco/extract.tcl flow/eco/hold.tcl flow/eco/finish.tcl,$(gcd_row_eco_ROUTE1) $(gcd_row_eco_FROZEN_MARKERS))
 gcd_row_eco_FINAL := $(STAMPS)/gcd_row_eco-final-$(call digest,$(FINAL_INPUTS),$(gcd_row_eco_HOLD))
 
-.PHONY: gcd_row_eco-synth gcd_row_eco-patch gcd_row_eco-route1 gcd_row_eco-route gcd_row_eco-hold gcd_row_eco-final
+.PHONY: gcd_row_eco-synth gcd_row_eco-patch gcd_row_eco-route1 gcd_row_eco-hold gcd_row_eco-final
 gcd_row_eco-synth: $(gcd_row_eco_SYNTH)
 gcd_row_eco-patch: $(gcd_row_eco_PATCH)
 gcd_row_eco-route1: $(gcd_row_eco_ROUTE1)
-gcd_row_eco-route: $(gcd_row_eco_ROUTE)
 gcd_row_eco-hold: $(gcd_row_eco_HOLD)
 gcd_row_eco-final: $(gcd_row_eco_FINAL)
 
@@ -73,7 +72,8 @@ $(gcd_row_eco_PATCH): $(gcd_row_eco_SYNTH) $(gcd_row_FINAL)
 	@touch $@
 
 # Edits and placement, then the touched nets' routing with the wires beyond
-# the ECO's region held (flow/eco/route_row.py), then marker rounds closed
+# the ECO's region held (flow/eco/route_row.py), then the hold stage: delay
+# cells on the first round's extracted parasitics, and marker rounds closed
 # by the router's own check over the whole row (flow/eco/clean_rounds.sh),
 # then fill and timing.
 # The first round keeps the nets over the new cells as routed wires, which
@@ -92,7 +92,6 @@ ECO_REPORTS := $(WORK)/reports/asap7/gcd_row/$(ECO_VARIANT)
 
 # The router's check over the frozen row, for the marker rounds and make eco-markers
 # (it needs only the frozen row, so it runs beside the first routing round)
-gcd_row_eco_FROZEN_MARKERS := $(STAMPS)/gcd_row_eco-frozen_markers-$(call digest,flow/eco/check_markers.tcl,$(gcd_row_FINAL))
 ECO_FROZEN_MARKERS := $(ECO_REPORTS)/frozen_markers.rpt
 
 .PHONY: gcd_row_eco-frozen_markers
@@ -119,45 +118,40 @@ $(gcd_row_eco_ROUTE1): $(gcd_row_eco_PATCH)
 	  > $(ECO_LOGS)/5_4_eco_route.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_route.log; exit 1; }
 	@touch $@
 
-# Marker rounds
-ECO_ROUNDS_ENV = ECO_THREADS=$(THREADS_ROW_ECO_ROUNDS) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6
-
-$(gcd_row_eco_ROUTE): $(gcd_row_eco_ROUTE1) $(gcd_row_eco_FROZEN_MARKERS)
-	rm -rf $(ECO_REPORTS)/5_4_eco_clean
-	cat $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed1_nets.txt > $(ECO_RESULTS)/5_4_eco_changed_nets.txt
-	$(call memory,$(ECO_MEMORY),gcd_row_eco-route) env $(ECO_ROUNDS_ENV) flow/eco/clean_rounds.sh \
-	  $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_FROZEN_MARKERS) $(ECO_RESULTS)/5_4_eco_changed_nets.txt \
-	  $(ECO_REPORTS)/5_4_eco_clean $(ECO_RESULTS)/5_4_eco_routed.odb 3 \
-	  > $(ECO_LOGS)/5_4_eco_clean.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_4_eco_clean.log; exit 1; }
-	@touch $@
-
-# Hold at FF on the routed row, then fill and timing
+# Hold stage and marker rounds, then fill and timing
 # The stage works in ECO_HOLD, which stands as the flow's results folder
-# for its three sessions: extraction of the routed row, the delay cells
-# (flow/eco/hold.tcl), and fill and timing (flow/eco/finish.tcl) after the
-# marker rounds have routed the changed nets (round 0) and cleared their
-# markers. Its 5_route.odb and 5_route.sdc go to the variant's results
-# for the final stage.
+# for its three sessions: extraction of the first round's routed row, the
+# delay cells (flow/eco/hold.tcl), and fill and timing (flow/eco/finish.tcl)
+# after the marker rounds. The rounds start with the check over the whole
+# row (ECO_FIRST_CHECK), so that round 0 routes the delay cells' nets and
+# both nets of each marker that the first round left, in one routing of
+# the row; later rounds clear what that check still finds. Its 5_route.odb
+# and 5_route.sdc go to the variant's results for the final stage.
+# Hold is judged on the first round's parasitics; the marker rounds then
+# route again only the nets of the markers that it left (183 nets of some
+# 47,000 in release 1.1's run).
+ECO_ROUNDS_ENV = ECO_THREADS=$(THREADS_ROW_ECO_ROUNDS) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6
 ECO_HOLD := $(ECO_RESULTS)/hold
 ECO_HOLD_REPORTS := $(ECO_REPORTS)/hold
 hold_flow = $(call eco_flow) RESULTS_DIR=$(CURDIR)/$(ECO_HOLD) REPORTS_DIR=$(CURDIR)/$(ECO_HOLD_REPORTS)
 
-$(gcd_row_eco_HOLD): $(gcd_row_eco_ROUTE)
+$(gcd_row_eco_HOLD): $(gcd_row_eco_ROUTE1) $(gcd_row_eco_FROZEN_MARKERS)
 	rm -rf $(ECO_HOLD) $(ECO_HOLD_REPORTS)
 	mkdir -p $(ECO_HOLD) $(ECO_HOLD_REPORTS)
-	cp $(ECO_RESULTS)/5_4_eco_routed.odb $(ECO_HOLD)/5_5_hold_in.odb
+	cp $(ECO_RESULTS)/5_4_eco_routed1.odb $(ECO_HOLD)/5_5_hold_in.odb
 	cp $(ECO_RESULTS)/frozen.sdc $(ECO_RESULTS)/1_synth.sdc $(ECO_HOLD)/
 	$(hold_flow) ECO_SOURCE=5_5_hold_in.odb ECO_SDC=frozen.sdc RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_5_hold_extract run
 	tail -n 1 $(ECO_LOGS)/5_5_hold_extract.log | grep -qx 'eco: done'
-	$(hold_flow) NUM_CORES=$(THREADS_ROW_ECO_HOLD) RUN_SCRIPT=$(CURDIR)/flow/eco/hold.tcl RUN_LOG_NAME_STEM=5_5_hold run
+	$(hold_flow) NUM_CORES=$(THREADS_ROW_ECO_ROUNDS) RUN_SCRIPT=$(CURDIR)/flow/eco/hold.tcl RUN_LOG_NAME_STEM=5_5_hold run
 	tail -n 1 $(ECO_LOGS)/5_5_hold.log | grep -qx 'hold: done'
-	cat $(ECO_RESULTS)/5_4_eco_changed_nets.txt $(ECO_REPORTS)/5_4_eco_clean/nets.txt $(ECO_HOLD)/5_5_hold_nets.txt \
+	cat $(ECO_RESULTS)/5_4_eco_nets.txt $(ECO_RESULTS)/5_4_eco_routed1_nets.txt $(ECO_HOLD)/5_5_hold_nets.txt \
 	  > $(ECO_HOLD)/5_5_hold_changed_nets.txt
-	$(call memory,$(ECO_MEMORY),gcd_row_eco-hold) env $(ECO_ROUNDS_ENV) ECO_THREADS=$(THREADS_ROW_ECO_HOLD) ECO_FIRST_NETS=$(ECO_HOLD)/5_5_hold_nets.txt flow/eco/clean_rounds.sh \
+	$(call memory,$(ECO_MEMORY),gcd_row_eco-hold) env $(ECO_ROUNDS_ENV) ECO_FIRST_NETS=$(ECO_HOLD)/5_5_hold_nets.txt ECO_FIRST_CHECK=1 \
+	  flow/eco/clean_rounds.sh \
 	  $(ECO_HOLD)/5_5_hold_unrouted.odb $(ECO_FROZEN_MARKERS) $(ECO_HOLD)/5_5_hold_changed_nets.txt \
 	  $(ECO_HOLD_REPORTS)/clean $(ECO_HOLD)/5_4_eco_routed.odb 3 \
 	  > $(ECO_LOGS)/5_5_hold_clean.log 2>&1 || { tail -n 20 $(ECO_LOGS)/5_5_hold_clean.log; exit 1; }
-	$(hold_flow) NUM_CORES=$(THREADS_ROW_ECO_HOLD) RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_5_hold_finish run
+	$(hold_flow) NUM_CORES=$(THREADS_ROW_ECO_ROUNDS) RUN_SCRIPT=$(CURDIR)/flow/eco/finish.tcl RUN_LOG_NAME_STEM=5_5_hold_finish run
 	tail -n 1 $(ECO_LOGS)/5_5_hold_finish.log | grep -qx 'eco: done'
 	cp $(ECO_HOLD)/5_route.odb $(ECO_HOLD)/5_route.sdc $(ECO_RESULTS)/
 	@touch $@
@@ -247,7 +241,7 @@ eco-picture: $(gcd_row_eco_HOLD)
 # nets that the same check of the frozen row lacks (flow/eco/new_markers.py
 # --pairs), and of those the ones that a check of a box of their own finds
 # again (flow/eco/confirm_markers.tcl); it fails on any that stands. The
-# route stage's marker rounds end on the same check. On trial eco-j's
+# hold stage's marker rounds end on the same check. On trial eco-j's
 # database it stood at 9 markers, the places of the 9 that sign-off failed.
 ECO_MARKERS := $(WORK)/checks/eco-markers
 

@@ -3,8 +3,9 @@
 # The late ECO judged hold on placement parasitics and at the rewired
 # registers alone, so kept scan links whose wires its routing moved kept
 # the slack of their new wires (u_list_sel/best_metric[2]/SI at +1.6 ps at
-# FF). Here hold is judged on the routed row's extracted parasitics
-# (5_4_eco.spef from flow/eco/extract.tcl), at every endpoint under the
+# FF). Here hold is judged on the extracted parasitics of the first
+# routing round's row (5_4_eco.spef from flow/eco/extract.tcl), ahead of
+# the marker rounds, at every endpoint under the
 # flow's margin, kept nets included. Each gets a delay cell right before
 # its pin, and both nets of that pin go to the incremental routing rounds
 # (flow/eco/clean_rounds.sh). Writes 5_5_hold_unrouted.odb, the nets to
