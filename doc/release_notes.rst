@@ -21,12 +21,24 @@ Since release 1.1 (not released)
   7:0, counters modulo 2^16, value bytes of a failed access, ring accesses
   and bytes around the resets, ring response time, codeword latency, the
   RS failure test's length ``L``). No change to the RTL.
-- Release run: the items that read only the RTL run from the start, those
-  of the frozen design while the late ECO is built, and those of the ECO
-  design that need no sign-off while the ECO's levels are signed off; the
-  late ECO's stages run at 7, 9 and 10 threads instead of 6; the late
-  ECO's memory share is 19 GB (20) and the outer partition's sign-off
-  share 20 GB (18).
+- Top, clock tree: each partition's clock pin gets a BUFx12 of its own
+  beside the pin after the tree is built, so that the top's wire to the
+  pin lies ahead of a point that both halves of the partition's tree share
+  and the partition sees a sharp edge, as its own sign-off assumes; and a
+  port register later than half the port skew limit from the mean loses
+  the delay buffers of the tree's balance nearest to it (run record "Top:
+  the partitions' clock pins and the port registers' clock").
+- Late ECO: the hold stage starts from the first routing round, and its
+  marker rounds begin with the check over the whole row, so that one
+  routing round takes both the delay cells' nets and the nets of the
+  markers that the first round left; the separate marker-round stage
+  (``make gcd_row_eco-route``) is gone.
+- Release run: the items that read only the RTL or the ECO's patches run
+  from the start, those of the frozen design while the late ECO is built,
+  and those of the ECO design that need no sign-off while the ECO's levels
+  are signed off; the late ECO's stages run at 7 and 9 threads instead of
+  6; the late ECO's memory share is 19 GB (20) and the outer partition's
+  sign-off share 20 GB (18).
 
 Release 1.1
 -----------
