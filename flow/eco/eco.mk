@@ -130,7 +130,11 @@ $(gcd_row_eco_ROUTE1): $(gcd_row_eco_PATCH)
 # Hold is judged on the first round's parasitics; the marker rounds then
 # route again only the nets of the markers that it left (183 nets of some
 # 47,000 in release 1.1's run).
-ECO_ROUNDS_ENV = ECO_THREADS=$(THREADS_ROW_ECO_ROUNDS) ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6
+# The checks take the stage's threads too: on trial eco-p's routed row the
+# check wrote the same report at 9 threads as at 3 (2.9 against 6
+# minutes, 12.7 GB at its peak).
+ECO_ROUNDS_ENV = ECO_THREADS=$(THREADS_ROW_ECO_ROUNDS) ECO_CHECK_THREADS=$(THREADS_ROW_ECO_ROUNDS) \
+  ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M2-M6
 ECO_HOLD := $(ECO_RESULTS)/hold
 ECO_HOLD_REPORTS := $(ECO_REPORTS)/hold
 hold_flow = $(call eco_flow) RESULTS_DIR=$(CURDIR)/$(ECO_HOLD) REPORTS_DIR=$(CURDIR)/$(ECO_HOLD_REPORTS)
