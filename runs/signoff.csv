@@ -1,18 +1,18 @@
 name,figure,value
 garonne_gcd,bench_codeword_cycles,920
-garonne_gcd,cell_area_um2,2035.92
+garonne_gcd,cell_area_um2,2007.99
 garonne_gcd,core_area_um2,90883.5
 garonne_gcd,die_area_um2,91728.4
 garonne_gcd,excepted_endpoints,500
 garonne_gcd,exceptions,10
-garonne_gcd,hold_slack_ns,0.010158
+garonne_gcd,hold_slack_ns,0.008234
 garonne_gcd,max_delays_ns,11.176
 garonne_gcd,period_ns,1.176
-garonne_gcd,power_mw,101.815
-garonne_gcd,setup_slack_ns,0.013504
+garonne_gcd,power_mw,101.879
+garonne_gcd,setup_slack_ns,0.000387
 garonne_gcd,synth_cells,9716
 garonne_gcd,timed_endpoints,12178
-garonne_gcd,wire_length_um,396955
+garonne_gcd,wire_length_um,396886
 garonne_gcd_eco,bench_codeword_cycles,920
 garonne_gcd_eco,cell_area_um2,2035.92
 garonne_gcd_eco,core_area_um2,90883.5
@@ -54,15 +54,15 @@ gcd_row,synth_cells,41977
 gcd_row,timed_endpoints,27088
 gcd_row,wire_length_um,265308
 gcd_row_eco,bench_codeword_cycles,920
-gcd_row_eco,cell_area_um2,6664.01
+gcd_row_eco,cell_area_um2,6686.75
 gcd_row_eco,core_area_um2,13372.3
 gcd_row_eco,die_area_um2,13624.2
 gcd_row_eco,excepted_endpoints,0
 gcd_row_eco,exceptions,2
-gcd_row_eco,hold_slack_ns,0.008126
+gcd_row_eco,hold_slack_ns,0.009373
 gcd_row_eco,period_ns,1.176
-gcd_row_eco,power_mw,19.9592
-gcd_row_eco,setup_slack_ns,0.011517
+gcd_row_eco,power_mw,19.9858
+gcd_row_eco,setup_slack_ns,0.012055
 gcd_row_eco,synth_cells,41913
 gcd_row_eco,timed_endpoints,27088
-gcd_row_eco,wire_length_um,281789
+gcd_row_eco,wire_length_um,282837
