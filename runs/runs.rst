@@ -66,6 +66,8 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold   
 2026-12-26 hold-a   gcd_row      eco       --          +11.4    0        +9.2   --        --      --      13,624
 2026-12-26 hold-b   gcd_row      eco       --          +11.5    0        +8.1   --        0       --      13,624
 2026-12-26 slew-a   garonne_gcd  grt       --          --       --       --     0         --      top     92,293
+2026-12-27 clock-b  garonne_gcd  detailed  --          +0.4     0        +8.2   0         0       top     91,728
+2026-12-27 eco-p    gcd_row      eco       --          +12.1    0        +9.4   --        0       --      13,624
 ==================  ===========  ========  ==========  =======  =======  =====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -220,3 +222,12 @@ pins"). The flow's slack after repair at global route was +9.6 ps (the
 released top's at the same stage +3.2 ps), not split by group; no
 partition input pin was over 320 ps there, against 277 in the released
 top's database.
+
+Run clock-b is the top with the partitions' clock pins buffered and the
+port registers' clock balanced after the tree (commit ``b5fb581``), on
+the partitions of the build of commit ``485c47f``; eco-p is the late
+ECO's hold stage started from the first routing round, with the marker
+rounds in the same routing round (commit ``bf0ac0d``), on that build's
+first round. Slack and hold of both are sign-off's (``--record``), their
+DRC figure sign-off's routing check (run record "Top: the partitions'
+clock pins and the port registers' clock").
