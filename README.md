@@ -89,9 +89,9 @@ had reached `u_row1/clk` over 39 ps of wire with 130 ps of slew at FF,
 and the row's tree divides at its pin), and a port register later than
 half the limit loses the delay buffers nearest it. The top built with it
 on the same partitions gives SIGNOFF PASS (`--record`): setup +0.4 ps,
-hold +8.2 ps, port skew 50.2 ps; flat timing is met in both modes at SS
-and FF (func hold +4.4 ps at FF with the frozen rows, +7.3 ps with the
-ECO rows; setup +0.4 ps). The late ECO's hold stage now starts from its
+hold +8.2 ps, port skew 50.2 ps; flat timing on the flow's extracted
+parasitics is met in both modes at SS and FF (func hold +4.4 ps at FF
+with the frozen rows, +7.3 ps with the ECO rows; setup +0.4 ps). The late ECO's hold stage now starts from its
 first routing round and shares one routing round with the marker rounds
 (commits `bf0ac0d`, `2456a73`): trial eco-p gave the ECO row SIGNOFF PASS
 (`--record`; setup +12.1 ps, hold +9.4 ps, 1,530 cells added, 729
