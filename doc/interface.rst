@@ -84,7 +84,7 @@ its place. Response byte 0 is ``0x80``, or ``0xC0`` when the access failed;
 byte 1 is the request's; bytes 2 and 3 are the register value after the
 access (read data for a read, the new value for a write). For a failed
 access, bytes 2 and 3 are the register's value for a write to a read-only
-register, and 0 otherwise.
+register while the core is out of reset, and 0 otherwise.
 
 An access fails when the address is not mapped, when a write hits a
 read-only register, or when the core is in reset. A failed write changes
