@@ -68,55 +68,56 @@ top and 1% for each partition, at 1.5 mW for each SRAM macro.
 Margins and open risks
 ----------------------
 
-The figures below come from the full sign-off runs of the design that the
-hand-off gives (``gcd_row`` after the late ECO and its hold stage, trial
-hold-b; the top with that row in its four places; ``gcd_outer``, fourth
-layout; all SIGNOFF PASS), the top's frozen run of release 1.0, and flat
-timing of the whole hierarchy on those runs (``runs/flat/hold-b``, and
-``make flat-timing`` on the frozen runs), all from commit ``5a7946d``'s
-scripts. Release 1.1's release run (commit ``58eeba6``) gave the same
-sign-off figures, and its flat timing, hand-off check and budget tables
-are the same files as these, byte for byte. The top's own figures are the same with the frozen and with the
-ECO rows. Paths into and out of the SRAM macros are timed on the macros'
-abstract views, some of them typical only, so those figures are
-estimates.
+The figures below come from release 1.2's release run (``make -j4
+signoff`` at commit ``0f1ddcc`` in a fresh clone): the full sign-off runs
+of the design that the hand-off gives (``gcd_row`` after the late ECO and
+its hold stage, the top with that row in its four places, ``gcd_outer``;
+all SIGNOFF PASS with ``--release``), the frozen top's run, and flat
+timing of the whole hierarchy on those runs (``runs/flat/release-1.2``
+and ``runs/flat/release-1.2-eco``). The top's own figures are the same
+with the frozen and with the ECO rows. Paths into and out of the SRAM
+macros are timed on the macros' abstract views, some of them typical
+only (their delays and their setup and hold checks derated by 10%), so
+those figures are estimates.
 
 =====  ======  =============  ============  =====================================================
 mode   corner  top setup      top hold      flat (setup, hold)
 =====  ======  =============  ============  =====================================================
-func   SS      +13.5 ps       +20.0 ps      +11.5 ps, +20.0 ps (frozen rows +12.0, +20.0)
-func   TT      +190.1 ps      +17.5 ps      not run
-func   FF      +265.5 ps      +10.2 ps      +265.6 ps, +3.7 ps (frozen rows +265.6, +3.4)
-shift  SS      +631.4 ps      +20.0 ps      +631.4 ps, +20.0 ps
-shift  FF      +881.0 ps      +10.2 ps      +881.0 ps, +3.7 ps
+func   SS      +0.4 ps        +18.1 ps      +0.4 ps, +16.3 ps (frozen rows the same)
+func   TT      +141.0 ps      +15.6 ps      not run
+func   FF      +212.9 ps      +8.2 ps       +212.9 ps, +7.3 ps (frozen rows +212.9, +4.4)
+shift  SS      +636.8 ps      +18.1 ps      +636.8 ps, +16.3 ps
+shift  FF      +881.2 ps      +8.2 ps       +881.2 ps, +7.3 ps (frozen rows +881.2, +4.4)
 =====  ======  =============  ============  =====================================================
 
-Until this release, flat timing in shift read the kit's SEQ Liberty, in
-which a condition on the clock gates' clock arc made sta lose the clock at
-every gate once ``scan_en`` is held high: 28,625 of 31,434 register clock
-pins went unclocked and shift paths behind gates were not timed. Flat
-timing now reads copies without that condition, as sign-off does with its
-own, and every register is clocked in both modes.
+The top's worst setup path is an ingress input, ``nd_data[26]`` to
+``u_merge.word_data_q[26]``, met by 0.4 ps at SS.
 
-Inside the partitions the worst slack is +12.0 ps setup and +7.3 ps hold
-(``gcd_row``), +11.5 ps and +8.1 ps (``gcd_row`` after the late ECO, the
-hand-off's row) and +55.4 ps and +8.3 ps (``gcd_outer``). Hold inside a
-partition reads a few ps worse in flat timing than alone, because the
-top's clock reaches each row at its own latency: the worst flat hold is
-+3.7 ps at ``u_row2/label_choice[9]/SI``, a scan link, which has more
-than the flow's 10 ps margin in the row's own timing.
+Flat timing reads the kit's SEQ Liberty through copies without the
+condition on the clock gates' clock arc, as sign-off does with its own,
+so every register is clocked in both modes.
+
+Inside the partitions the worst slack is +11.9 ps setup and +2.5 ps hold
+(``gcd_row``, frozen), +12.1 ps and +9.4 ps (``gcd_row`` after the late
+ECO, the hand-off's row) and +59.4 ps and +7.3 ps (``gcd_outer``). Hold
+inside a partition can read a few ps worse in flat timing than alone,
+because the top's clock reaches each row at its own latency: with the
+frozen rows the worst flat hold is +4.4 ps at ``u_row1/fill_data[103]/SI``,
+a scan link; with the ECO rows it is +7.3 ps at
+``u_outer/u_label_store/u_best_store/u_macro/addr_in[1]``, the outer
+partition's own worst hold endpoint.
 
 Port budgets count from the mean clock arrival at the top's registers:
-0.621 ns at SS, 0.465 ns at TT and 0.376 ns at FF from the ``clk`` pin.
-The port registers spread around that mean by up to 51.3 ps at SS, 49.7 ps
-at TT and 47.7 ps at FF, under the 58.8 ps that the specification allows;
-the latest is a read merge input register (``u_merge.word_data_q[29]``, 51
-ps after the mean at SS). The slacks above already include each register's
+0.629 ns at SS, 0.470 ns at TT and 0.381 ns at FF from the ``clk`` pin.
+The port registers spread around that mean by up to 50.2 ps at SS, 35.6 ps
+at TT and 28.0 ps at FF, under the 58.8 ps that the specification allows;
+the farthest is an egress register (``u_egress.taken_fail_q``, 50 ps
+before the mean at SS). The slacks above already include each register's
 own arrival. The skew matters where the chip's timing takes one latency for
-the whole block, as a budget from the mean does: at the latest register an
-input's hold window reaches about 51 ps past that figure.
+the whole block, as a budget from the mean does: at the earliest register
+an output's hold window reaches about 50 ps ahead of that figure.
 
-The static drop is 0.92% on VDD and 0.80% on VSS at the top, 0.99% inside
+The static drop is 0.96% on VDD and 0.92% on VSS at the top, 0.99% inside
 ``gcd_row`` and 0.47% inside ``gcd_outer``, against 2% and 1%, with the
 feed at the bump sites that the top's sign-off configuration names (two
 columns, one 16 um pad every 25 um). A different bump map changes these
@@ -141,40 +142,41 @@ and the top drives some of its long broadcast nets with slow edges. The
 worst slack of each group, model against flat, in ps (func mode; shift
 gives the same differences on a 10 ns period):
 
-===============  ====  ================  ================  =============  =============
-group            pins  setup SS          setup FF          hold SS        hold FF
-===============  ====  ================  ================  =============  =============
-outer ``cfg_``   24    710.0 / 697.7     929.9 / 922.0     275.7 / 244.8  130.3 / 108.9
-outer ``lbl_``   87    618.5 / 593.7     828.1 / 813.7     45.0 / 53.6    27.9 / 34.9
-outer ``rel_``   120   612.4 / 542.7     833.1 / 772.9     199.0 / 161.4  91.2 / 68.8
-outer ``scan_``  2     176.3 / 175.5     351.1 / 351.0     135.2 / 138.8  65.0 / 66.2
-outer ``seq_``   5     688.0 / 673.5     909.2 / 901.1     89.1 / 97.1    39.4 / 45.1
-row ``cfg_``     128   389.9 / 360.6     710.5 / 670.8     201.2 / 191.7  87.7 / 79.2
-row ``cw_``      732   501.8 / 468.4     728.1 / 712.7     43.9 / 57.6    37.8 / 33.1
-row ``lbl_``     348   480.9 / 297.8     673.7 / 537.7     187.9 / 162.7  81.8 / 67.0
-row ``llr_``     800   323.9 / 120.5     580.6 / 398.9     234.9 / 209.8  95.2 / 81.9
-row ``rel_``     124   637.1 / 542.7     833.1 / 772.9     53.8 / 48.7    53.0 / 48.0
-row ``scan_``    8     201.7 / 196.8     360.7 / 358.0     64.9 / 61.1    27.9 / 11.2
-row ``seq_``     20    566.5 / 559.0     850.1 / 791.4     138.5 / 138.3  62.7 / 59.0
-===============  ====  ================  ================  =============  =============
+===============  ====  =============  =============  =============  ===========
+group            pins  setup SS       setup FF       hold SS        hold FF
+===============  ====  =============  =============  =============  ===========
+outer ``cfg_``   24    749.6 / 717.9  946.0 / 927.5  197.2 / 185.4  86.1 / 80.2
+outer ``lbl_``   87    628.5 / 589.4  826.5 / 823.6  68.4 / 61.2    54.6 / 51.0
+outer ``rel_``   120   672.3 / 584.2  877.7 / 814.2  138.1 / 124.3  55.9 / 49.1
+outer ``rst_n``  1     793.1 / 770.2  969.8 / 956.3  157.9 / 144.8  64.8 / 55.3
+outer ``scan_``  2     187.6 / 171.6  355.9 / 346.6  116.5 / 105.8  58.2 / 53.4
+outer ``seq_``   5     745.5 / 717.3  941.5 / 924.7  123.0 / 107.7  45.9 / 36.8
+row ``cfg_``     128   455.8 / 381.8  725.9 / 672.4  194.2 / 183.4  85.2 / 75.7
+row ``cw_``      732   448.8 / 442.9  725.5 / 722.8  49.7 / 37.1    24.4 / 18.3
+row ``lbl_``     348   618.3 / 475.6  779.5 / 673.8  171.0 / 149.7  71.9 / 60.0
+row ``llr_``     800   299.4 / 118.5  583.7 / 451.9  147.1 / 155.0  64.8 / 60.6
+row ``rel_``     124   672.5 / 584.2  847.2 / 814.2  65.0 / 53.6    41.4 / 36.3
+row ``rst_n``    4     792.4 / 760.8  945.1 / 927.3  96.6 / 74.2    30.6 / 16.8
+row ``scan_``    8     242.6 / 233.3  385.7 / 379.4  84.9 / 75.6    38.7 / 33.2
+row ``seq_``     20    584.0 / 417.0  752.5 / 630.2  160.7 / 154.1  78.7 / 75.4
+===============  ====  =============  =============  =============  ===========
 
-The largest optimism at one pin is +246.3 ps of setup at
-``u_row3/llr_data[92]`` at SS (flat path ``u_bcast.fill_data_q[92]`` to
-``u_row3/fill_data[92]/D``), where the top's net reaches the pin with a
-1,158 ps edge, and +66.5 ps of hold at ``u_row1/llr_data[139]`` (from
-``u_merge.fill_data[139]``). The reset and configuration pins read up to
-57.6 ps optimistic for hold. Every flat figure is met, so the block
-closes, but a chip-level timing run on the models alone reads the row
-inputs too well.
+The largest optimism at one pin is +215.9 ps of setup at
+``u_row3/llr_data[169]`` at SS (flat path ``u_bcast.fill_data_q[169]`` to
+``u_row3/fill_data[169]/D``), where the top's net reaches the row's input
+hold buffer with a 978 ps edge, and +60.1 ps of hold at
+``u_row2/seq_done`` (to ``u_seq.row_done_q[2]``). Every flat figure is
+met, so the block closes, but a chip-level timing run on the models alone
+reads the row inputs too well.
 
-The same flat sessions find 332 cell pins over the kit's 320 ps
-max_transition at SS, all on the top's nets into the row partitions:
-329 on ``llr_`` nets, two on ``seq_start`` and one on ``lbl_valid``. The
-worst LLR nets each feed ``u_row2`` and ``u_row3`` from one INVx4 in the
-top, whose edge is 102 ps at the driver and about 1.1 ns at the far row's
-input hold buffer. The partitions' models carry no transition limit on
-their inputs, so the top's own sign-off does not see these. No pin is
-over max_capacitance.
+The same flat sessions find 343 cell pins over the kit's 320 ps
+max_transition at SS, all on nets of partition pins: 338 on ``llr_``
+nets, two on ``seq_start``, one on ``lbl_valid`` and two on the net of
+``u_row2/rel_reliability[3]`` into ``u_outer``. The worst LLR nets each
+feed ``u_row2`` and ``u_row3`` from one inverter in the top (INVx3 on
+``llr_data[169]``, 978 ps at the far row's input hold buffer). The
+partitions' models carry no transition limit on their inputs, so the
+top's own sign-off does not see these. No pin is over max_capacitance.
 
 Budgets against use
 -------------------
@@ -186,31 +188,32 @@ and the required time at an output, against the clock at the port's
 reference register. Each group's worst port, in ps (budget less use on the
 setup side, use on the hold side, where the budget is 0):
 
-===============  =================================  ===================================  ===============================
-group            func SS setup                      shift SS setup                       func FF hold
-===============  =================================  ===================================  ===============================
-outer ``lbl_``   ``lbl_valid``, 340.1, +482.9       ``lbl_valid``, 359.9, +3,640.1       ``lbl_label[59]``, +22.6
-outer ``rel_``   ``rel2_valid``, 285.5, +537.5      ``rel2_valid``, 266.7, +3,733.3      ``rel3_valid``, +72.2
-outer ``scan_``  ``scan_in``, 705.1, +117.9         ``scan_in``, 4,117.5, -117.5         ``scan_out``, +48.7
-row ``cfg_``     ``cfg_weight[24]``, 480.5, +342.5  ``cfg_weight[24]``, 459.2, +3,540.8  ``cfg_weight[25]``, +47.0
-row ``cw_``      ``cw_valid``, 469.6, +353.4        ``cw_valid``, 491.5, +3,508.5        ``cw_ready``, +23.1
-row ``lbl_``     ``lbl_valid``, 470.2, +352.8       ``lbl_valid``, 449.7, +3,550.3       ``lbl_label[5]``, +41.4
-row ``llr_``     ``llr_data[143]``, 561.0, +262.0   ``llr_data[143]``, 540.5, +3,459.5   ``llr_data[63]``, +47.4
-row ``rel_``     ``rel_second[1]``, 348.6, +474.4   ``rel_second[1]``, 370.5, +3,629.5   ``rel_row[2]``, +50.5
-row ``scan_``    ``scan_in``, 692.8, +130.2         ``scan_in``, 4,103.6, -103.6         ``scan_in`` of ``u_row1``, -4.5
-row ``seq_``     ``seq_start``, 294.9, +528.1       ``seq_start``, 274.4, +3,725.6       ``seq_level[0]``, +49.0
-===============  =================================  ===================================  ===============================
+===============  ======================================  ========================================  =======================================
+group            func SS setup                           shift SS setup                            func FF hold
+===============  ======================================  ========================================  =======================================
+outer ``cfg_``   ``cfg_threshold[14]``, 173.9, +649.1    ``cfg_threshold[14]``, 174.4, +3,825.6    ``cfg_threshold[12]``, +61.0
+outer ``lbl_``   ``lbl_label[37]``, 349.5, +473.5        ``lbl_label[37]``, 352.0, +3,648.0        ``lbl_label[49]``, +50.5
+outer ``rel_``   ``rel2_reliability[0]``, 243.4, +579.6  ``rel2_reliability[0]``, 243.8, +3,756.2  ``rel3_valid``, +41.1
+outer ``rst_n``  ``rst_n``, 81.5, +741.5                 ``rst_n``, 81.9, +3,918.1                 ``rst_n``, +31.2
+outer ``scan_``  ``scan_in``, 695.1, +127.9              ``scan_in``, 4,071.4, -71.4               ``scan_in``, +48.2
+outer ``seq_``   ``seq_done``, 162.4, +660.6             ``seq_done``, 164.9, +3,835.1             ``seq_start``, +41.0
+row ``cfg_``     ``cfg_weight[30]``, 442.0, +381.0       ``cfg_weight[30]``, 435.9, +3,564.1       ``cfg_weight[20]`` of ``u_row0``, +58.8
+row ``cw_``      ``cw_valid``, 481.0, +342.0             ``cw_valid``, 491.8, +3,508.2             ``cw_data[17]`` of ``u_row2``, +24.3
+row ``lbl_``     ``lbl_valid``, 313.3, +509.7            ``lbl_valid``, 307.1, +3,692.8            ``lbl_choice[11]`` of ``u_row0``, +46.7
+row ``llr_``     ``llr_data[132]``, 572.9, +250.1        ``llr_data[132]``, 566.7, +3,433.2        ``llr_row[4]`` of ``u_row0``, +43.7
+row ``rel_``     ``rel_reliability[3]``, 351.8, +471.2   ``rel_reliability[3]``, 362.6, +3,637.4   ``rel_best_valid`` of ``u_row0``, +41.6
+row ``rst_n``    ``rst_n``, 135.7, +687.3                ``rst_n``, 129.5, +3,870.5                ``rst_n`` of ``u_row2``, +15.6
+row ``scan_``    ``scan_in``, 666.8, +156.2              ``scan_in``, 4,036.6, -36.6               ``scan_in`` of ``u_row1``, +22.9
+row ``seq_``     ``seq_start``, 346.5, +476.5            ``seq_start``, 340.4, +3,659.6            ``seq_level[0]`` of ``u_row0``, +55.8
+===============  ======================================  ========================================  =======================================
 
-The run lists 12 misses. Ten are in shift. Nine are partition scan
-inputs: the top's own ``scan_in`` ports already take 4 ns outside the
-block, the same as each partition's budget, so the top's wire to a
-partition's ``scan_in`` exceeds it (by 6.0 to 117.5 ps). The tenth is
-``u_row1/scan_out``, which uses 4,004.8 ps at FF. Flat timing of these paths has about 5.5 ns of setup slack at a 10
-ns shift period. The other two are ``u_row1/scan_in`` at FF, whose data
-reaches the pin 4.5 ps (func) and 4.4 ps (shift) ahead of the partition's
-reference clock, where the partition assumed 0; flat hold on those paths
-is met. ``cw_row[4:0]`` is left open at the top, and 13 pins are held
-constant in each mode.
+The run lists 10 misses, all in shift: the five partition ``scan_in``
+pins at SS (by 19.9 to 71.4 ps) and at FF (by 7.7 to 39.8 ps). The top's
+own ``scan_in`` ports already take 4 ns outside the block, the same as
+each partition's budget, so the top's wire to a partition's ``scan_in``
+exceeds it. Flat timing of these paths is met (shift setup slack at SS
+is +636.8 ps or more on every path). No hold budget is missed. ``cw_row[4:0]`` is left
+open at the top, and 13 pins are held constant in each mode.
 
 Open items that matter to integration:
 
@@ -218,19 +221,19 @@ Open items that matter to integration:
   the ECO row (its list selector saturates the candidate metric at 255 and
   keeps test pattern 0 ahead on equal metrics, as the interface
   description says), the outer partition, and the top with the ECO row in
-  its four places, as release 1.1 (README, section "Status").
-- The top's nets into the row partitions leave 332 input pins over the
-  320 ps transition limit in flat timing (above); the top needs buffering
-  on those nets or a transition limit on the partition inputs in its
+  its four places.
+- The top meets setup by 0.4 ps at SS (``nd_data[26]`` to
+  ``u_merge.word_data_q[26]``): an ingress input delay larger than the
+  budget's by more than that misses.
+- The top's nets into the partitions leave 343 cell pins over the 320 ps
+  transition limit in flat timing (above); the top needs buffering on
+  those nets or a transition limit on the partition inputs in its
   constraints. A trial top with the kit's 320 ps as a limit on every pin
   of its level left none over at global route; it is not routed or signed
   off (run record "Top: a transition limit on the partitions' input
   pins").
-- The partition models are optimistic by up to 246 ps of setup at the row
+- The partition models are optimistic by up to 216 ps of setup at the row
   inputs (above). Chip-level timing should use flat timing for the row
   inputs, or derate them.
-- Six ``out_flip_w`` flops inside the ECO row keep 8.1 to 10.0 ps of hold at
-  FF, under the flow's 10 ps margin: a delay cell there costs setup on the
-  row's worst path beside them.
 - SRAM paths rest on the macros' abstract views (above), and the IR
   figures on the bump map of the top's sign-off configuration.

@@ -5,8 +5,32 @@ Figures are sign-off's (``signoff run --release``) from each release's own
 release run, ``make -j4 signoff`` in a fresh clone with an empty build
 folder, unless a line says otherwise.
 
-Since release 1.1 (not released)
----------------------------------
+Since release 1.2 (not released)
+--------------------------------
+
+- Interface description, register ring: a failed write to a read-only
+  register answers with the register's value only while the core is out
+  of reset; in core reset every failed answer carries 0, as the design
+  does. No change to the RTL or the layouts.
+
+Release 1.2
+-----------
+
+Commit ``0f1ddcc``, release run of 2026-12-27 (run record "Release 1.2: the
+release run from a clean checkout"): ``RELEASE PASS: 0 of 30 items failed``; SIGNOFF PASS with
+``--release`` on ``gcd_row``, ``gcd_outer``, ``garonne_gcd``,
+``gcd_row_eco`` and ``garonne_gcd_eco``.
+
+Sign-off, worst over modes and corners (hold at FF): ``gcd_row`` setup
++11.9 ps, hold +2.5 ps; ``gcd_outer`` +59.4 ps, +7.3 ps; the top +0.4 ps,
++8.2 ps, port-register skew 50.2 ps at SS, the same with the ECO rows;
+the ECO row +12.1 ps, +9.4 ps (goal +7.3 ps), 1,530 cells added (116 of
+them the hold stage's delay cells), 729 removed, none moved, 4,653 nets
+rerouted. Flat timing is met in both modes at SS and FF (func setup +0.4
+ps; hold at FF +4.4 ps with the frozen rows, +7.3 ps with the ECO rows).
+Every level's layout differs from release 1.1's.
+
+What changed from 1.1:
 
 - Constraints: every level's SDC derates the SRAM views' setup and hold
   checks by 10% (``-cell_check``, 1.10 early and late), as well as their

@@ -68,6 +68,8 @@ run                 level        stage     WNS in2reg  WNS r2r  TNS      hold   
 2026-12-26 slew-a   garonne_gcd  grt       --          --       --       --     0         --      top     92,293
 2026-12-27 clock-b  garonne_gcd  detailed  --          +0.4     0        +8.2   0         0       top     91,728
 2026-12-27 eco-p    gcd_row      eco       --          +12.1    0        +9.4   --        0       --      13,624
+2026-12-27 rel-1.2  gcd_row      detailed  --          +11.9    0        +2.5   0         0       --      13,624
+2026-12-27 rel-1.2  gcd_outer    detailed  --          +59.4    0        +7.3   0         0       --      7,779
 ==================  ===========  ========  ==========  =======  =======  =====  ========  ======  ======  =========
 
 The in-to-register group holds the ``scan_en`` paths: the flow times
@@ -164,6 +166,15 @@ Records
   stopped in the late ECO's hold stage): SIGNOFF PASS on both partitions,
   the top fails its port-register skew (75.1 ps at SS); every SRAM input's
   worst slack 5 ps less, none missing.
+- ``2026-12-27-partition-clock.rst``: a buffer beside each partition's
+  clock pin and the port registers' delay buffers in the top's tree hook
+  (build b, run clock-b: SIGNOFF PASS, setup +0.4 ps, port skew 50.2 ps;
+  flat hold at FF +4.4 ps), and the late ECO's merged hold stage (trial
+  eco-p).
+- ``2026-12-27-release-1.2.rst``: the release run of release 1.2 from a
+  clean checkout (``make -j4 signoff`` at commit ``0f1ddcc``): SIGNOFF
+  PASS with ``--release`` at all five configurations, every own check
+  passed, the layouts those of builds a and b and trial eco-p.
 
 Runs f of ``gcd_row`` and c of ``gcd_outer`` and the top are the third
 pass, with the frozen RTL (run record "Third pass"): slack is the flow's
@@ -231,3 +242,11 @@ rounds in the same routing round (commit ``bf0ac0d``), on that build's
 first round. Slack and hold of both are sign-off's (``--record``), their
 DRC figure sign-off's routing check (run record "Top: the partitions'
 clock pins and the port registers' clock").
+
+Rows rel-1.2 are the partitions of release 1.2's release run (``make -j4
+signoff`` at commit ``0f1ddcc``), the first layouts under the derated SRAM
+checks that were released; they are the same databases as those of build
+a (commit ``485c47f``). Their top is clock-b's and their ECO row eco-p's,
+byte for byte. Slack and hold are sign-off's (``--release``), the DRC
+figure sign-off's routing check (run record "Release 1.2: the release run
+from a clean checkout").

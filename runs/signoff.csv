@@ -28,31 +28,31 @@ garonne_gcd_eco,synth_cells,9716
 garonne_gcd_eco,timed_endpoints,12178
 garonne_gcd_eco,wire_length_um,396955
 gcd_outer,bench_codeword_cycles,920
-gcd_outer,cell_area_um2,3810.42
+gcd_outer,cell_area_um2,3793.92
 gcd_outer,core_area_um2,7586.92
 gcd_outer,die_area_um2,7779.24
 gcd_outer,excepted_endpoints,0
 gcd_outer,exceptions,2
-gcd_outer,hold_slack_ns,0.008287
+gcd_outer,hold_slack_ns,0.00729
 gcd_outer,period_ns,1.176
-gcd_outer,power_mw,10.7567
-gcd_outer,setup_slack_ns,0.055374
+gcd_outer,power_mw,10.7487
+gcd_outer,setup_slack_ns,0.059352
 gcd_outer,synth_cells,23946
 gcd_outer,timed_endpoints,13142
-gcd_outer,wire_length_um,157518
+gcd_outer,wire_length_um,156912
 gcd_row,bench_codeword_cycles,920
-gcd_row,cell_area_um2,6586.15
+gcd_row,cell_area_um2,6605.89
 gcd_row,core_area_um2,13372.3
 gcd_row,die_area_um2,13624.2
 gcd_row,excepted_endpoints,0
 gcd_row,exceptions,2
-gcd_row,hold_slack_ns,0.007295
+gcd_row,hold_slack_ns,0.002523
 gcd_row,period_ns,1.176
-gcd_row,power_mw,19.9185
-gcd_row,setup_slack_ns,0.011968
+gcd_row,power_mw,19.9463
+gcd_row,setup_slack_ns,0.011867
 gcd_row,synth_cells,41977
 gcd_row,timed_endpoints,27088
-gcd_row,wire_length_um,265308
+gcd_row,wire_length_um,265938
 gcd_row_eco,bench_codeword_cycles,920
 gcd_row_eco,cell_area_um2,6686.75
 gcd_row_eco,core_area_um2,13372.3
