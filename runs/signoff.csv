@@ -14,19 +14,19 @@ garonne_gcd,synth_cells,9716
 garonne_gcd,timed_endpoints,12178
 garonne_gcd,wire_length_um,396886
 garonne_gcd_eco,bench_codeword_cycles,920
-garonne_gcd_eco,cell_area_um2,2035.92
+garonne_gcd_eco,cell_area_um2,2007.99
 garonne_gcd_eco,core_area_um2,90883.5
 garonne_gcd_eco,die_area_um2,91728.4
 garonne_gcd_eco,excepted_endpoints,500
 garonne_gcd_eco,exceptions,10
-garonne_gcd_eco,hold_slack_ns,0.010158
+garonne_gcd_eco,hold_slack_ns,0.008234
 garonne_gcd_eco,max_delays_ns,11.176
 garonne_gcd_eco,period_ns,1.176
-garonne_gcd_eco,power_mw,101.978
-garonne_gcd_eco,setup_slack_ns,0.013489
+garonne_gcd_eco,power_mw,102.037
+garonne_gcd_eco,setup_slack_ns,0.000387
 garonne_gcd_eco,synth_cells,9716
 garonne_gcd_eco,timed_endpoints,12178
-garonne_gcd_eco,wire_length_um,396955
+garonne_gcd_eco,wire_length_um,396886
 gcd_outer,bench_codeword_cycles,920
 gcd_outer,cell_area_um2,3793.92
 gcd_outer,core_area_um2,7586.92
